@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was read against the requirements for faults in normal operation, at the limits of its
+budgets, on errors and resets, and across mode changes. Each finding below came with a failing
+case, and the plan was changed before the RTL was written. A second reading added the cases at
+the end of the table. The last column names the test or run that covers each finding. Where that
+test is not written yet, the column says so.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The quotient look-ahead used only the accumulator and the partial product of the current
+       step. The next quotient also needs the low digit of the next partial product, which is
+       formed in the same cycle, so every quotient after the first was wrong. Forming it inside
+       the loop adds about six adder levels to a one-cycle loop.
+     - high
+     - A small D x D multiplier registers the low digit of the next partial product one step
+       ahead, and the look-ahead starts from registers only.
+     - Multiplier unit test on random and edge operands at D = 16 and D = 8. Loop slack in the
+       trial-synthesis record.
+   * - 2
+     - The stage budget took 60 ps for clock-to-output and setup. A scan flop at SS takes about
+       140 ps in RVT, and the quotient must also reach its copies across the array. Stage A is a
+       one-cycle loop with up to 17 bits a column and misses in RVT.
+     - high
+     - Budget restated from the SS library. Stage A and the quotient loop may use SLVT within
+       the 32% share, and stage P may take two cycles.
+     - Placed timing at SS with scan flops. SLVT share script (not written yet).
+   * - 3
+     - A core reset in mid-packet cleared the parser while the upstream kept sending, and the
+       next data word was parsed as a header. A reset during H left the packet without tlast.
+     - high
+     - Only headers have bit 255 set. After a reset or a bad header the parser discards words
+       until the next header. A data word with bit 255 or 254 set is malformed. Z is the second
+       word of the job packet.
+     - Bench reset runs (core reset in mid-packet, core reset during H).
+   * - 4
+     - A register behind a clock gate whose enable is low sees no edge during a synchronous
+       reset, so a full output buffer kept ``m_axis_tvalid`` high through reset. A registered
+       ``s_axis_tready`` was still high on the first edge of reset.
+     - medium
+     - ``clock_gate`` opens while its reset is asserted. The three handshake outputs are forced
+       low by the synchronized reset register.
+     - Bench run with a reset while ``m_axis_tready`` is held low. Four-state reset simulation
+       (not written yet).
+   * - 5
+     - The through-bus has no ready, so points sent just after ``fab_rst_n`` rises are cleared
+       by the synchronizer and lost.
+     - medium
+     - A quiet window on ``point_in_valid`` around the fabric reset, given in the interface
+       specification.
+     - Bench run that sends a point on the first allowed edge after a fabric reset.
+   * - 6
+     - Boolean table flags let a 64-point job run on a coset table loaded for 1,024 points, or on
+       stale A, B and C from an earlier job.
+     - medium
+     - The coset table records its size, twiddle loads must be exactly 512 words, and A, B and C
+       record their loaded lengths. A mismatched job is refused with a status packet.
+     - Bench error runs (wrong-size coset table, stale data, short data packet).
+   * - 7
+     - Moving the late read and the writes with each added pipeline stage puts two accesses of a
+       single-port macro on one cycle for some latencies.
+     - medium
+     - Every access offset is derived from one latency constant. An elaboration-time check
+       proves the phases of each macro distinct for every pass at D = 16 and D = 8, and a
+       run-time assertion allows one access per macro per cycle.
+     - Elaboration check shown to fail on a clashing latency. Assertion active in every bench
+       run.
+   * - 8
+     - Holding ``s_axis_tready`` low from the start of a job blocked the job's own data packets,
+       so the first job hung.
+     - medium
+     - Compute starts when the last word of the last data packet is accepted, and
+       ``s_axis_tready`` is low from then until the last H word has left.
+     - Workload run, and a run that sends a packet during compute.
+   * - 9
+     - 360 um of unbuffered through-bus wire over four macros comes near the slew limit on all
+       513 nets.
+     - medium
+     - The floorplan leaves cell sites along the bus so that no hop over macros is longer than
+       about 180 um.
+     - Placement record with the worst bus slew.
+   * - 10
+     - The output delays seemed to leave no room for clock insertion delay. This was rejected in
+       part, because port budgets count from the mean clock arrival. Skew of the port registers
+       against that mean remains.
+     - medium
+     - Port registers lie within 5% of the period or 30 ps of the mean arrival and get no deeper
+       gating than their neighbours.
+     - The sign-off clocks check (not run yet).
+   * - 11
+     - Splitting the final carry-propagate add over two stages leaves stages of 180 to 250 ps
+       next to stages of 450 to 600 ps, so their worst slacks differ by far more than 50 ps.
+     - high
+     - Conversion and correction form one stage. Every arithmetic stage holds about 500 ps of
+       logic at SS.
+     - Stage-balance script on routed timing (not written yet).
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The reset synchronizer asserted its output as soon as ``rst_n`` fell, so the handshake
+       outputs could fall at any phase of the clock, just before a neighbour's capture edge.
+     - high
+     - ``reset_sync`` asserts and releases through its two flops, so the handshake outputs
+       change only at clock edges. The minimum reset length covers the two-edge delay.
+     - Bench reset runs at the minimum length.
+   * - 13
+     - A refused job left its loaded lengths set. A later job whose C packet was malformed then
+       started on the earlier job's C.
+     - high
+     - A job header and a refusal both clear the lengths. A job starts only when A, B and C have
+       each been loaded since its header.
+     - Bench error run with this sequence.
+   * - 14
+     - A scan chain that mixes the two clock domains relies on a phase between the shift clocks
+       that nothing defines or times.
+     - medium
+     - In shift mode one test clock drives both clock ports, and the shift constraints time the
+       two clocks as one, lockup paths included.
+     - Shift-mode timing at both corners (not run yet).
