@@ -1,0 +1,230 @@
+// Twenty single-port banks with their address and data muxes and read registers.
+module bank_array
+  import torun_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+
+  // load port
+  input  logic            load_valid,
+  input  load_target_t    load_target,
+  input  logic [9:0]      load_index,
+  input  logic [255:0]    load_data,
+
+  // polynomial requests
+  input  logic [2:0]      poly_access,
+  input  logic [2:0]      poly_write,
+  input  logic [2:0][9:0] poly_index,
+  input  logic [1:0]      write_source,
+
+  // table requests
+  input  logic            twiddle_read,
+  input  logic            twiddle_inverse,
+  input  logic [8:0]      twiddle_index,
+  input  logic            coset_read,
+  input  logic [9:0]      coset_index,
+
+  // write data
+  input  logic [255:0]    sum,
+  input  logic [255:0]    diff,
+  input  logic [255:0]    product,
+
+  // read registers
+  output logic [255:0]    read_a,
+  output logic [255:0]    read_b,
+  output logic [255:0]    read_c,
+  output logic [255:0]    read_twiddle,
+  output logic [255:0]    read_coset
+);
+
+  // POLYNOMIAL BANKS
+  // The schedule never writes two banks in one cycle, so they share one write bus.
+  logic [2:0][255:0] poly_read;
+  logic [255:0]      poly_data;
+
+  always_comb begin
+    if (load_valid) begin
+      poly_data = load_data;
+    end else begin
+      case (write_source)
+        SOURCE_SUM: poly_data = sum;
+        SOURCE_DIFF: poly_data = diff;
+        default: poly_data = product;
+      endcase
+    end
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_poly
+    localparam load_target_t TARGET = p == 0 ? LOAD_A : (p == 1 ? LOAD_B : LOAD_C);
+
+    logic         load_here;
+    logic         bank_access;
+    logic         bank_write;
+    logic [9:0]   bank_index;
+    logic [3:0][255:0] macro_read;
+    logic         read_pending;
+    logic [1:0]   read_macro;
+    logic         read_clk;
+    logic [255:0] read_register;
+
+    assign load_here = load_valid && load_target == TARGET;
+    assign bank_access = load_here || poly_access[p];
+    assign bank_write = load_here || poly_write[p];
+    assign bank_index = load_here ? load_index : poly_index[p];
+
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      sram_256x256 u_sram (
+        .clk          (clk),
+        .chip_enable  (bank_access && bank_index[9:8] == 2'(m)),
+        .write_enable (bank_write),
+        .address      (bank_index[7:0]),
+        .write_data   (poly_data),
+        .read_data    (macro_read[m])
+      );
+    end
+
+    // read register
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_pending <= 1'b0;
+      end else begin
+        read_pending <= poly_access[p] && !poly_write[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_macro <= bank_index[9:8];
+    end
+
+    clock_gate u_cg_read (
+      .clk       (clk),
+      .enable    (read_pending),
+      .scan_en   (scan_en),
+      .reset     (rst),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_register <= macro_read[read_macro];
+    end
+
+    assign poly_read[p] = read_register;
+  end
+
+  assign read_a = poly_read[0];
+  assign read_b = poly_read[1];
+  assign read_c = poly_read[2];
+
+  // TWIDDLE TABLES
+  // Macros 0 and 1 hold w^i, 2 and 3 hold w^-i, and bit 8 of i picks the macro.
+  logic [3:0][255:0] twiddle_macro_read;
+  logic        twiddle_pending;
+  logic [1:0]  twiddle_macro;
+  logic        twiddle_clk;
+  logic [255:0] twiddle_register;
+
+  for (genvar t = 0; t < 4; t++) begin : g_twiddle
+    logic       load_here;
+    logic       read_here;
+    logic [7:0] row;
+
+    assign load_here = load_valid && load_index[8] == t[0] &&
+                       load_target == (t < 2 ? LOAD_TW_FWD : LOAD_TW_INV);
+    assign read_here = twiddle_read && twiddle_index[8] == t[0] && twiddle_inverse == t[1];
+    assign row = load_here ? load_index[7:0] : twiddle_index[7:0];
+
+    sram_256x256 u_sram (
+      .clk          (clk),
+      .chip_enable  (load_here || read_here),
+      .write_enable (load_here),
+      .address      (row),
+      .write_data   (load_data),
+      .read_data    (twiddle_macro_read[t])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      twiddle_pending <= 1'b0;
+    end else begin
+      twiddle_pending <= twiddle_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_macro <= {twiddle_inverse, twiddle_index[8]};
+  end
+
+  clock_gate u_cg_read_twiddle (
+    .clk       (clk),
+    .enable    (twiddle_pending),
+    .scan_en   (scan_en),
+    .reset     (rst),
+    .gated_clk (twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk) begin
+    twiddle_register <= twiddle_macro_read[twiddle_macro];
+  end
+
+  assign read_twiddle = twiddle_register;
+
+  // COSET TABLE
+  logic [3:0][255:0] coset_macro_read;
+  logic        coset_pending;
+  logic [1:0]  coset_macro;
+  logic        coset_clk;
+  logic [255:0] coset_register;
+  logic        coset_load;
+  logic [9:0]  coset_address;
+
+  assign coset_load = load_valid && load_target == LOAD_COSET;
+  assign coset_address = coset_load ? load_index : coset_index;
+
+  for (genvar m = 0; m < 4; m++) begin : g_coset
+    sram_256x256 u_sram (
+      .clk          (clk),
+      .chip_enable  ((coset_load || coset_read) && coset_address[9:8] == 2'(m)),
+      .write_enable (coset_load),
+      .address      (coset_address[7:0]),
+      .write_data   (load_data),
+      .read_data    (coset_macro_read[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coset_pending <= 1'b0;
+    end else begin
+      coset_pending <= coset_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coset_macro <= coset_index[9:8];
+  end
+
+  clock_gate u_cg_read_coset (
+    .clk       (clk),
+    .enable    (coset_pending),
+    .scan_en   (scan_en),
+    .reset     (rst),
+    .gated_clk (coset_clk)
+  );
+
+  always_ff @(posedge coset_clk) begin
+    coset_register <= coset_macro_read[coset_macro];
+  end
+
+  assign read_coset = coset_register;
+
+  // ACCESS CHECKS
+  // Loads come only between jobs, so they never meet a scheduled access.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid |-> !(|poly_access || twiddle_read || coset_read))
+    else $error("load during a scheduled access");
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) |(poly_write & ~poly_access) == 1'b0)
+    else $error("write request without access");
+
+endmodule
