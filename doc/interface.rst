@@ -356,13 +356,15 @@ a core reset, which forces ``m_axis_tvalid`` low at once.
 
 ``s_axis_tready`` is high except in these cases:
 
-- from the cycle after the word that starts a job until the last word of its H packet has been
-  taken on the stream out,
+- for the one cycle after each word with ``tlast``, while the end of its packet is parsed,
+- from the cycle after the word that starts a job until the cycle after the last word of its H
+  packet has been taken on the stream out,
 - after a word that causes a status, until the status word has been handed to the output buffer
   (this lasts as long as the output cannot take it),
 - while the core is in reset.
 
-So a packet streams in at one word a cycle when no job runs and no status is waiting.
+So a packet streams in at one word a cycle, with one idle cycle after it, when no job runs and no
+status is waiting.
 
 Normal operation
 ----------------

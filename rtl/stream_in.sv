@@ -510,13 +510,13 @@ module stream_in
   end
 
   // CHECKS
-  one_status: assert property (@(posedge clk) disable iff (rst)
+  one_status: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((raise_status || refuse_now) && status_valid && !status_taken));
 
-  status_or_start: assert property (@(posedge clk) disable iff (rst)
+  status_or_start: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(check_pending && (in_valid || raise_status)));
 
-  no_input_while_busy: assert property (@(posedge clk) disable iff (rst)
+  no_input_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(job_busy && in_valid));
 
 endmodule

@@ -162,10 +162,10 @@ module stream_out (
   assign m_axis_tvalid = out_valid & ~rst;
 
   // CHECKS
-  status_outside_h: assert property (@(posedge clk) disable iff (rst)
+  status_outside_h: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(status_valid && (h_active || out_push)));
 
-  push_not_full: assert property (@(posedge clk) disable iff (rst)
+  push_not_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(out_push && (free_count == 3'd0)));
 
 endmodule

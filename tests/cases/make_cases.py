@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import tempfile
 import pathlib
 import random
 import sys
@@ -468,7 +469,13 @@ def main():
     parser = argparse.ArgumentParser(description="write the stream vectors of every case")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--directory", type=pathlib.Path, default=CASE_DIRECTORY)
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and compare with the committed files")
     arguments = parser.parse_args()
+    committed = arguments.directory
+    if arguments.check:
+        scratch = tempfile.TemporaryDirectory()
+        arguments.directory = pathlib.Path(scratch.name)
 
     selected = [function for function in CASES
                 if not arguments.names or function.__name__[len("case_"):] in arguments.names]
@@ -476,6 +483,12 @@ def main():
         print("no case matches")
         return 1
     good = all([build(function(), arguments.directory) for function in selected])
+    if arguments.check:
+        for written in sorted(arguments.directory.iterdir()):
+            kept = committed / written.name
+            if not kept.exists() or kept.read_bytes() != written.read_bytes():
+                print(f"{kept} differs from what the model writes now")
+                good = False
     return 0 if good else 1
 
 
