@@ -698,23 +698,24 @@ every wire runs straight. From west to east the pins come in this order:
      - ``s_axis_tdata[0]`` to ``s_axis_tdata[255]``
      - bit i at position i
    * - 256 to 258
-     - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-     - controls after the data
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - stream in controls after its data
    * - 259 to 260
-     - ``clk``, ``rst_n``
+     - ``rst_n``, ``clk``
      - between the streams
-   * - 261 to 516
+   * - 261 to 263
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - stream out controls ahead of its data
+   * - 264 to 519
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[255]``
-     - bit i at position 261 + i
-   * - 517 to 519
-     - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-     - controls after the data
+     - bit i at position 264 + i
 
-The through-bus enters on the west edge and leaves on the east edge. On both edges the pins run
-from north to south as data bit 0 to bit 511 and then valid, and bit i of ``point_out_data`` sits
-at the height of bit i of ``point_in_data``. ``fab_clk`` and ``fab_rst_n`` follow on the west
-edge, south of ``point_in_valid``. The scan and test pins are on the south edge, in an order that
-the floorplan sets.
+The through-bus enters on the west edge and leaves on the east edge, in two halves. Bits 0 to
+255 run from north to south beside the north macro row, with the valid pin north of them, and
+bits 256 to 511 run from north to south beside the south macro row. Bit i of
+``point_out_data`` sits at the height of bit i of ``point_in_data``. ``fab_clk`` and
+``fab_rst_n`` are on the west edge between the two halves. The scan and test pins are on the
+south edge, in an order that the floorplan sets.
 
 Throughput
 ----------

@@ -3,9 +3,8 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/torun_ntt/base/1_2_yosys.v"
-def = "build/flow/results/asap7/torun_ntt/base/6_final.def"
-gds = "build/flow/results/asap7/torun_ntt/base/6_final.gds"
+synth = "build/flow/synth/torun_ntt.v"
+def = "build/flow/results/asap7/torun_ntt/base/3_place.def"
 
 [[mode]]
 name = "func"
@@ -18,6 +17,42 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the core and fabric parts of the one scan chain that joins the two clocks"
+
+# PORT ENVIRONMENT
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "point_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.300]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

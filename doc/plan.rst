@@ -1,0 +1,220 @@
+TORUN-NTT implementation plan
+=============================
+
+TORUN-NTT computes the Groth16 quotient H of one proof over the BN254 scalar field. It is one
+flat ASAP7 block, ``torun_ntt``, closed at 741 ps at the slow corner (SS, 0.63 V, 100 C), with
+about 80,000 placed cells and 20 ``fakeram7_256x256`` macros. The chip carries 48 copies. The
+ports, packets and every outcome seen at the ports are specified in *TORUN-NTT interface*. This
+note gives the architecture, the floorplan and the clocking, and derives the main sizes and
+margins.
+
+Job
+---
+
+A job of n = 2^k points (k = 6 to 10) runs these passes in place on the banks:
+
+#. Three inverse transforms, decimation in frequency, natural order in and bit-reversed order
+   out, with inverse twiddles and no 1/n scaling.
+#. Coset scaling. The coefficient at bit-reversed address a is multiplied by K[bitrev(a)], where
+   K[j] = g^j / n folds in the 1/n.
+#. Three forward transforms onto the coset, decimation in time, bit-reversed order in and
+   natural order out.
+#. Pointwise, A[i] = (A[i] B[i] - C[i]) Z, where Z is the inverse vanishing constant from the
+   job packet.
+#. Unload of A, which now holds H, in natural order.
+
+A job needs 3 n log2 n + 5 n products, which is 1,472 at n = 64. The only multiplier delivers
+one product every 256/D cycles (a slot), so the bound of 1,472 x 256/D + 6,000 cycles for a
+64-point job leaves 6,000 cycles for loading, unloading and every pipeline drain. At D = 16 the
+bound is 29,552 cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Stream in
+     - ``stream_in``
+     - AXI4-Stream slave, packet parser, job registers and load checks
+   * - Stream out
+     - ``stream_out``
+     - AXI4-Stream master with a four-word buffer, status words
+   * - Bank array
+     - ``bank_array``
+     - 20 SRAM wrappers, address and data multiplexers, read registers
+   * - Pass scheduler
+     - ``pass_scheduler``
+     - Passes, stages, addresses, fixed-latency write-back, unload
+   * - Montgomery multiplier
+     - ``mont_mul``
+     - Digit-serial product, one every 256/D cycles
+   * - Butterfly unit
+     - ``butterfly``
+     - Modular add, subtract and correction
+   * - Through-bus
+     - ``point_pipe``
+     - Two fabric-clock register stages
+   * - Wrappers
+     - ``sram_256x256``, ``clock_gate``, ``reset_sync``
+     - Macro, ICG cell and reset synchronizer
+
+``torun_pkg`` holds the digit width ``DIGIT_BITS``, the modulus, the packet constants, the
+multiplier latency and every schedule offset.
+
+Montgomery multiplier
+---------------------
+
+The multiplier works in radix 2^D with 256/D steps a product. Because r = 1 (mod 2^28), the
+Montgomery constant -r^-1 mod 2^D is 2^D - 1 for every D up to 28, and the quotient digit is
+the negated low digit of t = acc + X y_i, with no multiplication. With r - 1 = 2^28 m, adding
+q r cancels the low digit exactly, so a step is
+
+   acc' = (t >> D) + [t mod 2^D != 0] + q m 2^(28-D).
+
+- Stage P forms X y_i from the multiplicand register and the digit register and compresses it
+  to carry-save form.
+- A D x D low-half multiplier registers the low digit of X y_(i+1) one step ahead, so the
+  quotient look-ahead starts from registers only.
+- Stage A adds the partial product, the accumulator and q m in carry-save form. The accumulator
+  never leaves carry-save form inside a product.
+- The quotient and stage A are the two one-cycle loops of the block. Extra stages do not shorten
+  them.
+- After the last step, one stage forms S + C and S + C - r in parallel and selects on the borrow.
+  Inputs below r and 4r < R keep the raw result below 2r, so the result is fully reduced.
+- The digit and quotient registers are copied so that no copy drives more than 48 loads. The
+  copies are explicit registers in the RTL and are kept through synthesis.
+
+Schedule
+--------
+
+The scheduler has no scoreboard. It issues one product a slot and writes results back at fixed
+offsets from the issue cycle. Every offset is derived in ``torun_pkg`` from the butterfly latency
+``BFLY_LATENCY`` and the slot length.
+
+- Forward butterfly (u, v) to (u + w v, u - w v). The operands v and w are read at issue, and u
+  is read late, when w v is due, so no 256-bit delay line is needed.
+- Inverse butterfly (u, v) to (u + v, (u - v) w). The sum is written early and the product
+  later.
+- All accesses of one single-port macro fall on distinct phases of the slot. An elaboration-time
+  check proves this for every pass at D = 16 and D = 8, and a run-time assertion allows one
+  access per macro per cycle.
+- A transform stage starts after the last write of the stage before.
+
+The butterfly latency must not exceed 3 x 256/D + 12 cycles, which is 60 at D = 16.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macros
+     - Contents
+     - Address of entry i
+   * - A, B, C
+     - 4 each
+     - Evaluations, coefficients, and H over A
+     - macro i[9:8], row i[7:0]
+   * - Forward twiddles
+     - 2
+     - w^i for i < 512, w of order 1,024
+     - macro i[8], row i[7:0]
+   * - Inverse twiddles
+     - 2
+     - w^-i for i < 512
+     - macro i[8], row i[7:0]
+   * - Coset
+     - 4
+     - g^j / n for j < n
+     - macro j[9:8], row j[7:0]
+
+A transform of size n reads the twiddle table at a stride of 1,024/n. The kit's behavioural model
+of the macro ORs a write into the old word, so the project's simulations use a model of its own
+with a plain write.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Registers
+   * - ``clk``
+     - 741 ps
+     - 4 ns
+     - everything but the through-bus
+   * - ``fab_clk``
+     - 1,000 ps
+     - 4 ns
+     - the two through-bus stages
+
+No signal crosses between the two clocks in function mode, and the constraints declare them
+asynchronous there. In shift mode one test clock source drives both clock ports, so the shift
+constraints time the two clocks as synchronous and any lockup path between them is timed at both
+corners.
+
+Each reset pin enters a two-flop ``reset_sync`` in its own domain, which asserts and releases its
+output on clock edges. All other registers take a synchronous reset from that output, because no
+ASAP7 scan flop has an asynchronous reset. Only control registers are reset. The handshake
+outputs ``s_axis_tready``, ``m_axis_tvalid`` and ``point_out_valid`` are gated by the
+synchronizer output register, so they change only on a clock edge. ``clock_gate`` enables its
+clock while its reset is asserted, so a gated register is reset even when its own enable is low.
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1,
+``test_mode`` = 1, both clocks at 250 MHz). ``test_mode`` holds the synchronized resets released.
+
+DFT and clock gating
+--------------------
+
+There are sixteen scan chains with lengths within 10% of one another. Chains stay inside one clock
+domain where the flop counts allow it, the fabric's flops forming two chains and the core's
+fourteen. Flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after
+global placement, both as scripted stages. ``SDFH`` has only an inverted output, so each chain
+inverts and the shift simulation expects it. The ``reset_sync`` flops stay off the chains.
+
+Clock gates are ICG cells behind ``clock_gate``, with the test enable tied to ``scan_en``, on
+every register group with an enable: operand and digit registers, bank read registers, stream
+buffers and the through-bus data stages.
+
+Stage budget at 741 ps
+----------------------
+
+After the scan swap every register is an ``SDFH`` cell. At SS its clock-to-output and setup take
+about 140 ps in RVT, 106 ps in LVT and 84 ps in SLVT. With 25 ps of uncertainty and 5% OCV
+(37 ps), a stage has
+
+   741 - 25 - 37 - 140 = 539 ps
+
+of logic and wire in RVT, and about 595 ps in SLVT. The quotient loop must also reach its copies
+across the array. Every arithmetic stage (P, A, quotient, conversion and correction, butterfly
+add and subtract) is built to about 500 ps of logic at SS, so their worst slacks can lie within
+50 ps of one another. A 256-bit prefix adder takes about 400 ps, so a stage holds one adder with
+its correction select and never half of one.
+
+Port budgets count from the mean clock arrival at the registers, so insertion delay cancels. The
+port registers of each clock must lie within 5% of its period or 30 ps of that mean.
+
+Floorplan
+---------
+
+The 20 macros take 20 x 33.25 x 84 = 55,860 um2. With the plan's estimate of 10,000 um2 of
+standard cells, a starting utilization of 62% gives a core of
+
+   (10,000 + 55,860) / 0.62 = 106,200 um2, or 376 x 283 um at 4:3.
+
+The outline is fixed at RTL freeze from the synthesized area.
+
+Power and IR drop
+-----------------
+
+Rails run on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9, whose straps are the block's
+supply pins. Static drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail, with
+4 mW for each macro.

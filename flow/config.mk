@@ -1,0 +1,60 @@
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = torun_ntt
+export DESIGN_NICKNAME = torun_ntt
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/torun_pkg.sv $(filter-out %/torun_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# LIBRARIES
+# LVT comes first, so the clock tree, hold and tie cells are LVT. Timing is repaired at the
+# slow corner and checked for hold at the fast one.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Plain flops with Q, falling-edge flops, latches and flops with asynchronous pins have no
+# scan twin. The scan flops stay free, so that repair can size them and change their
+# threshold. The platform sets this list after the design, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# FLOORPLAN
+# The core is sized from the synthesized area at 62% and drawn at 4:3, long west to east.
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.75
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+
+# Rows are cut 1 um beside a macro and 2 um above and below it.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# The placer weights nets by slack but keeps none of its own buffering, which strung the
+# 256 loads of each bank's read select into a chain of 35 to 70 buffers. The repair steps after
+# placement build those trees on the final places.
+export GPL_KEEP_OVERFLOW = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Setup is repaired once the scan chains are in and the cells are placed.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,241 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set chain_count 16
+set max_ratio 1.10
+set bin_height [expr {10 * $dbu}]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its clock pin reaches back to, through clock gates,
+# buffers and inverters.
+proc ::driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc ::clock_root {net} {
+    global clock_roots
+    set name [$net getName]
+    if {[info exists clock_roots($name)]} {
+        return $clock_roots($name)
+    }
+    set root ""
+    set driver [::driver_of $net]
+    if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+            set root [$bterm getName]
+        }
+    } else {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set root [::clock_root [[$inst findITerm CLK] getNet]]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set root [::clock_root [[$inst findITerm A] getNet]]
+        }
+    }
+    set clock_roots($name) $root
+    return $root
+}
+
+set domains [dict create clk {} fab_clk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [::clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $root]} {
+        error "scan stitch: [$inst getName] is clocked from '$root', which is neither clk nor fab_clk"
+    }
+    dict lappend domains $root $inst
+}
+set core_count [llength [dict get $domains clk]]
+set fabric_count [llength [dict get $domains fab_clk]]
+set total [expr {$core_count + $fabric_count}]
+
+# ORDER BY LOCATION
+# Each domain is walked in rows of 10 um, west to east and back, so neighbours on a chain are
+# neighbours on the die.
+proc ::serpentine {insts bin_height} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $bin_height}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along [$inst getName] $inst]
+    }
+    set keyed [lsort -integer -index 1 [lsort -index 2 $keyed]]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed { lindex $entry 3 }]
+}
+
+proc ::split_even {insts parts} {
+    set chains {}
+    set count [llength $insts]
+    set start 0
+    for {set part 0} {$part < $parts} {incr part} {
+        set end [expr {($part + 1) * $count / $parts}]
+        lappend chains [lrange $insts $start [expr {$end - 1}]]
+        set start $end
+    }
+    return $chains
+}
+
+set core_order [::serpentine [dict get $domains clk] $bin_height]
+set fabric_order [::serpentine [dict get $domains fab_clk] $bin_height]
+
+# CHAIN PLAN
+# Chains stay inside one domain where some split of the sixteen keeps the lengths within 10%.
+# Otherwise every chain gets an equal share and one chain joins the core's last flops to the
+# fabric's first through a lockup latch.
+set best {}
+for {set fabric_chains 1} {$fabric_chains < $chain_count} {incr fabric_chains} {
+    set core_chains [expr {$chain_count - $fabric_chains}]
+    set longest [expr {max(ceil(double($core_count) / $core_chains), ceil(double($fabric_count) / $fabric_chains))}]
+    set shortest [expr {min(floor(double($core_count) / $core_chains), floor(double($fabric_count) / $fabric_chains))}]
+    set ratio [expr {$longest / max($shortest, 1.0)}]
+    if {$best eq "" || $ratio < [lindex $best 1]} {
+        set best [list $fabric_chains $ratio]
+    }
+}
+lassign $best fabric_chains ratio
+set mixed -1
+if {$ratio <= $max_ratio} {
+    set core_chains [expr {$chain_count - $fabric_chains}]
+    set chains [concat [::split_even $core_order $core_chains] [::split_even $fabric_order $fabric_chains]]
+} else {
+    set share [expr {double($total) / $chain_count}]
+    set fabric_chains [expr {int(floor($fabric_count / $share))}]
+    set core_chains [expr {$chain_count - $fabric_chains - 1}]
+    set fabric_whole [expr {int(round($fabric_chains * $share))}]
+    set fabric_rest [lrange $fabric_order 0 [expr {$fabric_count - $fabric_whole - 1}]]
+    set core_whole [expr {int(round($core_chains * $share))}]
+    set chains [concat [::split_even [lrange $core_order 0 [expr {$core_whole - 1}]] $core_chains] \
+        [list [concat [lrange $core_order $core_whole end] $fabric_rest]] \
+        [::split_even [lrange $fabric_order [llength $fabric_rest] end] $fabric_chains]]
+    set mixed $core_chains
+}
+
+# STITCH
+# SDFH has only QN, so each link inverts the shifted data.
+proc ::port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    return [$bterm getNet]
+}
+
+proc ::output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc ::place_near {inst other} {
+    lassign [$other getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [lindex $chains $chain]
+    lappend lengths [llength $flops]
+
+    # Scan in: after the port buffer, if the flow put one there
+    set in_net [::port_net "scan_in\[$chain\]"]
+    foreach iterm [$in_net getITerms] {
+        set load [$iterm getInst]
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+            set in_net [[$load findITerm Y] getNet]
+        }
+    }
+    set previous $in_net
+    set previous_flop ""
+    foreach flop $flops {
+        if {$previous_flop ne "" && [::clock_root [[$previous_flop findITerm CLK] getNet]] ne [::clock_root [[$flop findITerm CLK] getNet]]} {
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$latch findITerm Q] connect $previous
+            ::place_near $latch $previous_flop
+        }
+        [$flop findITerm SI] connect $previous
+        set previous [::output_net $flop QN]
+        set previous_flop $flop
+    }
+
+    # Scan out: the constant that the RTL drives gives way to the last flop. Synthesis may
+    # share one tie cell among the port buffers of all scan outputs, or among the ports.
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$out_port getNet]
+    set driver [::driver_of $out_net]
+    if {$driver eq "NULL"} {
+        error "scan stitch: scan_out\[$chain\] has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]] && [llength [$out_net getBTerms]] == 1} {
+        set buffer [$driver getInst]
+        set source [::driver_of [[$buffer findITerm A] getNet]]
+        [$buffer findITerm A] disconnect
+    } else {
+        set source $driver
+        set own_net [odb::dbNet_create $block "scan_out_$chain"]
+        $out_port connect $own_net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm Y] connect $own_net
+    }
+    if {$source eq "NULL" || ![string match TIELO* [[[$source getInst] getMaster] getName]]} {
+        set found [expr {$source eq "NULL" ? "nothing" : "[[$source getInst] getName] ([[[$source getInst] getMaster] getName])"}]
+        error "scan stitch: scan_out\[$chain\] is driven by $found, not by a tie cell"
+    }
+    [$buffer findITerm A] connect $previous
+    ::place_near $buffer $previous_flop
+}
+
+# Tie cells that no scan output reads any more
+foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm L] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# REPORT
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "flops: $core_count on clk, $fabric_count on fab_clk"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [lindex $chains $chain]
+    set first [::clock_root [[[lindex $flops 0] findITerm CLK] getNet]]
+    set last [::clock_root [[[lindex $flops end] findITerm CLK] getNet]]
+    puts $report [format "chain %2d  %5d flops  %s to %s%s" $chain [llength $flops] $first $last \
+        [expr {$chain == $mixed ? "  through scan_lockup_$chain" : ""}]]
+}
+puts $report [format "lengths %d to %d, ratio %.3f" $shortest $longest [expr {double($longest) / $shortest}]]
+close $report
+if {$longest > $max_ratio * $shortest} {
+    error "scan stitch: chain lengths $shortest to $longest are not within 10%"
+}
+puts [format "scan stitch: %d chains of %d to %d flops%s" $chain_count $shortest $longest \
+    [expr {$mixed >= 0 ? ", chain $mixed joins the domains through a lockup latch" : ", each in one domain"}]]
