@@ -1,0 +1,64 @@
+# TOOLS
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+FLOW_CORES ?= 8
+FLOW_WORK ?= $(CURDIR)/build/flow
+SYNTH_DIR ?= $(FLOW_WORK)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/torun_ntt.v
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/torun_ntt/base
+
+# SYNTHESIS
+# The slow-corner netlist that the layout flow starts from
+$(SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	NUM_CORES=$(FLOW_CORES) $(SYNTHESIS) tools/synth.tcl torun_ntt $(SYNTH_DIR) constraints/func.sdc \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# The flow takes the netlist as it stands, so make is told that the files of its own
+# synthesis step are up to date.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The layout follows the netlist's content, not the RTL's dates: an RTL edit takes effect
+# at the next explicit synthesis, so work on the RTL never restarts a layout in progress.
+STAMPS := $(FLOW_WORK)/stamps
+.PHONY: FORCE
+$(STAMPS)/netlist.sum: FORCE
+	@test -f $(SYNTH_NETLIST) || $(MAKE) --no-print-directory synth
+	@mkdir -p $(STAMPS)
+	@sha256sum $(SYNTH_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# A new netlist starts the layout afresh.
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum constraints/func.sdc $(wildcard flow/*)
+	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/logs/asap7/torun_ntt $(FLOW_WORK)/reports/asap7/torun_ntt $(FLOW_WORK)/objects/asap7/torun_ntt
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The placed design is the one after setup repair, 3_6_place_repair_timing. It replaces
+# 3_place.odb, so that the clock tree starts from it.
+.PHONY: floorplan place
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+	LAYOUT_STAGE=$(FLOW_RESULTS)/2_floorplan $(LAYOUT) -exit flow/write_def.tcl
+
+place: floorplan
+	$(FLOW) place 3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	LAYOUT_STAGE=$(FLOW_RESULTS)/3_place $(LAYOUT) -exit flow/write_def.tcl
+	LAYOUT_STAGE=$(FLOW_RESULTS)/3_place $(LAYOUT) -exit flow/report_timing.tcl \
+	    > $(FLOW_WORK)/reports/asap7/torun_ntt/base/3_place_timing.txt
+
+.PHONY: check_floorplan
+check_floorplan:
+	CHECK_LAYOUT=$(FLOW_RESULTS)/3_place.odb SYNTH_RESULTS=$(SYNTH_DIR)/results.txt $(LAYOUT) -exit flow/check_floorplan.tcl
