@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run that decided something. Figures are the run's own reports at the slow
+corner (SS, 0.63 V, 100 C) unless a column says otherwise. Placement timing uses ideal clocks
+with scan flops, clock gates, 5% derates and 25 ps of setup uncertainty in. The SRAM figures
+rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Trial synthesis, D = 16
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 5,390
+     - :doc:`trial_synthesis`
+   * - Turned macros
+     - floorplan, router pin access
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - no pin access
+     - n/a
+     - :doc:`floorplan_orientation`
+   * - First placement
+     - placement (3_6)
+     - clk +5.2, fab_clk +80.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,390 before repair
+     - :doc:`first_placement`

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Runs the project's own tests and prints one closing line of counts."""
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "test")
+
+
+def simulator_command(files, top, params=(), plusargs=()):
+    template = os.environ.get("SIM_RUN")
+    param_form = os.environ.get("SIM_PARAM")
+    if not template or not param_form:
+        raise RuntimeError("SIM_RUN and SIM_PARAM must be set (make test sets them)")
+    param_words = " ".join(param_form.format(name=name, value=value) for name, value in params)
+    text = template.format(files=files, top=top, params=param_words,
+                           plusargs=" ".join(plusargs))
+    return shlex.split(text)
+
+
+def python_command(*words):
+    return [os.environ.get("PYTHON", sys.executable), *words]
+
+
+# TEST LIST
+# Each entry: name, command, the line that must end its output (None: exit code alone),
+# and whether the command must fail. A test meant to fail shows that its check can catch.
+def test_list(selection):
+    lists = "tests/lists"
+    vectors = "+vectors=tests/cases/mont_mul/vectors.hex"
+    tests = [
+        ("model_self_test", python_command("model/torun_model.py", "--self-test"), None, False),
+        ("vectors_current", python_command("tests/cases/make_cases.py", "--check"), None, False),
+        ("wrappers", simulator_command(f"{lists}/wrappers.f", "wrappers_tb"), "BENCH PASS", False),
+        ("stream_in", simulator_command(f"{lists}/stream_in.f", "stream_in_tb"), "BENCH PASS", False),
+        ("stream_out", simulator_command(f"{lists}/stream_out.f", "stream_out_tb"), "BENCH PASS", False),
+        ("point_pipe", simulator_command(f"{lists}/point_pipe.f", "point_pipe_tb"), "BENCH PASS", False),
+        ("mont_mul_d16", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",
+                                           [("DIGIT_BITS", 16)], [vectors]), "BENCH PASS", False),
+        ("mont_mul_d8", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",
+                                          [("DIGIT_BITS", 8)], [vectors]), "BENCH PASS", False),
+    ]
+    if selection:
+        tests = [test for test in tests if test[0] in selection]
+    return tests
+
+
+def run_one(name, command, closing, must_fail, timeout):
+    log_path = os.path.join(BUILD, f"{name}.log")
+    start = time.time()
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as error:
+        output = (error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
+        output += f"\ntimed out after {timeout} s\n"
+        code = None
+    except FileNotFoundError as error:
+        output = f"cannot run: {error}\n"
+        code = None
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n" + output)
+
+    if code is None:
+        return False, f"did not finish ({log_path})"
+    lines = [line.strip() for line in output.splitlines() if line.strip()]
+    bench_lines = [line for line in lines if line.startswith("BENCH ")]
+    if must_fail:
+        if code == 0:
+            return False, "passed, but must fail"
+        return True, f"failed as it must ({time.time() - start:.0f} s)"
+    if code != 0:
+        return False, f"exit code {code} ({log_path})"
+    if closing is not None:
+        if any(line.startswith("BENCH FAIL") for line in bench_lines):
+            return False, f"BENCH FAIL ({log_path})"
+        if not bench_lines or not bench_lines[-1].startswith(closing):
+            return False, f"no closing '{closing}' line ({log_path})"
+    return True, f"{time.time() - start:.0f} s"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--timeout", type=int, default=1800)
+    arguments = parser.parse_args()
+
+    os.makedirs(BUILD, exist_ok=True)
+    passed = 0
+    failed = 0
+    for name, command, closing, must_fail in test_list(arguments.names):
+        ok, note = run_one(name, command, closing, must_fail, arguments.timeout)
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {note}", flush=True)
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+    if passed + failed == 0:
+        print("no test selected")
+        return 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
