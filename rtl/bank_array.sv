@@ -16,7 +16,7 @@ module bank_array
   input  logic [2:0]      poly_access,
   input  logic [2:0]      poly_write,
   input  logic [2:0][9:0] poly_index,
-  input  logic [1:0]      write_source,
+  input  logic [SELECT_COPIES-1:0][1:0] write_source,
 
   // table requests
   input  logic            twiddle_read,
@@ -40,19 +40,27 @@ module bank_array
 
   // POLYNOMIAL BANKS
   // The schedule never writes two banks in one cycle, so they share one write bus.
+  // The bus carries the load data whenever the scheduler selects no source. Loads
+  // come only between jobs, so load_valid itself need not reach the 256 columns.
   logic [2:0][255:0] poly_read;
   logic [255:0]      poly_data;
 
-  always_comb begin
-    if (load_valid) begin
-      poly_data = load_data;
-    end else begin
-      case (write_source)
-        SOURCE_SUM: poly_data = sum;
-        SOURCE_DIFF: poly_data = diff;
-        default: poly_data = product;
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_write_group
+    localparam int LOW = copy * SELECT_COLUMNS;
+    localparam int WIDTH = select_width(copy);
+
+    logic [WIDTH-1:0] group_data;
+
+    always_comb begin
+      case (write_source[copy])
+        SOURCE_SUM: group_data = sum[LOW +: WIDTH];
+        SOURCE_DIFF: group_data = diff[LOW +: WIDTH];
+        SOURCE_PRODUCT: group_data = product[LOW +: WIDTH];
+        default: group_data = load_data[LOW +: WIDTH];
       endcase
     end
+
+    assign poly_data[LOW +: WIDTH] = group_data;
   end
 
   for (genvar p = 0; p < 3; p++) begin : g_poly
@@ -64,8 +72,9 @@ module bank_array
     logic [9:0]   bank_index;
     logic [3:0][255:0] macro_read;
     logic         read_pending;
-    logic [1:0]   read_macro;
+    (* keep *) logic [1:0] read_macro_copy [SELECT_COPIES];
     logic         read_clk;
+    logic [255:0] read_next;
     logic [255:0] read_register;
 
     assign load_here = load_valid && load_target == TARGET;
@@ -94,7 +103,16 @@ module bank_array
     end
 
     always_ff @(posedge clk) begin
-      read_macro <= bank_index[9:8];
+      for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+        read_macro_copy[copy] <= bank_index[9:8];
+      end
+    end
+
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_read_group
+      localparam int LOW = copy * SELECT_COLUMNS;
+      localparam int WIDTH = select_width(copy);
+
+      assign read_next[LOW +: WIDTH] = macro_read[read_macro_copy[copy]][LOW +: WIDTH];
     end
 
     clock_gate u_cg_read (
@@ -106,7 +124,7 @@ module bank_array
     );
 
     always_ff @(posedge read_clk) begin
-      read_register <= macro_read[read_macro];
+      read_register <= read_next;
     end
 
     assign poly_read[p] = read_register;
@@ -120,8 +138,9 @@ module bank_array
   // Macros 0 and 1 hold w^i, 2 and 3 hold w^-i, and bit 8 of i picks the macro.
   logic [3:0][255:0] twiddle_macro_read;
   logic        twiddle_pending;
-  logic [1:0]  twiddle_macro;
+  (* keep *) logic [1:0] twiddle_macro_copy [SELECT_COPIES];
   logic        twiddle_clk;
+  logic [255:0] twiddle_next;
   logic [255:0] twiddle_register;
 
   for (genvar t = 0; t < 4; t++) begin : g_twiddle
@@ -153,7 +172,16 @@ module bank_array
   end
 
   always_ff @(posedge clk) begin
-    twiddle_macro <= {twiddle_inverse, twiddle_index[8]};
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      twiddle_macro_copy[copy] <= {twiddle_inverse, twiddle_index[8]};
+    end
+  end
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_twiddle_group
+    localparam int LOW = copy * SELECT_COLUMNS;
+    localparam int WIDTH = select_width(copy);
+
+    assign twiddle_next[LOW +: WIDTH] = twiddle_macro_read[twiddle_macro_copy[copy]][LOW +: WIDTH];
   end
 
   clock_gate u_cg_read_twiddle (
@@ -165,7 +193,7 @@ module bank_array
   );
 
   always_ff @(posedge twiddle_clk) begin
-    twiddle_register <= twiddle_macro_read[twiddle_macro];
+    twiddle_register <= twiddle_next;
   end
 
   assign read_twiddle = twiddle_register;
@@ -173,8 +201,9 @@ module bank_array
   // COSET TABLE
   logic [3:0][255:0] coset_macro_read;
   logic        coset_pending;
-  logic [1:0]  coset_macro;
+  (* keep *) logic [1:0] coset_macro_copy [SELECT_COPIES];
   logic        coset_clk;
+  logic [255:0] coset_next;
   logic [255:0] coset_register;
   logic        coset_load;
   logic [9:0]  coset_address;
@@ -202,7 +231,16 @@ module bank_array
   end
 
   always_ff @(posedge clk) begin
-    coset_macro <= coset_index[9:8];
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      coset_macro_copy[copy] <= coset_index[9:8];
+    end
+  end
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_coset_group
+    localparam int LOW = copy * SELECT_COLUMNS;
+    localparam int WIDTH = select_width(copy);
+
+    assign coset_next[LOW +: WIDTH] = coset_macro_read[coset_macro_copy[copy]][LOW +: WIDTH];
   end
 
   clock_gate u_cg_read_coset (
@@ -214,7 +252,7 @@ module bank_array
   );
 
   always_ff @(posedge coset_clk) begin
-    coset_register <= coset_macro_read[coset_macro];
+    coset_register <= coset_next;
   end
 
   assign read_coset = coset_register;

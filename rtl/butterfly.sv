@@ -18,15 +18,15 @@ module butterfly
 
   // controls
   input  logic         x_load,
-  input  logic [1:0]   x_select,
+  input  logic [SELECT_COPIES-1:0][1:0] x_select,
   input  logic         y_load,
-  input  logic [1:0]   y_select,
+  input  logic [SELECT_COPIES-1:0][1:0] y_select,
   input  logic         a_load,
-  input  logic [1:0]   a_select,
+  input  logic [SELECT_COPIES-1:0][1:0] a_select,
   input  logic         b_load,
-  input  logic [1:0]   b_select,
+  input  logic [SELECT_COPIES-1:0][1:0] b_select,
   input  logic         add_run,
-  input  logic         out_header,
+  input  logic [SELECT_COPIES-1:0] out_header,
 
   // results
   output logic [255:0] operand_x,
@@ -37,45 +37,61 @@ module butterfly
 );
 
   // OPERAND MUXES
+  // Every column group takes its own copy of each select.
   logic [255:0] x_next;
   logic [255:0] y_next;
   logic [255:0] a_next;
   logic [255:0] b_next;
 
-  always_comb begin
-    case (x_select)
-      OPERAND_A: x_next = read_a;
-      OPERAND_B: x_next = read_b;
-      OPERAND_C: x_next = read_c;
-      default: x_next = diff;
-    endcase
-  end
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_operand_group
+    localparam int LOW = copy * SELECT_COLUMNS;
+    localparam int WIDTH = select_width(copy);
 
-  always_comb begin
-    case (y_select)
-      OPERAND_TWIDDLE: y_next = read_twiddle;
-      OPERAND_COSET: y_next = read_coset;
-      OPERAND_Y_B: y_next = read_b;
-      default: y_next = job_z;
-    endcase
-  end
+    logic [WIDTH-1:0] x_group;
+    logic [WIDTH-1:0] y_group;
+    logic [WIDTH-1:0] a_group;
+    logic [WIDTH-1:0] b_group;
 
-  always_comb begin
-    case (a_select)
-      OPERAND_A: a_next = read_a;
-      OPERAND_B: a_next = read_b;
-      OPERAND_C: a_next = read_c;
-      default: a_next = product;
-    endcase
-  end
+    always_comb begin
+      case (x_select[copy])
+        OPERAND_A: x_group = read_a[LOW +: WIDTH];
+        OPERAND_B: x_group = read_b[LOW +: WIDTH];
+        OPERAND_C: x_group = read_c[LOW +: WIDTH];
+        default: x_group = diff[LOW +: WIDTH];
+      endcase
+    end
 
-  always_comb begin
-    case (b_select)
-      OPERAND_A: b_next = read_a;
-      OPERAND_B: b_next = read_b;
-      OPERAND_C: b_next = read_c;
-      default: b_next = product;
-    endcase
+    always_comb begin
+      case (y_select[copy])
+        OPERAND_TWIDDLE: y_group = read_twiddle[LOW +: WIDTH];
+        OPERAND_COSET: y_group = read_coset[LOW +: WIDTH];
+        OPERAND_Y_B: y_group = read_b[LOW +: WIDTH];
+        default: y_group = job_z[LOW +: WIDTH];
+      endcase
+    end
+
+    always_comb begin
+      case (a_select[copy])
+        OPERAND_A: a_group = read_a[LOW +: WIDTH];
+        OPERAND_B: a_group = read_b[LOW +: WIDTH];
+        OPERAND_C: a_group = read_c[LOW +: WIDTH];
+        default: a_group = product[LOW +: WIDTH];
+      endcase
+    end
+
+    always_comb begin
+      case (b_select[copy])
+        OPERAND_A: b_group = read_a[LOW +: WIDTH];
+        OPERAND_B: b_group = read_b[LOW +: WIDTH];
+        OPERAND_C: b_group = read_c[LOW +: WIDTH];
+        default: b_group = product[LOW +: WIDTH];
+      endcase
+    end
+
+    assign x_next[LOW +: WIDTH] = x_group;
+    assign y_next[LOW +: WIDTH] = y_group;
+    assign a_next[LOW +: WIDTH] = a_group;
+    assign b_next[LOW +: WIDTH] = b_group;
   end
 
   // OPERAND REGISTERS
@@ -87,6 +103,8 @@ module butterfly
   logic [255:0] y_register;
   logic [255:0] a_register;
   logic [255:0] b_register;
+  logic [255:0] b_raised_next;
+  logic [255:0] b_raised_register;   // r - b, loaded with b
 
   clock_gate u_cg_operand_x (
     .clk       (clk),
@@ -132,8 +150,13 @@ module butterfly
     a_register <= a_next;
   end
 
+  // The difference stage would otherwise add three terms, so r - b is formed
+  // here, in the cycle that loads b, and the stage adds a to it.
+  assign b_raised_next = MODULUS - b_next;
+
   always_ff @(posedge b_clk) begin
     b_register <= b_next;
+    b_raised_register <= b_raised_next;
   end
 
   assign operand_x = x_register;
@@ -141,8 +164,8 @@ module butterfly
 
   // ADD AND SUBTRACT
   // Each result forms the plain and the corrected value side by side and
-  // picks one on the sign of the corrected value, so a stage holds one carry
-  // chain. Inputs are below r, so a + b stays below 2^255.
+  // picks one on a sign, so a stage holds one carry chain. Inputs are below
+  // r, so a + b and a + (r - b) stay below 2^255.
   logic [255:0] sum_plain;
   logic [256:0] sum_reduced;
   logic [256:0] diff_plain;
@@ -153,7 +176,7 @@ module butterfly
   assign sum_plain = a_register + b_register;
   assign sum_reduced = {1'b0, a_register} + {1'b0, b_register} - {1'b0, MODULUS};
   assign diff_plain = {1'b0, a_register} - {1'b0, b_register};
-  assign diff_raised = a_register - b_register + MODULUS;
+  assign diff_raised = a_register + b_raised_register;
   assign sum_next = sum_reduced[256] ? sum_plain : sum_reduced[255:0];
   assign diff_next = diff_plain[256] ? diff_raised : diff_plain[255:0];
 
@@ -184,6 +207,12 @@ module butterfly
   logic [255:0] header_word;
 
   assign header_word = {1'b1, 247'd0, job_log_n, TYPE_H};
-  assign out_data = out_header ? header_word : x_register;
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_out_group
+    localparam int LOW = copy * SELECT_COLUMNS;
+    localparam int WIDTH = select_width(copy);
+
+    assign out_data[LOW +: WIDTH] = out_header[copy] ? header_word[LOW +: WIDTH] : x_register[LOW +: WIDTH];
+  end
 
 endmodule

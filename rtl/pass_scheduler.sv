@@ -13,7 +13,7 @@ module pass_scheduler
   output logic [2:0]      poly_access,
   output logic [2:0]      poly_write,
   output logic [2:0][9:0] poly_index,
-  output logic [1:0]      write_source,
+  output logic [SELECT_COPIES-1:0][1:0] write_source,
 
   // tables
   output logic            twiddle_read,
@@ -24,20 +24,20 @@ module pass_scheduler
 
   // datapath
   output logic            x_load,
-  output logic [1:0]      x_select,
+  output logic [SELECT_COPIES-1:0][1:0] x_select,
   output logic            y_load,
-  output logic [1:0]      y_select,
+  output logic [SELECT_COPIES-1:0][1:0] y_select,
   output logic            a_load,
-  output logic [1:0]      a_select,
+  output logic [SELECT_COPIES-1:0][1:0] a_select,
   output logic            b_load,
-  output logic [1:0]      b_select,
+  output logic [SELECT_COPIES-1:0][1:0] b_select,
   output logic            add_run,
   output logic            mul_start,
   input  logic            mul_done,     // read by assertions only
 
   // unload
   output logic            out_push,
-  output logic            out_header,
+  output logic [SELECT_COPIES-1:0] out_header,
   output logic            out_last,
   input  logic [2:0]      out_free
 );
@@ -422,16 +422,40 @@ module pass_scheduler
 
   always_ff @(posedge clk) begin
     poly_index <= poly_index_next;
-    write_source <= write_source_next;
     twiddle_inverse <= twiddle_inverse_next;
     twiddle_index <= twiddle_index_next;
     coset_index <= coset_index_next;
-    x_select <= x_select_next;
-    y_select <= y_select_next;
-    a_select <= a_select_next;
-    b_select <= b_select_next;
-    out_header <= unload_header[3];
     out_last <= unload_last[3];
+  end
+
+  // SELECT COPIES
+  // Each select of a 256-bit mux in the banks and the butterfly unit is
+  // registered once for every column group, from the same next value.
+  (* keep *) logic [1:0] write_source_copy [SELECT_COPIES];
+  (* keep *) logic [1:0] x_select_copy [SELECT_COPIES];
+  (* keep *) logic [1:0] y_select_copy [SELECT_COPIES];
+  (* keep *) logic [1:0] a_select_copy [SELECT_COPIES];
+  (* keep *) logic [1:0] b_select_copy [SELECT_COPIES];
+  (* keep *) logic       out_header_copy [SELECT_COPIES];
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      write_source_copy[copy] <= write_source_next;
+      x_select_copy[copy] <= x_select_next;
+      y_select_copy[copy] <= y_select_next;
+      a_select_copy[copy] <= a_select_next;
+      b_select_copy[copy] <= b_select_next;
+      out_header_copy[copy] <= unload_header[3];
+    end
+  end
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select_copy
+    assign write_source[copy] = write_source_copy[copy];
+    assign x_select[copy] = x_select_copy[copy];
+    assign y_select[copy] = y_select_copy[copy];
+    assign a_select[copy] = a_select_copy[copy];
+    assign b_select[copy] = b_select_copy[copy];
+    assign out_header[copy] = out_header_copy[copy];
   end
 
   // SCHEDULE CHECKS
@@ -473,8 +497,8 @@ module pass_scheduler
     end
   end
 
-  assign product_taken = (a_load && a_select == OPERAND_OTHER) || (b_load && b_select == OPERAND_OTHER) ||
-                         (|poly_write && write_source == SOURCE_PRODUCT);
+  assign product_taken = (a_load && a_select[0] == OPERAND_OTHER) || (b_load && b_select[0] == OPERAND_OTHER) ||
+                         (|poly_write && write_source[0] == SOURCE_PRODUCT);
 
   // one access a bank and cycle, and one write bus for all three banks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(poly_write))

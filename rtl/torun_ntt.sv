@@ -104,24 +104,24 @@ module torun_ntt
   logic [2:0]      poly_access;
   logic [2:0]      poly_write;
   logic [2:0][9:0] poly_index;
-  logic [1:0]      write_source;
+  logic [SELECT_COPIES-1:0][1:0] write_source;
   logic            twiddle_read;
   logic            twiddle_inverse;
   logic [8:0]      twiddle_index;
   logic            coset_read;
   logic [9:0]      coset_index;
   logic            x_load;
-  logic [1:0]      x_select;
+  logic [SELECT_COPIES-1:0][1:0] x_select;
   logic            y_load;
-  logic [1:0]      y_select;
+  logic [SELECT_COPIES-1:0][1:0] y_select;
   logic            a_load;
-  logic [1:0]      a_select;
+  logic [SELECT_COPIES-1:0][1:0] a_select;
   logic            b_load;
-  logic [1:0]      b_select;
+  logic [SELECT_COPIES-1:0][1:0] b_select;
   logic            add_run;
   logic            mul_start;
   logic            mul_done;
-  logic            out_header;
+  logic [SELECT_COPIES-1:0] out_header;
 
   pass_scheduler u_scheduler (
     .clk             (clk),

@@ -320,4 +320,13 @@ package torun_pkg;
   localparam logic [1:0] OPERAND_Y_B     = 2'd2;
   localparam logic [1:0] OPERAND_Z       = 2'd3;
 
+  // Copies of every select of a 256-bit mux, one copy a column group of at
+  // most 43 columns, so no copy drives more than 48 loads.
+  localparam int SELECT_COPIES  = 6;
+  localparam int SELECT_COLUMNS = (WORD_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+
+  function automatic int select_width(int copy);
+    return copy == SELECT_COPIES - 1 ? WORD_BITS - copy * SELECT_COLUMNS : SELECT_COLUMNS;
+  endfunction
+
 endpackage
