@@ -140,3 +140,82 @@ Second reading
      - In shift mode one test clock drives both clock ports, and the shift constraints time the
        two clocks as one, lockup paths included.
      - Shift-mode timing at both corners (not run yet).
+
+Changed floorplan
+-----------------
+
+The floorplan changed from five rows of turned macros to two rows of upright macros, because the
+router found no access to a turned macro's pins. The changed plan was read again in the same way,
+against the requirements alone, and these cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The plan derived the core from the synthesized cell area, which gives 362.9 x 272.2 um.
+       A row of ten macros needs more width than that, and the stated core then gives 61.2%.
+     - medium
+     - The plan now derives the core from the design area at the floorplan (62,089 um2), which
+       gives 100,000 um2 at 62.1%. It states that D = 8 leaves about 2.8 um for each facing
+       channel.
+     - Floorplan check (utilization and aspect ratio of the core).
+   * - 16
+     - The only evidence for splitting the through-bus was a trial overflow that the split alone
+       does not remove, and the plan had the pin wires leaving the channels on vertical layers.
+     - medium
+     - The plan now counts the tracks at a channel edge, layer by layer. The split layout's own
+       global route is the evidence.
+     - Global route overflow of the first routed run (not run yet).
+   * - 17
+     - The plan gave the whole 3% drop to the block, with no supply assumed at its pins.
+     - low
+     - The 3% is the block's share as the specification gives it, with an ideal supply assumed
+       at the M8 and M9 pins.
+     - Sign-off drop check (not run yet).
+   * - 18
+     - The M8 to M9 via pitch of 0.114 um is wider than the kit's 0.097 um and gives about 28%
+       fewer cuts.
+     - low
+     - Kept, with the reason now in the plan. Denser arrays fail the sign-off's GDS wiring check.
+     - Sign-off drop and DRC checks (not run yet).
+   * - 19
+     - The stage budget took the 5% derate as 5% of the period. It acts on the data path and the
+       unshared clock paths, which leaves about 530 ps of logic in RVT, not 539 ps.
+     - low
+     - Budget restated. The 500 ps stage target keeps its margin.
+     - Stage-balance script on routed timing (not run yet).
+   * - 20
+     - The through-bus hops are 177.5 and 177.9 um, not about 173 um, and neither can take a
+       repeater.
+     - low
+     - Figures corrected. Each hop has about 425 ps for wire and flop delays.
+     - Placed timing of the through-bus (+113.8 ps at SS with ideal clocks).
+   * - 21
+     - The core is 4:3 but the die, with equal 2 um margins, is 369.4 x 278.0 um (1.329).
+     - low
+     - Open. The margins are to be made proportional when the outline is fixed.
+     - Listed in signoff/pending.
+   * - 22
+     - The mixed scan chain puts a core-to-fabric path into the function netlist, and the plan
+       did not say how the lockup latch is clocked.
+     - low
+     - The latch is clocked by the core flop's clock and is transparent while it is low.
+       ``scan_en`` = 0 is the function-mode constant.
+     - Sign-off crossings check in function mode (not run yet). Shift simulation (not written
+       yet).
+   * - 23
+     - The plan gave about 80,000 cells in one place and 39,864 in another.
+     - low
+     - The plan now names 80,000 as the specification's estimate.
+     - None needed.
+   * - 24
+     - "5% of its period or 30 ps" for the port registers gives two values for each clock.
+     - low
+     - No change in the design. The sign-off clocks check applies its own ASAP7 window.
+     - Sign-off clocks check (not run yet).

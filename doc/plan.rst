@@ -3,7 +3,8 @@ TORUN-NTT implementation plan
 
 TORUN-NTT computes the Groth16 quotient H of one proof over the BN254 scalar field. It is one
 flat ASAP7 block, ``torun_ntt``, closed at 741 ps at the slow corner (SS, 0.63 V, 100 C), with
-about 80,000 placed cells and 20 ``fakeram7_256x256`` macros. The chip carries 48 copies. The
+20 ``fakeram7_256x256`` macros. The specification estimates about 80,000 placed cells, and the
+synthesized design has about 42,000 (see Floorplan). The chip carries 48 copies. The
 ports, packets and every outcome seen at the ports are specified in *TORUN-NTT interface*. This
 note gives the architecture, the floorplan and the clocking, and derives the main sizes and
 margins.
@@ -174,9 +175,13 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``sca
 DFT and clock gating
 --------------------
 
-There are sixteen scan chains with lengths within 10% of one another. Chains stay inside one clock
-domain where the flop counts allow it, the fabric's flops forming two chains and the core's
-fourteen. Flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after
+There are sixteen scan chains with lengths within 10% of one another. The netlist has 8,003 core
+and 1,026 fabric flops (the four synchronizer flops stay off the chains). Two fabric chains of
+513 next to fourteen core chains of 572 would differ by 11.5%, so chain 14 runs through core
+flops and then fabric flops, joined by one lockup latch, and all sixteen chains hold 564 or 565
+flops. The lockup latch (``DLLx1``) is clocked by the core flop's clock and is transparent
+while it is low, so it holds the core bit over the fabric flop's capture edge. In function mode
+``scan_en`` = 0 is a constant, and the chain's core-to-fabric path carries no data. Flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after
 global placement, both as scripted stages. ``SDFH`` has only an inverted output, so each chain
 inverts and the shift simulation expects it. The ``reset_sync`` flops stay off the chains.
 
@@ -193,7 +198,10 @@ about 140 ps in RVT, 106 ps in LVT and 84 ps in SLVT. With 25 ps of uncertainty 
 
    741 - 25 - 37 - 140 = 539 ps
 
-of logic and wire in RVT, and about 595 ps in SLVT. The quotient loop must also reach its copies
+of logic and wire in RVT, and about 595 ps in SLVT. The 5% derate acts on the whole data path
+and on the clock paths that launch and capture do not share, not on the period. With about
+300 ps of unshared clock path, a stage of logic L must meet 1.05 L <= 741 - 25 - 140 - 0.05 x 400,
+so L <= 530 ps in RVT. The 500 ps target keeps some margin. The quotient loop must also reach its copies
 across the array. Every arithmetic stage (P, A, quotient, conversion and correction, butterfly
 add and subtract) is built to about 500 ps of logic at SS, so their worst slacks can lie within
 50 ps of one another. A 256-bit prefix adder takes about 400 ps, so a stage holds one adder with
@@ -205,12 +213,55 @@ port registers of each clock must lie within 5% of its period or 30 ps of that m
 Floorplan
 ---------
 
-The 20 macros take 20 x 33.25 x 84 = 55,860 um2. With the plan's estimate of 10,000 um2 of
-standard cells, a starting utilization of 62% gives a core of
+The 20 macros take 20 x 33.25 x 84 = 55,860 um2. The first synthesis gave 39,864 cells at
+D = 16, about half of the 80,000 cells that the specification estimates. At the floorplan the
+design holds 62,089 um2, macros and tap cells included, and the flow sizes the core from it at
+62% starting utilization and 4:3:
 
-   (10,000 + 55,860) / 0.62 = 106,200 um2, or 376 x 283 um at 4:3.
+   62,089 / 0.62 = 100,000 um2, so a core of 365.3 x 273.8 um (62.1% effective).
 
-The outline is fixed at RTL freeze from the synthesized area.
+A row of ten macros needs 10 x 33.25 + 14 + 4 x 0.096 = 346.9 um plus its four facing channels,
+so the core leaves 4.5 um for each facing channel. At D = 8 the core would shrink to about
+358 um, and the facing channels to about 2.8 um, which is near the floorplan's lower bound of
+2 um. The die adds 2 um on every side and is 369.4 x 278.0 um, which is not exactly 4:3 (see
+signoff/pending). The outline is fixed at RTL freeze from the synthesized area.
+
+The macros stand upright (R0 and MY) in two rows of ten, one along the south edge and one along
+the north edge, with the logic band between them (y = 86.2 to 191.9 um, 105.6 um tall). We first
+turned the macros by 90 degrees so that the pin edge faced the band, but the router found no
+access to any pin of a turned macro, so the macros keep the kit's orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+   * - North
+     - C0 to C3, inverse twiddles 0 and 1, coset 0 to 3
+   * - South
+     - A0 to A3, forward twiddles 0 and 1, B0 to B3
+
+- Within a row the macros stand in facing pairs, pin edge to pin edge across a 4.5 um channel
+  under hard blockage. Two macros put 2 x 523 pins into a channel. About 290 wires can run along
+  it (125 tracks on M3, 93 on M5, 70 on M7), so the rest leave it sideways on M6 and turn onto
+  M5 and M7 over the macros, which block only M1 to M4. One channel edge has 84 / 0.064 = 1,313
+  M6 tracks. Pairs stand back to back 0.096 um apart.
+- The fifth and sixth macro of each row face a 14 um middle channel, which is wide enough for
+  taps and holds cells.
+- Each macro sits on the M4 track grid. The MY macro of a pair stands one track higher than its
+  partner, so facing pins lie on different tracks.
+- The through-bus enters on the west edge and leaves on the east edge in two halves. Bits 0 to
+  255 cross over the north row and bits 256 to 511 over the south row, on M6. Both register
+  stages of each half sit in that row's middle channel. The hop from the west die edge to the
+  channel is 2.05 + 5 x 33.25 + 2 x 4.5 + 2 x 0.096 = 177.5 um, and from the channel to the east
+  edge 177.9 um, with no room for a repeater on either. With 500 ps of port budget and 25 ps of
+  uncertainty, each hop has about 425 ps for wire, clock-to-output and skew. At one channel
+  edge the 257 bus bits of a half join the 380 to 520 pin wires that leave on M6, against 1,313
+  tracks less the straps. With all 513 bits in one row, a trial global route on a stand-in
+  netlist overflowed (3,462 nets against 2,486 tracks in its worst cells), so the bus was split.
+- Both streams and ``clk``, ``rst_n`` are on the north edge in the order of the interface
+  note. ``fab_clk`` and ``fab_rst_n`` are on the west edge between the bus halves. Scan and test
+  pins are on the south edge.
 
 Power and IR drop
 -----------------
@@ -218,3 +269,34 @@ Power and IR drop
 Rails run on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9, whose straps are the block's
 supply pins. Static drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail, with
 4 mW for each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - row height
+   * - M5, M6
+     - straps
+     - from the grid script
+     - 10.8 um
+   * - M7
+     - straps
+     - 0.544 um
+     - 21.6 um
+   * - M8, M9
+     - mesh and supply pins
+     - 1.6 um
+     - 21.6 um
+
+Vias between M6 and M7 use a cut pitch of 0.078 um, the kit's via spacing. Between M8 and M9
+the cut pitch is 0.114 um, wider than the kit's 0.097 um, because denser arrays there fail the
+sign-off's check of the GDS wiring against the database. Each macro reaches the grid through M4
+to M5 vias on its own stripes. The block is one level of the chip's hierarchy, and its 3% is
+the block's share as the specification gives it, with an ideal supply assumed at the M8 and M9
+pins.
