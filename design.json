@@ -64,7 +64,8 @@
       "+test=reset_fabric +seed=8",
       "+test=reset_both +seed=9",
       "+test=reset_phases +seed=10",
-      "+test=throughbus +seed=11"
+      "+test=throughbus +seed=11",
+      "+test=job1024 +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

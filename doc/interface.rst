@@ -785,7 +785,7 @@ stream, so the testbench may add idle cycles and back-pressure freely.
      - Tables and one 128-point job
      - H
    * - job1024
-     - Tables and one 1,024-point job (outside the sign-off testbench)
+     - Tables and one 1,024-point job, the only case that uses macros 1 to 3 of each bank
      - H
    * - workload64
      - Four 64-point jobs back to back, for throughput and activity
@@ -830,3 +830,11 @@ stream, so the testbench may add idle cycles and back-pressure freely.
      - A core reset inside C, whose remaining words look like headers without bit 255, and a
        core reset inside a twiddle load
      - REFUSED, H
+   * - edge_values
+     - A 64-point job with C all zero, A one repeated word and B holding 0, 1, -1 and r - 1, so
+       that products with an even multiplicand and a zero low digit are common
+     - H
+   * - stray_words
+     - Words with bit 255 clear while a header is expected, and good COSET headers for other
+       sizes inside a discarded rest, in Z and inside DATA_A, before a 64-point job that must run
+     - BAD_HEADER, two BAD_WORD, H

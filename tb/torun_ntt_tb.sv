@@ -1048,6 +1048,16 @@ module torun_ntt_tb;
     end
   endtask
 
+  // Queues the expected outbound words of a case behind those already due.
+  task automatic expect_case(string name);
+    int out_count;
+    load_file({"tests/cases/", name, ".out.hex"}, out_count);
+    expected_case = name;
+    for (int i = 0; i < out_count; i++) begin
+      expect_word(file_words[i][255:0], file_words[i][256], i + 2);
+    end
+  endtask
+
   // Drops queued inbound words after the end of the packet being sent.
   function automatic void cut_source_after_packet();
     int keep;
@@ -1128,6 +1138,10 @@ module torun_ntt_tb;
     require(out_stall_cycles > 50, "back-pressure on the stream out");
     require(in_gap_cycles > 100, "idle cycles on the stream in");
     require(h_packets_done == 1, "one 128-point H packet");
+
+    // zero, one and r - 1 words, and a zero multiplicand in many products
+    play_case("edge_values", MODE_HOLD);
+    require(h_packets_done == 2, "the H packet of the edge values");
   endtask
 
   task automatic play_cases(string names [$]);
@@ -1146,7 +1160,7 @@ module torun_ntt_tb;
     source_gap_percent = 10;
     sink_ready_percent = 80;
     fab_density = 20;
-    play_cases('{"bad_header", "bad_length", "bad_word", "no_job"});
+    play_cases('{"bad_header", "bad_length", "bad_word", "no_job", "stray_words"});
   endtask
 
   task automatic run_refusals();
@@ -1177,11 +1191,46 @@ module torun_ntt_tb;
     end
   endtask
 
+  // A status word waits on the stalled stream out while the next job loads and computes.
+  // Its transfer must not end the job, so the stream in stays closed until the H packet.
+  task automatic status_across_job();
+    int found;
+    int unsigned statuses;
+    int unsigned jobs;
+    wait_source_empty();
+    wait_outbound_done();
+    load_packets("job64");
+    for (int packet_type = TWIDDLE; packet_type <= COSET; packet_type++) begin
+      push_packet(packet_type, 0, found);
+    end
+    wait_source_empty();
+    @(negedge clk);
+    sink_hold_low = 1'b1;
+    statuses = status_words_taken;
+    jobs = h_packets_done;
+    push_bad_header();
+    for (int packet_type = JOB; packet_type <= DATA_C; packet_type++) begin
+      push_packet(packet_type, 0, found);
+    end
+    expect_case("job64");
+
+    wait (compute_window);
+    repeat (random_between(20, 2000)) @(posedge clk);
+    require(compute_window && m_axis_tvalid === 1'b1 && status_words_taken == statuses,
+            "a status word waiting on the stream out while a job computes");
+    @(negedge clk);
+    sink_hold_low = 1'b0;
+    finish_case("job64");
+    require(status_words_taken == statuses + 1 && h_packets_done == jobs + 1,
+            "the waiting status word, then the H packet");
+  endtask
+
   task automatic run_compute_wait();
     source_gap_percent = 20;
     sink_ready_percent = 70;
     fab_density = 40;
     play_cases('{"during_compute", "reload"});
+    status_across_job();
   endtask
 
   // Core reset inside packets, with the source going on across the reset.

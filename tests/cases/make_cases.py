@@ -422,6 +422,59 @@ def case_reset_mid_packet():
     return case
 
 
+def case_edge_values():
+    case = Case("edge_values")
+    case.tables(6)
+
+    # C all zero and A one repeated word, so many products have a zero multiplicand
+    one = model.to_montgomery(1)
+    minus_one = model.to_montgomery(model.MODULUS - 1)
+    edges = [0, one, minus_one, model.MODULUS - 1]
+    values = [
+        [case.values(1)[0]] * 64,
+        edges * 4 + case.values(48),
+        [0] * 64,
+    ]
+    case.job(6)
+    for packet_type, bank in zip(model.DATA_TYPES, values):
+        case.data(packet_type, bank)
+    case.expect_h(6, values)
+    return case
+
+
+def case_stray_words():
+    case = Case("stray_words")
+    case.tables(6)
+
+    # Words with bit 255 clear while a header is expected are dropped, even when the rest of
+    # the word reads as a good header. The COSET look-alikes carry a LOG_N other than the job's.
+    case.word(True, model.TYPE_COSET | 10 << 4)
+    case.word(False, model.TYPE_TWIDDLE_FWD)
+
+    # good COSET headers inside packets, in a discarded rest, as Z and as a data word
+    case.packet(header(0xF), [header(model.TYPE_COSET, 10), case.values(1)[0], header(model.TYPE_COSET, 9)])
+    case.expect_status(model.STATUS_BAD_HEADER, 0xF)
+    case.packet(header(model.TYPE_JOB, 6), [header(model.TYPE_COSET, 7)])
+    case.expect_status(model.STATUS_BAD_WORD, model.TYPE_JOB, 6)
+    values = [case.values(64) for _ in range(3)]
+    case.job(6)
+    broken = list(values[0])
+    broken[5] = header(model.TYPE_COSET, 8)
+    broken[9] = header(model.TYPE_COSET, 10)
+    case.data(model.TYPE_DATA_A, broken)
+    case.expect_status(model.STATUS_BAD_WORD, model.TYPE_DATA_A)
+
+    case.word(False, model.TYPE_DATA_A)
+    case.data(model.TYPE_DATA_A, values[0])
+    case.word(True, model.TYPE_COSET | 7 << 4)
+    case.word(True, model.TYPE_JOB | 6 << 4)
+    case.data(model.TYPE_DATA_B, values[1])
+    case.word(False, model.TYPE_COSET | 8 << 4)
+    case.data(model.TYPE_DATA_C, values[2])
+    case.expect_h(6, values)
+    return case
+
+
 CASES = [
     case_job64,
     case_job128,
@@ -438,6 +491,8 @@ CASES = [
     case_refused_lengths,
     case_reload,
     case_reset_mid_packet,
+    case_edge_values,
+    case_stray_words,
 ]
 
 
