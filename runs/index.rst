@@ -45,3 +45,12 @@ rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
      - not run
      - 5,390 before repair
      - :doc:`first_placement`
+   * - Mutants and coverage
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`
