@@ -9,12 +9,11 @@ module point_pipe (
   output logic         point_out_valid
 );
 
-  // Stage 1 is placed at the west edge and stage 2 at the east edge.
+  // Both stages of each half of the bus sit in the middle channel of its macro row.
   logic [511:0] stage1_data;
   logic         stage1_valid;
   logic [511:0] stage2_data;
   logic         stage2_valid;
-  logic         stage1_clk;
   logic         stage2_clk;
 
   // VALID STAGES
@@ -29,16 +28,11 @@ module point_pipe (
   end
 
   // DATA STAGES
-  // Each data stage is clocked only when a valid point enters it.
-  clock_gate u_cg_stage1 (
-    .clk       (fab_clk),
-    .enable    (point_in_valid),
-    .scan_en   (scan_en),
-    .reset     (fab_rst),
-    .gated_clk (stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
+  // Stage 1 takes the bus in every cycle. Gating it on point_in_valid put a port input, after
+  // 180 um of wire from the west pins, on a clock gate enable whose clock runs early, and that
+  // path missed the 500 ps budget by about 100 ps. Stage 2 is clocked only when a valid point
+  // enters it, so point_out_data still changes only with a new point.
+  always_ff @(posedge fab_clk) begin
     stage1_data <= point_in_data;
   end
 

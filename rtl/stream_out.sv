@@ -104,22 +104,29 @@ module stream_out (
   end
 
   // OUTPUT REGISTER
-  assign out_load = pop | take_status;
+  // The gate opens whenever a word could load, from registers alone, and m_axis_tready acts
+  // on the load inside. With the port input on the gate enable, the gate's early clock left
+  // the 330 ps input budget about 20 ps short.
+  logic out_may_load;
+
+  assign out_load     = pop | take_status;
+  assign out_may_load = ~fifo_empty | status_valid;
 
   clock_gate u_cg_output (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (out_may_load),
     .scan_en   (scan_en),
     .reset     (rst),
     .gated_clk (out_clk)
   );
 
-  // The select comes from the FIFO state alone, so m_axis_tready only reaches the gate enable.
   always_ff @(posedge out_clk) begin
-    if (fifo_empty) begin
-      out_word <= status_word;
-    end else begin
-      out_word <= entry_data[read_pointer];
+    if (out_load) begin
+      if (fifo_empty) begin
+        out_word <= status_word;
+      end else begin
+        out_word <= entry_data[read_pointer];
+      end
     end
   end
 
