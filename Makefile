@@ -26,9 +26,7 @@ signoff: final
 	$(MAKE) checks
 
 # PICTURE
-# The README's picture of the newest layout stage
-LAYOUT_DEF ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/6_final.def))
+# The README's picture is the small copy of the final layout's picture.
 .PHONY: picture
-picture:
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/layout_picture.tcl
+picture: final_picture
+	cp $(FLOW_WORK)/reports/asap7/torun_ntt/base/final_small.png doc/layout.png

@@ -55,6 +55,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup is repaired once the scan chains are in and the cells are placed.
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
+# CLOCK TREE
+# The tree is built with the macros off the clock net. The post hook hangs them on an early
+# branch, reads the constraints again so that the port budgets count from the built tree,
+# and repairs setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# A leaf spans at most 20 um, because a through-bus leaf that ran 84 um up the middle channel
+# gave its far flops 140 ps edges.
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/torun_ntt.v"
-def = "build/flow/results/asap7/torun_ntt/base/3_place.def"
+def = "build/flow/results/asap7/torun_ntt/base/6_final.def"
+gds = "build/flow/results/asap7/torun_ntt/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,27 @@
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um, which is the M2 value. The trunks run on M5.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# Left on the clock net, the macros get a tree of their own that comes up to 60 ps after the
+# registers, with 340 ps edges at the north row, and their 50 ps input hold then fails at the
+# fast corner. They are taken off here and hung on an early branch of the register tree
+# once it is built.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "clock tree: macro [$inst getName] has no clock pin on a net"
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+        error "clock tree: the clock pin of [$inst getName] is on [$net getName], not on the clk port"
+    }
+    $iterm disconnect
+    lappend ::macro_clock_pins [$inst getName]
+}
+puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off clk"

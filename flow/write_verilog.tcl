@@ -1,0 +1,2 @@
+read_db $::env(LAYOUT_STAGE).odb
+write_verilog $::env(LAYOUT_NETLIST)
