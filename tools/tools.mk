@@ -52,13 +52,60 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
 	LAYOUT_STAGE=$(FLOW_RESULTS)/2_floorplan $(LAYOUT) -exit flow/write_def.tcl
 
+# The copy keeps its time, so that the clock tree is not built again on every call.
 place: floorplan
 	$(FLOW) place 3_6_place_repair_timing
-	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	cp -p $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	LAYOUT_STAGE=$(FLOW_RESULTS)/3_place $(LAYOUT) -exit flow/write_def.tcl
 	LAYOUT_STAGE=$(FLOW_RESULTS)/3_place $(LAYOUT) -exit flow/report_timing.tcl \
 	    > $(FLOW_WORK)/reports/asap7/torun_ntt/base/3_place_timing.txt
 
+# CLOCK TREE, ROUTING AND FINAL
+# Each stage keeps the flow's database and writes it as DEF, which sign-off and the picture
+# read, since no other tool reads the layout tool's database. The final stage fills, reports
+# and merges the GDS.
+WRITE_DEF = [ $(FLOW_RESULTS)/$(1).def -nt $(FLOW_RESULTS)/$(1).odb ] || \
+    LAYOUT_STAGE=$(FLOW_RESULTS)/$(1) $(LAYOUT) -exit flow/write_def.tcl
+
+.PHONY: cts route final
+cts: place
+	$(FLOW) cts
+	$(call WRITE_DEF,4_cts)
+
+route: cts
+	$(FLOW) route
+	$(call WRITE_DEF,5_route)
+
+final: route
+	$(FLOW) finish
+	$(MAKE) --no-print-directory -f tools/tools.mk final_picture
+
+# The picture is drawn by KLayout from the final GDS, with a copy 800 pixels wide.
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/torun_ntt/base
+PYTHON_EXE ?= python3
+.PHONY: final_picture
+final_picture: $(FLOW_REPORTS)/final.png
+
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.gds flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $< $@ $(FLOW_REPORTS)/final_small.png
+
 .PHONY: check_floorplan
 check_floorplan:
 	CHECK_LAYOUT=$(FLOW_RESULTS)/3_place.odb SYNTH_RESULTS=$(SYNTH_DIR)/results.txt $(LAYOUT) -exit flow/check_floorplan.tcl
+
+# EQUIVALENCE
+# Both proofs run, so that a failure of one does not hide the verdict of the other.
+EQUIV_WORK ?= $(CURDIR)/build/equiv/proof
+EQUIV_THREADS ?= 4
+EQUIV_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_RESULTS=$(FLOW_RESULTS) \
+    EQUIV_WORK=$(EQUIV_WORK) EQUIV_THREADS=$(EQUIV_THREADS) \
+    SYNTHESIS=$(SYNTHESIS) LAYOUT=$(LAYOUT) EQUIVALENCE=$(EQUIVALENCE)
+
+.PHONY: equivalence
+equivalence:
+	@$(EQUIV_ENV) tclsh tools/equivalence/prove.tcl synth; synth=$$?; \
+	$(EQUIV_ENV) tclsh tools/equivalence/prove.tcl layout; layout=$$?; \
+	if [ $$synth -ne 0 ] || [ $$layout -ne 0 ]; then \
+	    echo "EQUIVALENCE FAIL: synthesized netlist exit $$synth, layout netlist exit $$layout"; exit 1; \
+	fi; \
+	echo "EQUIVALENCE PASS: synthesized and layout netlists equal the RTL"
