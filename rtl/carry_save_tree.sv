@@ -32,8 +32,8 @@ module carry_save_tree #(
 
   localparam int LEVELS = level_count();
 
-  // The carry out of the top column is dropped. Callers size WIDTH so that the exact sum
-  // of the operands fits, and then every intermediate word fits as well.
+  // The carry out of the top column is dropped, so sum plus carry is exact modulo 2^WIDTH.
+  // Callers that need the whole sum size WIDTH so that it fits.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int INPUTS = words_after(level);
 

@@ -172,20 +172,53 @@ module mont_mul #(
   // LOW DIGITS AHEAD
   // Low two digits of x times the digit that stage P takes next, and the low digit of x
   // times the digit after it. Both come a cycle before the look-ahead word that they make.
-  logic [DIGIT_BITS-1:0][LOOKAHEAD_BITS-1:0] low_rows;
-  logic [LOOKAHEAD_BITS-1:0]                 low_tree_sum;
-  logic [LOOKAHEAD_BITS-1:0]                 low_tree_carry;
-  logic [LOOKAHEAD_BITS-1:0]                 low_partial_sum;
-  logic [LOOKAHEAD_BITS-1:0]                 low_partial_carry;
-  logic [DIGIT_BITS-1:0]                     next_low_product;
-  logic [DIGIT_BITS-1:0]                     next_low_product_next;
+  // The first product is radix-4 Booth rows modulo 2^2D, so it needs no triple of x. Each
+  // negative row is complemented, and its +1 rides in the free low column of the row above.
+  localparam int LOW_ROWS = PAIRS + 1;
 
-  for (genvar row = 0; row < DIGIT_BITS; row++) begin : g_low_row
-    assign low_rows[row] = (multiplicand_stage[LOOKAHEAD_BITS-1:0] & {LOOKAHEAD_BITS{multiplier_word[row]}}) << row;
+  logic [DIGIT_BITS:0]                     booth_digit;       // digit with a zero below
+  logic [PAIRS-1:0]                        booth_one;
+  logic [PAIRS-1:0]                        booth_two;
+  logic [PAIRS-1:0]                        booth_negative;
+  logic [LOW_ROWS-1:0][LOOKAHEAD_BITS-1:0] low_rows;
+  logic [LOOKAHEAD_BITS-1:0]               low_tree_sum;
+  logic [LOOKAHEAD_BITS-1:0]               low_tree_carry;
+  logic [LOOKAHEAD_BITS-1:0]               low_partial_sum;
+  logic [LOOKAHEAD_BITS-1:0]               low_partial_carry;
+  logic [DIGIT_BITS-1:0]                   next_low_product;
+  logic [DIGIT_BITS-1:0]                   next_low_product_next;
+
+  assign booth_digit = {multiplier_word[DIGIT_BITS-1:0], 1'b0};
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_booth
+    assign booth_one[pair] = booth_digit[2 * pair + 1] ^ booth_digit[2 * pair];
+    assign booth_two[pair] = (booth_digit[2 * pair + 2] & ~booth_digit[2 * pair + 1] & ~booth_digit[2 * pair])
+                           | (~booth_digit[2 * pair + 2] & booth_digit[2 * pair + 1] & booth_digit[2 * pair]);
+    assign booth_negative[pair] = booth_digit[2 * pair + 2];
+  end
+
+  for (genvar row = 0; row < LOW_ROWS; row++) begin : g_low_row
+    for (genvar column = 0; column < LOOKAHEAD_BITS; column++) begin : g_column
+      localparam int POSITION = column - 2 * row;
+
+      if (row < PAIRS && POSITION == 0) begin : g_first
+        assign low_rows[row][column] = (booth_one[row] & multiplicand_stage[0]) ^ booth_negative[row];
+      end else if (row < PAIRS && POSITION > 0) begin : g_booth_bit
+        assign low_rows[row][column] =
+            ((booth_one[row] & multiplicand_stage[POSITION]) | (booth_two[row] & multiplicand_stage[POSITION - 1]))
+          ^ booth_negative[row];
+      end else if (row == PAIRS && column >= DIGIT_BITS) begin : g_top_bit
+        assign low_rows[row][column] = multiplier_word[DIGIT_BITS-1] & multiplicand_stage[column - DIGIT_BITS];
+      end else if (row > 0 && column == 2 * row - 2) begin : g_negative_one
+        assign low_rows[row][column] = booth_negative[row - 1];
+      end else begin : g_zero
+        assign low_rows[row][column] = 1'b0;
+      end
+    end
   end
 
   carry_save_tree #(
-    .OPERANDS (DIGIT_BITS),
+    .OPERANDS (LOW_ROWS),
     .WIDTH    (LOOKAHEAD_BITS)
   ) u_low_tree (
     .operands (low_rows),
@@ -406,6 +439,9 @@ module mont_mul #(
   // acc and acc - r in parallel, chosen by the carry out of the second, which is set when
   // acc >= r. The 3:2 row adds 2^255 - r, and the extra bit fills the free carry slot.
   localparam logic [ACC_BITS-1:0] MODULUS_NEGATED = ACC_BITS'((256'd1 << ACC_BITS) - MODULUS);
+  localparam int BORROW_LEVELS  = 8;                      // 2^8 columns
+  localparam int BORROW_COPIES  = 6;
+  localparam int BORROW_COLUMNS = (WORD_BITS + BORROW_COPIES - 1) / BORROW_COPIES;
 
   logic [WORD_BITS-1:0] plain_total;
   logic [ACC_BITS-1:0]  reduce_sum;
@@ -417,7 +453,63 @@ module mont_mul #(
   assign reduce_sum = acc_sum ^ acc_carry ^ MODULUS_NEGATED;
   assign reduce_majority = (acc_sum & acc_carry) | (acc_sum & MODULUS_NEGATED) | (acc_carry & MODULUS_NEGATED);
   assign reduced_total = {1'b0, reduce_sum} + {reduce_majority, acc_extra};
-  assign product_next = reduced_total[WORD_BITS-1] ? {1'b0, reduced_total[ACC_BITS-1:0]} : plain_total;
+
+  // Carry out of the reduced sum, as a tree of generate and propagate pairs. The top
+  // column holds the last majority bit, which never meets a carry from below, because the
+  // reduced sum stays under 2^256.
+  logic [WORD_BITS-1:0] borrow_generate;
+  logic [WORD_BITS-1:0] borrow_propagate;
+
+  for (genvar column = 0; column < ACC_BITS; column++) begin : g_borrow_column
+    if (column == 0) begin : g_first
+      assign borrow_generate[column] = reduce_sum[column] & acc_extra;
+      assign borrow_propagate[column] = reduce_sum[column] | acc_extra;
+    end else begin : g_rest
+      assign borrow_generate[column] = reduce_sum[column] & reduce_majority[column - 1];
+      assign borrow_propagate[column] = reduce_sum[column] | reduce_majority[column - 1];
+    end
+  end
+
+  assign borrow_generate[ACC_BITS] = reduce_majority[ACC_BITS-1];
+  assign borrow_propagate[ACC_BITS] = 1'b1;
+
+  for (genvar level = 0; level < BORROW_LEVELS; level++) begin : g_borrow_level
+    localparam int NODES = WORD_BITS >> level;
+
+    logic [NODES-1:0] group_generate;
+    logic [NODES-1:0] group_propagate;
+
+    if (level == 0) begin : g_leaf
+      assign group_generate = borrow_generate;
+      assign group_propagate = borrow_propagate;
+    end else begin : g_node
+      for (genvar node = 0; node < NODES; node++) begin : g_pair
+        assign group_generate[node] = g_borrow_level[level - 1].group_generate[2 * node + 1]
+                                    | (g_borrow_level[level - 1].group_propagate[2 * node + 1]
+                                       & g_borrow_level[level - 1].group_generate[2 * node]);
+        assign group_propagate[node] = g_borrow_level[level - 1].group_propagate[2 * node + 1]
+                                     & g_borrow_level[level - 1].group_propagate[2 * node];
+      end
+    end
+  end
+
+  // The last combine is built once for each group of result columns, so that no copy of
+  // the borrow drives more than 48 muxes.
+  (* keep *) logic [BORROW_COPIES-1:0] borrow_copy;
+
+  for (genvar copy = 0; copy < BORROW_COPIES; copy++) begin : g_borrow_copy
+    assign borrow_copy[copy] = g_borrow_level[BORROW_LEVELS-1].group_generate[1]
+                             | (g_borrow_level[BORROW_LEVELS-1].group_propagate[1]
+                                & g_borrow_level[BORROW_LEVELS-1].group_generate[0]);
+  end
+
+  for (genvar column = 0; column < WORD_BITS; column++) begin : g_select
+    if (column < ACC_BITS) begin : g_bit
+      assign product_next[column] = borrow_copy[column / BORROW_COLUMNS] ? reduced_total[column] : plain_total[column];
+    end else begin : g_top
+      assign product_next[column] = ~borrow_copy[column / BORROW_COLUMNS] & plain_total[column];
+    end
+  end
 
   always_ff @(posedge product_clk) begin
     product <= product_next;
