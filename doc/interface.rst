@@ -126,7 +126,8 @@ The module is ``torun_ntt``, with its ports in the order of this table.
      - out
      - 16
      - both
-     - Scan chain outputs, tied to 0 in the RTL
+     - Scan chain outputs, tied to 0 in the RTL. In the layout each carries the last flop of
+       its chain, so its value in function mode is not defined
 
 No output depends combinationally on an input. Every output is driven from a register or is
 constant, and the

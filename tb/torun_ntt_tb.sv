@@ -566,15 +566,12 @@ module torun_ntt_tb;
 
     if (core_checks_on && !run_over) begin
       // unknowns on control outputs, and on data while valid
-      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid) || $isunknown(scan_out)) begin
-        fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b scan_out %h", s_axis_tready,
-                       m_axis_tvalid, scan_out));
+      if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
+        fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b", s_axis_tready,
+                       m_axis_tvalid));
       end
       if (m_axis_tvalid === 1'b1 && ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast))) begin
         fail("unknown m_axis_tdata or m_axis_tlast while m_axis_tvalid is high");
-      end
-      if (scan_out !== '0) begin
-        fail($sformatf("scan_out %h in function mode", scan_out));
       end
 
       if (in_reset) begin

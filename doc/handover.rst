@@ -1,0 +1,90 @@
+Hand-over report
+================
+
+The figures below come from the project's own checks (``make checks``) on the routed layout of
+the second routed run, which is recorded in runs/. Timing is at SS with the layout's extracted
+parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
+of the same layout is given in the README.
+
+Copied registers
+----------------
+
+Each broadcast register is copied so that no copy drives more than 48 loads. The copies are
+registers of the RTL and are kept through synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Width of a copy
+     - Function
+     - Most loads of one copy
+   * - ``u_mont_mul.digit_copy``
+     - 8
+     - 24
+     - one-hot 1x, 2x, 3x selects of the multiplier digit pairs
+     - 22
+   * - ``u_mont_mul.quotient_copy``
+     - 8
+     - 16
+     - Montgomery quotient digit
+     - 14
+   * - ``u_mont_mul.step_first_copy``
+     - 13
+     - 1
+     - first-step masks of the accumulator
+     - 9
+   * - ``u_bank_array`` read selects (``read_macro_copy``, ``twiddle_macro_copy``,
+       ``coset_macro_copy``)
+     - 6 each
+     - 2
+     - macro select of each bank's read register
+     - 7
+   * - ``u_scheduler`` selects (``write_source_copy``, ``x_select_copy``, ``y_select_copy``,
+       ``a_select_copy``, ``b_select_copy``, ``out_header_copy``)
+     - 6 each
+     - 2 (1 for ``out_header_copy``)
+     - operand and write-data selects of the butterfly unit and bank array
+     - 47 (synthesis figure)
+
+The twiddle operand is not a broadcast register. It enters the multiplier as the digit-serial
+operand, whose register ``u_mont_mul.multiplier_word`` drives at most 17 loads a bit, and the
+butterfly unit's operand register ``u_butterfly.y_register`` drives 2. The most loads on any
+checked register is 22, and the most sinks of any such register's buffer tree is 64.
+
+Stage balance
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup slack (ps)
+   * - Multiplier, 3x multiple
+     - 25.2
+   * - Multiplier, quotient look-ahead word
+     - 17.5
+   * - Multiplier, stage P
+     - 20.6
+   * - Multiplier, stage A
+     - 14.5
+   * - Multiplier, quotient loop
+     - 23.0
+   * - Multiplier, final reduction
+     - 18.0
+   * - Butterfly, modular add
+     - 14.4
+   * - Butterfly, modular subtract
+     - 14.1
+
+The spread of the worst slacks is 11.2 ps, against the specification's 50 ps.
+
+Latency and throughput
+----------------------
+
+- Butterfly latency, from operand read issue to result write, is 26 cycles, measured on the 32
+  first-stage butterflies of an inverse pass in simulation and equal to ``BFLY_LATENCY``. The
+  specification allows 3 x 256/D + 12 = 60 at D = 16.
+- A 64-point job takes 23,938 cycles in the testbench's workload run, against a bound of 29,552.
+- The SLVT share is 25.1% of 57,092 logic cells, against 32%.
