@@ -187,7 +187,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         error "scan stitch: scan_out\[$chain\] has no driver"
     }
     set master [[$driver getInst] getMaster]
-    if {[regexp {^BUF} [$master getName]] && [llength [$out_net getBTerms]] == 1} {
+    # Take over the port buffer only when the port is its sole load. Synthesis can join a
+    # constant register input to the scan output's net, and that input must keep the constant.
+    if {[regexp {^BUF} [$master getName]] && [llength [$out_net getBTerms]] == 1
+            && [llength [$out_net getITerms]] == 1} {
         set buffer [$driver getInst]
         set source [::driver_of [[$buffer findITerm A] getNet]]
         [$buffer findITerm A] disconnect
