@@ -12,8 +12,9 @@ set_clock_groups -asynchronous -allow_paths -name core_fabric -group [get_clocks
 
 # The one path between the clocks is the scan chain that runs from the core through a lockup
 # latch into the through-bus. It carries data only in shift mode, where both clocks come from
-# one tester clock, so here it only gets a bound and no hold check.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+# one tester clock, so here it only gets a bound of one fabric period and no hold check. The
+# latch opens on the falling edge of clk, so a bound of one clk period left it half a period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 
 # MODE
