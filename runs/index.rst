@@ -54,3 +54,21 @@ rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
      - n/a
      - n/a
      - :doc:`mutants`
+   * - First routed layout
+     - final (GDS)
+     - -39.1 (extracted)
+     - -1,035
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 64,566 (macros included)
+     - :doc:`first_route`
+   * - Second routed layout
+     - final (GDS), whole sign-off
+     - +13.8 (flow), sign-off slack passed
+     - 0
+     - sign-off slack passed
+     - 0
+     - 0
+     - not recorded
+     - :doc:`second_route`

@@ -7,31 +7,36 @@ pointwise step (A B - C) Z, and streams H back as coset evaluations. It is one f
 `torun_ntt`, with a 741 ps core clock, 20 SRAM macros and a 512-bit fabric through-bus on its
 own 1 GHz clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures are from the runs named in the last column; runs/index.rst lists them. The block is
-**not signed off**: the whole sign-off has not been run yet, and the open items stand in
-signoff/pending.
+**The block is not signed off.** The whole sign-off has run once, on the second routed layout;
+the items it failed were traced to their causes and fixed in the flow and the testbench, and the
+open items stand in signoff/pending. Each figure names the run behind it (runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 741 ps | placed, ideal clocks: WNS +5.2 ps | first placement |
-| Fabric clock at SS | 1,000 ps | placed, ideal clocks: WNS +80.3 ps | first placement |
+| Core clock at SS, setup | 741 ps | sign-off slack passed (36 of 36 items) | second routed layout |
+| Fabric clock at SS, setup | 1,000 ps | sign-off slack passed | second routed layout |
+| Hold at SS and FF | no violation | sign-off slack passed | second routed layout |
 | 64-point job | at most 29,552 cycles | 23,938 cycles | testbench workload run |
-| Butterfly latency | at most 60 cycles | 26 cycles (schedule constant) | elaboration check |
-| SLVT share | at most 32% | 25.3% after placement | first placement |
-| Starting utilization | 62% | 61.2% at the floorplan | first placement |
-| Scan chains | 16, lengths within 10% | 16 chains of 564 to 565 | first placement |
-| Cells | about 80,000 (estimate) | 39,864 synthesized, 49,073 placed | trial synthesis |
-| Setup and hold after routing, IR drop, DRC, LVS | see the specification | not run yet | |
+| Butterfly latency | at most 60 cycles | 26 cycles | project check, second routed layout |
+| Stage balance | within 50 ps | 11.2 ps spread | project check, second routed layout |
+| Loads per broadcast register | at most 48 | at most 22 | project check, second routed layout |
+| SLVT share | at most 32% | 25.1% | project check, second routed layout |
+| Scan | 16 chains within 10% | 16 chains of 564 to 565, all shift | project check, second routed layout |
+| Starting utilization | 62% | 62.1% | floorplan |
+| Routing, DRC, LVS | clean | passed | second routed layout |
+| Static IR drop | within 3% per rail | not judged yet (the workload failed on the netlist, since fixed) | second routed layout |
+| Cells | about 80,000 (estimate) | 41,698 synthesized, 57,092 routed | second routed layout |
 
 ## Using it
 
-The tools that the project needs are the installed `signoff` command (the project's
-sign-off), the synthesis, layout, simulation and equivalence tools described in tools/README.rst,
-OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator and Python 3.
+The project needs the installed `signoff` command, which is its sign-off, and the synthesis,
+layout, simulation and equivalence tools that tools/README.rst names, with
+OpenROAD-flow-scripts and its ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout's Python module,
+Verilator and Python 3.
 
 The test command is
 
@@ -43,12 +48,17 @@ and the wrappers. The top-level testbench runs in sign-off:
 
     signoff run signoff/torun_ntt.toml --only lock,design,bench
 
-`make synth`, `make floorplan` and `make place` build the layout through placement in
-build/flow, and `make check_floorplan` holds it to the floorplan and scan targets.
+`make final` builds the layout from synthesis to the GDS in build/flow, a stage at a time.
+`make check_floorplan` holds it to the floorplan and scan targets, `make checks` runs the
+project's own checks of the targets that sign-off does not measure, `make equivalence` proves
+the netlists equal to the RTL, and `make views` writes the hand-off views. `make signoff`
+does all of it and runs the whole sign-off.
 
 ## Documents
 
 - doc/plan.rst: the implementation plan, with its floorplan and clocking.
 - doc/interface.rst: ports, packets, every outcome at the ports, resets.
 - doc/design_review.rst: the review's failing cases and their fixes.
+- doc/integration.rst: the hand-off views and notes for chip integration.
+- doc/handover.rst: copied registers, stage balance, fanout and latency.
 - runs/index.rst: the table of runs and their records.
