@@ -18,8 +18,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 
 # MODE
-# Function mode holds scan shift off and lets the reset synchronizers drive the logic.
+# Function mode holds scan shift off, so scan paths are not timed here.
 set_case_analysis 0 [get_ports scan_en]
+# Function mode lets the reset synchronizers drive the logic.
 set_case_analysis 0 [get_ports test_mode]
 
 # ENVIRONMENT

@@ -17,6 +17,7 @@ set_clock_uncertainty -hold 108 -from [get_clocks fab_clk] -to [get_clocks clk]
 # Shift mode selects the scan inputs of every flop, opens every clock gate and holds the
 # synchronized resets off.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode keeps both synchronized resets released while the chains shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # ENVIRONMENT

@@ -64,10 +64,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
-# A leaf spans at most 20 um, because a through-bus leaf that ran 84 um up the middle channel
-# gave its far flops 140 ps edges.
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 20
+# A leaf spans at most 12 um and 16 sinks. A through-bus leaf that ran 84 um up the middle
+# channel gave its far flops 140 ps edges, and leaves of 20 um and 24 sinks still left the
+# gated second stage of the bus at 97 ps at TT against the 60 ps limit.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 12
 
 export HOLD_SLACK_MARGIN = 10
 
