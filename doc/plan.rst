@@ -300,3 +300,31 @@ sign-off's check of the GDS wiring against the database. Each macro reaches the 
 to M5 vias on its own stripes. The block is one level of the chip's hierarchy, and its 3% is
 the block's share as the specification gives it, with an ideal supply assumed at the M8 and M9
 pins.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands after the change that rebuilt the multiplier's low-digit product
+with Booth rows. The routed layout of that RTL meets setup and hold in sign-off, and the runs
+since then called for changes to the flow and the testbench only. Coverage passes at 90% of
+lines and branches. After the freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
+
+The frozen RTL synthesizes to 41,698 cells. At 62% starting utilization and 4:3 it gives this
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 370.124
+     - 278.593
+     - 103,114
+   * - Core, from (2.052, 2.160)
+     - 366.066
+     - 274.320
+     - 100,419

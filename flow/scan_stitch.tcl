@@ -198,6 +198,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set source $driver
         set own_net [odb::dbNet_create $block "scan_out_$chain"]
         $out_port connect $own_net
+
+        # The old net keeps its constant for the register inputs on it, under a name that is
+        # no longer the port's, so no reader of the layout joins it to the port again.
+        $out_net rename "scan_out_${chain}_constant"
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
         [$buffer findITerm Y] connect $own_net
     }
