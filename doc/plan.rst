@@ -281,18 +281,26 @@ supply pins. Static drop must stay within 3% of 0.63 V, which is 18.9 mV, on eac
      - rails
      - 0.018 um
      - row height
-   * - M5, M6
+   * - M5
      - straps
-     - from the grid script
-     - 10.8 um
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps
+     - 0.288 um
+     - 5.4 um
    * - M7
      - straps
      - 0.544 um
-     - 21.6 um
+     - 10.8 um
    * - M8, M9
      - mesh and supply pins
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
+
+A first grid with half these densities (M5 and M6 at 10.8 um, M7 to M9 at 21.6 um) dropped
+7.6% on VDD and 6.9% on VSS in sign-off, worst in the logic band beside the south middle
+channel. The grid above dropped 1.9% on each rail (runs/ has both).
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, the kit's via spacing. Between M8 and M9
 the cut pitch is 0.114 um, wider than the kit's 0.097 um, because denser arrays there fail the
