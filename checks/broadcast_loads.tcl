@@ -22,8 +22,10 @@ proc ::clean {name} {
 
 # Sinks reached through buffers and inverters, the cells of the tree itself not counted
 proc ::tree_sinks {net depth} {
-    if {$depth > 20} {
-        error "broadcast loads: buffer tree of [$net getName] deeper than 20"
+    # Hold repair can string more than twenty delay buffers behind one copy, so the bound only
+    # guards against a loop.
+    if {$depth > 200} {
+        error "broadcast loads: buffer tree of [$net getName] deeper than 200"
     }
     set sinks 0
     foreach iterm [$net getITerms] {

@@ -72,3 +72,12 @@ rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
      - 0
      - not recorded
      - :doc:`second_route`
+   * - Third routed layout
+     - final (GDS), whole sign-off
+     - +12.1 (flow), sign-off slack passed
+     - 0
+     - sign-off slack passed
+     - 0
+     - 0
+     - 8,815 (cells)
+     - :doc:`third_route`
