@@ -1,8 +1,8 @@
 Hand-over report
 ================
 
-The figures below come from the project's own checks (``make checks``) on the routed layout of
-the second routed run, which is recorded in runs/. Timing is at SS with the layout's extracted
+The figures below come from the project's own checks (``make checks``) on the fourth routed
+layout, which is recorded in runs/ with its whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
 
@@ -40,7 +40,7 @@ registers of the RTL and are kept through synthesis.
      - 6 each
      - 2
      - macro select of each bank's read register
-     - 7
+     - 5
    * - ``u_scheduler`` selects (``write_source_copy``, ``x_select_copy``, ``y_select_copy``,
        ``a_select_copy``, ``b_select_copy``, ``out_header_copy``)
      - 6 each
@@ -62,23 +62,23 @@ Stage balance
    * - Stage
      - Worst setup slack (ps)
    * - Multiplier, 3x multiple
-     - 25.2
+     - 29.2
    * - Multiplier, quotient look-ahead word
-     - 17.5
+     - 19.7
    * - Multiplier, stage P
-     - 20.6
+     - 9.3
    * - Multiplier, stage A
-     - 14.5
+     - 13.7
    * - Multiplier, quotient loop
-     - 23.0
+     - 21.9
    * - Multiplier, final reduction
-     - 18.0
+     - 7.9
    * - Butterfly, modular add
-     - 14.4
+     - 15.1
    * - Butterfly, modular subtract
-     - 14.1
+     - 13.7
 
-The spread of the worst slacks is 11.2 ps, against the specification's 50 ps.
+The spread of the worst slacks is 21.2 ps (the check's own figure, from unrounded slacks), against the specification's 50 ps.
 
 Latency and throughput
 ----------------------
@@ -87,4 +87,4 @@ Latency and throughput
   first-stage butterflies of an inverse pass in simulation and equal to ``BFLY_LATENCY``. The
   specification allows 3 x 256/D + 12 = 60 at D = 16.
 - A 64-point job takes 23,938 cycles in the testbench's workload run, against a bound of 29,552.
-- The SLVT share is 25.1% of 57,092 logic cells, against 32%.
+- The SLVT share is 27.5% of the logic cells, against 32%.

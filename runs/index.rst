@@ -81,3 +81,12 @@ rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
      - 0
      - 8,815 (cells)
      - :doc:`third_route`
+   * - Fourth routed layout, denser grid
+     - final (GDS), whole sign-off
+     - +14.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 8,837 (cells)
+     - :doc:`final_signoff`

@@ -11,25 +11,30 @@ own 1 GHz clock.
 
 ## Targets and results
 
-**The block is not signed off.** The whole sign-off has run once, on the second routed layout;
-the items it failed were traced to their causes and fixed in the flow and the testbench, and the
-open items stand in signoff/pending. Each figure names the run behind it (runs/index.rst).
+**The block is not signed off.** The last whole sign-off run (the fourth routed layout, in
+runs/final_signoff.rst) passes 26 checks and fails two, which stand in signoff/pending with their
+causes: the clock-pin slew of the through-bus flops at TT, and one input port
+(``m_axis_tready``) whose buffer repair folded away. The RTL is frozen.
+Each figure names the run behind it; runs/index.rst lists the runs, and the fourth routed layout
+is what the flow scripts of this commit build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 741 ps | sign-off slack passed (36 of 36 items) | second routed layout |
-| Fabric clock at SS, setup | 1,000 ps | sign-off slack passed | second routed layout |
-| Hold at SS and FF | no violation | sign-off slack passed | second routed layout |
+| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +14.0 ps, sign-off slack 36 of 36 items | fourth routed layout |
+| Hold at SS and FF | no violation | +4.8 ps | fourth routed layout |
+| Port budgets and port-register skew | from the mean clock arrival | sign-off sdc and clocks port items passed | fourth routed layout |
+| Clock-pin slew at TT | at most 60 ps | 80.4 ps on 126 through-bus flops (open) | fourth routed layout |
+| Static IR drop | within 3% per rail | 1.9% VDD, 1.88% VSS | fourth routed layout |
 | 64-point job | at most 29,552 cycles | 23,938 cycles | testbench workload run |
-| Butterfly latency | at most 60 cycles | 26 cycles | project check, second routed layout |
-| Stage balance | within 50 ps | 11.2 ps spread | project check, second routed layout |
-| Loads per broadcast register | at most 48 | at most 22 | project check, second routed layout |
-| SLVT share | at most 32% | 25.1% | project check, second routed layout |
-| Scan | 16 chains within 10% | 16 chains of 564 to 565, all shift | project check, second routed layout |
+| Butterfly latency | at most 60 cycles | 26 cycles | project check |
+| Stage balance | within 50 ps | 21.2 ps spread | project check, fourth routed layout |
+| Loads per broadcast register | at most 48 | at most 22 | project check, fourth routed layout |
+| SLVT share | at most 32% | 27.5% | project check, fourth routed layout |
+| Scan | 16 chains within 10% | 16 chains of 564 to 565, all shift | project check, fourth routed layout |
 | Starting utilization | 62% | 62.1% | floorplan |
-| Routing, DRC, LVS | clean | passed | second routed layout |
-| Static IR drop | within 3% per rail | not judged yet (the workload failed on the netlist, since fixed) | second routed layout |
-| Cells | about 80,000 (estimate) | 41,698 synthesized, 57,092 routed | second routed layout |
+| Routing, DRC, LVS, equivalence | clean | passed | fourth routed layout |
+| Port buffers | a buffer at every switching port | one missing on m_axis_tready (open) | fourth routed layout |
+| Cells | about 80,000 (estimate) | 41,678 synthesized | fourth routed layout |
 
 ## Using it
 
