@@ -214,17 +214,21 @@ Floorplan
 ---------
 
 The 20 macros take 20 x 33.25 x 84 = 55,860 um2. The first synthesis gave 39,864 cells at
-D = 16, about half of the 80,000 cells that the specification estimates. At the floorplan the
-design holds 62,089 um2, macros and tap cells included, and the flow sizes the core from it at
-62% starting utilization and 4:3:
+D = 16, so the planned size is about 42,000 synthesized cells, half of the 80,000 that the
+specification estimates, and the cell limit of 84,000 is twice that as a ceiling. The frozen
+netlist has 41,678 cells. At the floorplan the design holds 62,089 um2, macros and tap cells
+included, and the outline was fixed at RTL freeze from it at 62% starting utilization and 4:3:
 
-   62,089 / 0.62 = 100,000 um2, so a core of 365.3 x 273.8 um (62.1% effective).
+   62,089 / 0.62 = 100,000 um2, so a core of 366.066 x 274.320 um (6,779 sites by 1,016 rows).
+
+The die is exactly 4:3 around that core, 371.456 x 278.592 um (103,485 um2). Its margins
+differ by side, 2.052 um west, 3.338 um east, 2.160 um south and 2.112 um north, because the
+core is a whole number of sites and rows.
 
 A row of ten macros needs 10 x 33.25 + 14 + 4 x 0.096 = 346.9 um plus its four facing channels,
 so the core leaves 4.5 um for each facing channel. At D = 8 the core would shrink to about
 358 um, and the facing channels to about 2.8 um, which is near the floorplan's lower bound of
-2 um. The die adds 2 um on every side and is 369.4 x 278.0 um, which is not exactly 4:3 (see
-signoff/pending). The outline is fixed at RTL freeze from the synthesized area.
+2 um.
 
 The macros stand upright (R0 and MY) in two rows of ten, one along the south edge and one along
 the north edge, with the logic band between them (y = 86.2 to 191.9 um, 105.6 um tall). We first

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+# Planned size as corrected by the first synthesis at D = 16 (about 42,000 cells), doubled as a ceiling
+cells = 84000
 
 [limits]
 ir_drop_pct = 3.0
@@ -61,3 +62,10 @@ output_ns = [0.0, 0.500]
 figure = "job64_cycles_over_bound"
 value = "bench_job64_cycles - (1472 * 256 / bench_digit_bits + 6000)"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 62% starting utilization of the frozen netlist, a 4:3 die long west to east
+[[goal]]
+figure = "die_area_um2"
+min = 102600
+max = 103600
