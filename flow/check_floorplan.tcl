@@ -29,7 +29,7 @@ while {[gets $stream line] >= 0} {
     }
 }
 close $stream
-foreach {key expected} {CORE_UTILIZATION 62 CORE_ASPECT_RATIO 0.75 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {key expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     if {![dict exists $settings $key] || [dict get $settings $key] ne $expected} {
         ::fail "flow setting $key is '[expr {[dict exists $settings $key] ? [dict get $settings $key] : {unset}}]', the target is $expected"
     }
@@ -40,8 +40,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_um [list [::um [$core xMin]] [::um [$core yMin]] [::um [$core xMax]] [::um [$core yMax]]]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($die_ratio - 4.0 / 3.0) > 0.01 * 4.0 / 3.0} {
-    ::fail [format "die is %.3f x %.3f um, ratio %.4f, not 4:3 long west to east" [::um [$die dx]] [::um [$die dy]] $die_ratio]
+if {abs(3 * [$die dx] - 4 * [$die dy]) > 4} {
+    ::fail [format "die is %.3f x %.3f um, ratio %.5f, not 4:3 long west to east" [::um [$die dx]] [::um [$die dy]] $die_ratio]
+}
+if {[$core xMin] < [$die xMin] || [$core yMin] < [$die yMin] || [$core xMax] > [$die xMax] || [$core yMax] > [$die yMax]} {
+    ::fail "the core leaves the die"
 }
 set stream [open $::env(SYNTH_RESULTS)]
 set synth_area ""
@@ -383,8 +386,8 @@ if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
     ::fail "a chain has no flops"
 }
 
-puts [format "check: die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%, chains %s" \
-    [::um [$die dx]] [::um [$die dy]] [::um [$core dx]] [::um [$core dy]] $start_util $lengths]
+puts [format "check: die %.3f x %.3f um (%.5f), core %.2f x %.2f um, starting utilization %.1f%%, chains %s" \
+    [::um [$die dx]] [::um [$die dy]] $die_ratio [::um [$core dx]] [::um [$core dy]] $start_util $lengths]
 if {$failures} {
     puts "check: $failures failures"
     exit 1

@@ -26,10 +26,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # FLOORPLAN
-# The core is sized from the synthesized area at 62% and drawn at 4:3, long west to east.
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.75
-export CORE_MARGIN = 2
+# The outline was fixed at RTL freeze from the frozen netlist at 62% starting utilization:
+# a core of 6,779 sites by 1,016 rows. The die is exactly 4:3 around it, so its margins
+# differ by side (2.052 west, 3.338 east, 2.160 south, 2.112 north).
+export CORE_AREA = 2.052 2.160 368.118 276.480
+export DIE_AREA = 0 0 371.456 278.592
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
