@@ -6,17 +6,21 @@
 unset_case_analysis [get_ports scan_en]
 
 # PORT BUFFERS
-# The repair after global routing may fold an input port's buffer into the gate behind it
-# (it did so on s_axis_tvalid), which leaves the port without a buffer. The buffers that the
-# ports drive are held as they are.
-set port_buffers {}
-foreach port [get_ports -filter "direction == input"] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
-            lappend port_buffers $cell
+# The buffers are held since global placement. An input that lost its buffer stops the flow
+# here, ahead of routing. The scan enable gets its tree, and so its buffer, from the repair
+# after global routing.
+set block [ord::get_db_block]
+set bare {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk fab_clk scan_en}} {
+        continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+            lappend bare [$port getName]
         }
     }
 }
-set_dont_touch $port_buffers
-puts "port buffers held: [llength $port_buffers]"
+if {[llength $bare]} {
+    error "port buffers: [llength $bare] input ports drive an unheld cell: [lrange $bare 0 9]"
+}

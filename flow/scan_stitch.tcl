@@ -154,13 +154,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
     lappend lengths [llength $flops]
 
-    # Scan in: after the port buffer, if the flow put one there
+    # Scan in: after the port buffer. The flow buffers no port without loads, so an unread
+    # scan input gets its buffer here.
     set in_net [::port_net "scan_in\[$chain\]"]
+    set port_buffer ""
     foreach iterm [$in_net getITerms] {
         set load [$iterm getInst]
         if {[regexp {^BUF} [[$load getMaster] getName]]} {
+            set port_buffer $load
             set in_net [[$load findITerm Y] getNet]
         }
+    }
+    if {$port_buffer eq ""} {
+        set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        [$port_buffer findITerm A] connect $in_net
+        set in_net [odb::dbNet_create $block "scan_in_$chain"]
+        [$port_buffer findITerm Y] connect $in_net
+        ::place_near $port_buffer [lindex $flops 0]
     }
     set previous $in_net
     set previous_flop ""
