@@ -1,3 +1,16 @@
+# THROUGH-BUS REGIONS
+# A region keeps the bus flops in the middle channels through placement. The legalizer keeps
+# every cell outside the region's group out of it, and so stood the tree's leaf buffers of
+# those flops at the channel's end, up to 80 um from their sinks. The flops are placed now, so
+# the regions are removed and the leaf buffers can stand among their flops.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, which is the M2 value. The trunks run on M5.
 set_wire_rc -clock -layer M5
@@ -7,7 +20,6 @@ set_wire_rc -clock -layer M5
 # registers, with 340 ps edges at the north row, and their 50 ps input hold then fails at the
 # fast corner. They are taken off here and hung on an early branch of the register tree
 # once it is built.
-set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
