@@ -10,8 +10,9 @@ has no function in it beyond two register stages.
 
 Everything here is seen at the ports. The block has no register map, so the state that decides
 an outcome is described in terms of the packets that set and clear it. The reference model
-reproduces every stream outcome in this note word for word, and the test vectors are written
-from it.
+gives the outbound words (H and status) of any inbound sequence word for word, and the test
+vectors are written from it. The cycle timing of the ports and the effect of a reset on the
+words in flight are given here only and are checked by the testbench.
 
 Ports
 -----
@@ -353,19 +354,29 @@ are both high. Idle cycles between the words of a packet are allowed in both dir
 
 On the stream out the block holds ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast``
 stable from the cycle it raises ``m_axis_tvalid`` until the word is taken. The only exception is
-a core reset, which forces ``m_axis_tvalid`` low at once.
+a core reset, which drops ``m_axis_tvalid`` without a transfer (see Core reset).
 
-``s_axis_tready`` is high except in these cases:
+H words pass through a four-word buffer and then a one-word output register that drives the
+port. A status word goes straight into the output register, and only when the register and the
+buffer are empty and no H packet is open, so a status never lands inside an H packet.
 
-- for the one cycle after each word with ``tlast``, while the end of its packet is parsed,
-- from the cycle after the word that starts a job until the cycle after the last word of its H
-  packet has been taken on the stream out,
-- after a word that causes a status, until the status word has been handed to the output buffer
-  (this lasts as long as the output cannot take it),
-- while the core is in reset.
+``s_axis_tready`` is registered. For a word taken at edge t it is low in these cases:
 
-So a packet streams in at one word a cycle, with one idle cycle after it, when no job runs and no
-status is waiting.
+- after a word with ``tlast``, from just after t to just after t + 1, while the end of the
+  packet is parsed,
+- after a word that raises a status, from just after t + 1 until just after the edge at which
+  the status word enters the output register. With the stream out idle that is edge t + 2.
+  Otherwise the status waits until the word ahead of it has been taken,
+- after the word that completes the data of a job (see Normal operation), from just after t
+  until just after u + 1, where u is the edge that takes the last word of its H packet. For a
+  refused job it is low until just after the edge at which the REFUSED word enters the output
+  register,
+- while the core is in reset (see Core reset).
+
+A packet therefore streams in at one word a cycle, with one idle cycle after it when it raises
+no status and two when its ``tlast`` word raises one. Back-pressure on the stream out does not
+slow the stream in while no status is raised. One status can wait in the output register while
+the stream in goes on, and a second status closes the stream in until the first has been taken.
 
 Normal operation
 ----------------
@@ -430,20 +441,16 @@ The stream in is read as a sequence of packets. After a reset the parser expects
 with bit 255 clear is then discarded without a status, so the remainder of a packet cut by a reset
 can never be read as a header. A word with bit 255 set is a header and opens a packet.
 
-Every header clears the target of its TYPE field at once, before it is checked, and even when it
-turns out malformed:
+Every header clears the state that its TYPE field names (the Cleared by column of the Job state
+table) at once, before it is checked, and even when it turns out malformed. A header with an
+unknown TYPE clears nothing. Clearing can only lead to a refusal later, never to a computation on
+stale contents, which is why a malformed header is not exempt. A target becomes valid again only
+when a whole packet for it has been accepted without error.
 
-- TYPE JOB disarms any armed job and clears the loaded flags and lengths of A, B and C,
-- TYPE DATA_A, DATA_B or DATA_C clears that bank's loaded flag and length,
-- TYPE TWIDDLE_FWD, TWIDDLE_INV or COSET makes that table invalid.
-
-Clearing can only lead to a refusal later, never to a computation on stale contents, which is why
-a malformed header is not exempt. A target becomes valid again only when a whole packet for it
-has been accepted without error.
-
-Inside a packet every word is a data word, including one with bit 255 set. Each word after the
-header is written to its bank or table at entry k for the k-th word, in arrival order. Bank writes
-happen only outside a job's compute, because the stream in is stalled then.
+Inside a packet every word is a data word, including one with bit 255 set. Word k after the
+header, counting from 0, is written to entry k of its bank or table. The words ahead of a failing
+word stay written, and so does the ``tlast`` word of a table packet that ends early, so a failed
+load leaves its bank or table partly overwritten and not valid.
 
 At most one status is sent for an inbound packet. When a packet fails, the parser discards the rest
 of it up to and including its ``tlast`` word, without looking at those words, and then expects a
@@ -461,7 +468,7 @@ header. Nothing is discarded when the failing word itself has ``tlast``. At each
    * - Header with TYPE outside 1 to 7, a reserved bit set, or LOG_N out of range
      - BAD_HEADER
      - header
-     - Target of the TYPE field cleared as above. Rest of the packet discarded
+     - State named by the TYPE field cleared (Job state). Rest of the packet discarded
    * - JOB header with ``tlast``
      - BAD_LENGTH
      - header
@@ -501,7 +508,7 @@ header. Nothing is discarded when the failing word itself has ``tlast``. At each
 
 A DATA packet of any length up to 1,024 words is good, and its length is recorded. A DATA header
 with ``tlast`` is a good packet of length 0. Lengths other than n are caught by the start checks,
-not by the parser. Table loads are accepted whether or not a job is armed, and never disarm it.
+not by the parser.
 
 Job state
 ---------
@@ -555,14 +562,14 @@ below cover every pair that can meet on a bank, a table or a port.
    * - Events
      - Outcome
    * - Table load while a job is armed
-     - Allowed. The job stays armed, and the start checks see the tables as they are when the
+     - Allowed, and the job stays armed. The start checks see the tables as they are when the
        checks run, so a coset table reloaded for another LOG_N leads to a refusal
-   * - Any packet while a job computes or unloads
+   * - Any packet while a job computes or unloads, a table load included
      - It waits with ``s_axis_tready`` low and is served after the last H word has been taken,
-       in its arrival order
+       in arrival order. No bank or table is written from the stream while a job reads it
    * - Data packet for a bank already loaded since the JOB header
      - The new packet overwrites the bank from entry 0 and its length replaces the old one. If it
-       fails, the bank is not loaded
+       fails, the bank is not loaded. If it completes the set, the start checks run
    * - JOB packet while a job is armed
      - The old job is disarmed at the new header and its data loads are cleared. The new job is
        armed if its packet is good
@@ -571,23 +578,24 @@ below cover every pair that can meet on a bank, a table or a port.
    * - Header-like word in the discarded rest of a failed packet
      - Discarded with the rest, with no status and no effect
    * - Status and H on the stream out
-     - They never overlap. A status is only caused by an inbound word, and no inbound word is
-       accepted from the start of a job until its last H word has been taken. Outbound packets
-       leave in the order of the inbound words that caused them
-   * - Status and the next inbound word
-     - The stream in stalls until the status word is in the output buffer, so statuses are never
-       lost or reordered under back-pressure on the stream out
+     - They never interleave. Outbound packets leave in the order of the inbound words that
+       caused them, so a status still waiting in the output register when a job starts leaves
+       ahead of the H packet
+   * - Statuses under back-pressure on the stream out
+     - One status waits in the output register while the stream in goes on. A second one closes
+       the stream in until the first has been taken. No status is lost or reordered
+   * - Back-pressure on the stream out while the stream in loads
+     - The loads go on at one word a cycle, because only statuses are sent then
    * - Back-pressure on the stream out during H
-     - The unload pauses with the stream out. The stream in stays stalled until the last H word
-       has been taken
-   * - Data load and the job's passes on one bank
-     - Cannot meet, because a bank is written from the stream only while no job computes
+     - The unload pauses with the stream out, and the passes are not affected. The stream in
+       stays closed until the last H word has been taken
    * - Core reset and a transfer on either stream
-     - Transfers still complete on the first two rising edges of ``clk`` that see ``rst_n`` low.
-       Inbound words taken then are lost in the reset, outbound words are delivered. No transfer
-       completes while the core is in reset
+     - The transfers at E1 and E2 complete, and none after them (Core reset)
+   * - Fabric reset and a point in flight
+     - A point captured before F1 leaves, and one captured from F1 on is lost (Fabric reset)
    * - Core reset and fabric reset
-     - Independent. Each has the effect of the reset alone, in either order or at once
+     - Independent. Each has the effect of the reset alone, in either order, at once or
+       overlapping, and neither changes the other domain's outputs
 
 Resets
 ------
@@ -624,13 +632,17 @@ SRAM contents keep their values.
 Core reset
 ~~~~~~~~~~
 
-Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is low. Transfers on either stream
-still complete at E1 and E2. An outbound word taken then is delivered, and an inbound word taken
-then is lost in the reset. From just after E2, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-and from E3 every control register of the core is reset. Let E1' be the first rising edge at which
-``rst_n`` is high again. ``s_axis_tready`` stays low up to E2' and is high again no later than
-just after E3', so an inbound word presented from E1' on is taken at E3' or E4'.
-``m_axis_tvalid`` stays low until the block has a word to send.
+Let E1 be the first rising edge of ``clk`` at which the synchronizer takes ``rst_n`` low, and
+E1' the first at which it takes ``rst_n`` high again. When the pin changes clear of an edge,
+these are the first edges that see the new level. When it changes inside the setup and hold
+window of an edge, the synchronizer can take the change at that edge or at the next one, so a
+host must allow for either.
+
+Transfers on either stream still complete at E1 and E2. An outbound word taken then is
+delivered, and an inbound word taken then is lost in the reset, without a status. From just
+after E2, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and at E3 every control register of
+the core is reset. ``s_axis_tready`` rises just after E2', so a word presented from E1' on is
+taken at E3'. ``m_axis_tvalid`` stays low until the block has a word to send.
 
 A core reset ends whatever the core was doing:
 
@@ -666,12 +678,16 @@ interrupted load must be sent again, together with the tables.
 Fabric reset
 ~~~~~~~~~~~~
 
-A fabric reset clears the two valid stages of the through-bus, and the core runs on. Let F1 be
-the first rising edge of ``fab_clk`` at which ``fab_rst_n`` is low, and F1' the first at which it
-is high again. ``point_out_valid`` is low from just after F2 and stays low until the first point
-sent after the reset leaves. The point stream has no ready, so the neighbour must keep a quiet
-window: ``point_in_valid`` must be low at every edge from F1 up to and including F3'. A point may
-be sent at F4'. Points captured before F1 leave normally, two cycles later.
+A fabric reset clears the two valid stages of the through-bus, and the core runs on. F1 and F1'
+are the edges of ``fab_clk`` at which the synchronizer takes ``fab_rst_n`` low and high, as for
+the core. Points captured before F1 leave normally, two cycles later. ``point_out_valid`` is low
+from just after F2 and stays low until the first point sent after the reset leaves. Points
+captured from F1 up to F2' are lost, and the first point kept is the one at F3'.
+
+The point stream has no ready, and the neighbour cannot tell at which of two edges the
+synchronizer takes a change that comes close to an edge. It must therefore hold
+``point_in_valid`` low at every edge from the first one at which ``fab_rst_n`` is low up to and
+including the third one after it rises. A point may be sent from the fourth edge after the rise.
 
 Through-bus
 -----------
@@ -761,9 +777,10 @@ generator, and each further line holds one word:
      - 0
    * - 257
      - Inbound only. A core reset is applied before this word is presented. The testbench first
-       waits until every expected outbound word up to this point has been received, then holds
-       ``s_axis_tvalid`` low, resets the core for at least the minimum length and goes on with
-       this word
+       waits until every expected outbound word up to this point has been received. It then
+       either holds ``s_axis_tvalid`` low, resets the core for the minimum length and goes on
+       with this word, or presents this word and resets the core while the source goes on with
+       the rest of the packet (run ``reset_packet``)
    * - 256
      - ``tlast``
    * - 255:0
