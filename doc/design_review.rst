@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements for faults in normal operation, at the limits of its
 budgets, on errors and resets, and across mode changes. Each finding below came with a failing
 case, and the plan was changed before the RTL was written. A second reading added the cases at
-the end of the table. The last column names the test or run that covers each finding. Where that
-test is not written yet, the column says so.
+the end of the table. The last column names the test or run that covers each case as it now
+stands. Where a case has no covering test or only partial cover, the column says so.
 
 First reading
 -------------
@@ -27,8 +27,11 @@ First reading
      - high
      - A small D x D multiplier registers the low digit of the next partial product one step
        ahead, and the look-ahead starts from registers only.
-     - Multiplier unit test on random and edge operands at D = 16 and D = 8. Loop slack in the
-       trial-synthesis record.
+     - Unit tests ``mont_mul_d16`` and ``mont_mul_d8`` (``make test``) against the model on random
+       operands and on 0, 1, r - 1, R mod r and other edge values. Bench run ``stalls`` plays
+       the ``edge_values`` case. Loop slack in the trial synthesis record (+6 and +3 ps) and the
+       first placement record (quotient loop +24.7 ps). Routed, the loops fall under the sign-off
+       slack check (fourth routed layout, passed).
    * - 2
      - The stage budget took 60 ps for clock-to-output and setup. A scan flop at SS takes about
        140 ps in RVT, and the quotient must also reach its copies across the array. Stage A is a
@@ -36,7 +39,9 @@ First reading
      - high
      - Budget restated from the SS library. Stage A and the quotient loop may use SLVT within
        the 32% share, and stage P may take two cycles.
-     - Placed timing at SS with scan flops. SLVT share script (not written yet).
+     - Sign-off slack check at SS and FF in both modes with extracted parasitics, +14.0 ps on the
+       fourth routed layout. SLVT share check (``checks/slvt_share.tcl``), 27.5% on the same
+       layout.
    * - 3
      - A core reset in mid-packet cleared the parser while the upstream kept sending, and the
        next data word was parsed as a header. A reset during H left the packet without tlast.
@@ -44,7 +49,9 @@ First reading
      - Only headers have bit 255 set. After a reset or a bad header the parser discards words
        until the next header. A data word with bit 255 or 254 set is malformed. Z is the second
        word of the job packet.
-     - Bench reset runs (core reset in mid-packet, core reset during H).
+     - Bench runs ``reset_packet`` (case ``reset_mid_packet``, resets inside C and inside a
+       twiddle load while the source goes on), ``reset_both`` (three resets inside a data load)
+       and ``reset_unload`` (reset inside H). Unit test ``stream_in`` (reset in mid-packet).
    * - 4
      - A register behind a clock gate whose enable is low sees no edge during a synchronous
        reset, so a full output buffer kept ``m_axis_tvalid`` high through reset. A registered
@@ -52,22 +59,30 @@ First reading
      - medium
      - ``clock_gate`` opens while its reset is asserted. The three handshake outputs are forced
        low by the synchronized reset register.
-     - Bench run with a reset while ``m_axis_tready`` is held low. Four-state reset simulation
-       (not written yet).
+     - Bench run ``reset_unload``, a reset inside H with ``m_axis_tready`` held low. Four-state
+       reset check on the RTL (``checks/reset_outputs.py``) with every enable low, 0 unknown
+       samples in the second routed layout's record. Unit test ``wrappers`` (clock gate in
+       reset).
    * - 5
      - The through-bus has no ready, so points sent just after ``fab_rst_n`` rises are cleared
        by the synchronizer and lost.
      - medium
      - A quiet window on ``point_in_valid`` around the fabric reset, given in the interface
        specification.
-     - Bench run that sends a point on the first allowed edge after a fabric reset.
+     - Bench runs ``reset_fabric`` (fabric resets falling in each cycle of a point's transfer
+       while the core runs a job, every fourth one breaking the quiet window, the first point at
+       the fourth edge after the rise checked two cycles later) and ``reset_both``. Unit test
+       ``point_pipe``. Partial: a change of ``fab_rst_n`` close to an edge, which the window
+       allows for, cannot be shown in the simulator.
    * - 6
      - Boolean table flags let a 64-point job run on a coset table loaded for 1,024 points, or on
        stale A, B and C from an earlier job.
      - medium
      - The coset table records its size, twiddle loads must be exactly 512 words, and A, B and C
        record their loaded lengths. A mismatched job is refused with a status packet.
-     - Bench error runs (wrong-size coset table, stale data, short data packet).
+     - Bench runs ``errors`` and ``refusals`` with the cases ``refused`` (coset table for another
+       LOG_N, short, long and empty data), ``stale_data``, ``bad_length`` and
+       ``header_effects``, each expecting the refusal and no H.
    * - 7
      - Moving the late read and the writes with each added pipeline stage puts two accesses of a
        single-port macro on one cycle for some latencies.
@@ -75,22 +90,29 @@ First reading
      - Every access offset is derived from one latency constant. An elaboration-time check
        proves the phases of each macro distinct for every pass at D = 16 and D = 8, and a
        run-time assertion allows one access per macro per cycle.
-     - Elaboration check shown to fail on a clashing latency. Assertion active in every bench
-       run.
+     - The elaboration check (``SCHEDULE_CHECK`` in ``torun_pkg``) runs at both digit widths in
+       every elaboration, and the scheduler's and bank array's assertions are active in every
+       bench run. The butterfly latency check measures 26 cycles. Partial: no committed test or
+       run record shows the elaboration check failing on a clashing latency.
    * - 8
      - Holding ``s_axis_tready`` low from the start of a job blocked the job's own data packets,
        so the first job hung.
      - medium
      - Compute starts when the last word of the last data packet is accepted, and
        ``s_axis_tready`` is low from then until the last H word has left.
-     - Workload run, and a run that sends a packet during compute.
+     - Bench run ``workload`` (four 64-point jobs back to back, 23,938 cycles for the worst) and
+       ``compute_wait`` (case ``during_compute``, a coset reload, a bad header and a second job
+       sent while a job computes, and a status word waiting across a whole job).
    * - 9
      - 360 um of unbuffered through-bus wire over four macros comes near the slew limit on all
        513 nets.
      - medium
      - The floorplan leaves cell sites along the bus so that no hop over macros is longer than
        about 180 um.
-     - Placement record with the worst bus slew.
+     - Partial. The bus now crosses in two halves (cases 16 and 20). Sign-off's electrical check
+       passed every item but ``port_buffers`` on the fourth routed layout, and its clock-pin slew
+       on the bus flops at TT fails (80.4 ps against 60, in signoff/pending). No record gives the
+       bus's worst data slew or the placed positions of its cells.
    * - 10
      - The output delays seemed to leave no room for clock insertion delay. This was rejected in
        part, because port budgets count from the mean clock arrival. Skew of the port registers
@@ -98,14 +120,17 @@ First reading
      - medium
      - Port registers lie within 5% of the period or 30 ps of the mean arrival and get no deeper
        gating than their neighbours.
-     - The sign-off clocks check (not run yet).
+     - Sign-off clocks check on the fourth routed layout, 14 of 16 items passed, the two failures
+       being clock-pin slew. The first routed layout's record has the port registers within
+       19 ps of the mean on both clocks.
    * - 11
      - Splitting the final carry-propagate add over two stages leaves stages of 180 to 250 ps
        next to stages of 450 to 600 ps, so their worst slacks differ by far more than 50 ps.
      - high
      - Conversion and correction form one stage. Every arithmetic stage holds about 500 ps of
        logic at SS.
-     - Stage-balance script on routed timing (not written yet).
+     - Stage-balance check (``checks/stage_slack.tcl``), 21.2 ps spread on the fourth routed
+       layout. It failed at 67.2 ps on the first routed layout.
 
 Second reading
 --------------
@@ -125,21 +150,26 @@ Second reading
      - high
      - ``reset_sync`` asserts and releases through its two flops, so the handshake outputs
        change only at clock edges. The minimum reset length covers the two-edge delay.
-     - Bench reset runs at the minimum length.
+     - Bench runs ``reset_phases`` (24 core resets at the minimum length over one ``fab_clk``
+       period, each followed by a word in the first cycle after release) and ``reset_both``
+       (both resets at the minimum length from random offsets). Every bench run starts with both
+       resets at the minimum length. Partial: the synchronizer's behaviour when the pin changes
+       close to an edge is not simulated.
    * - 13
      - A refused job left its loaded lengths set. A later job whose C packet was malformed then
        started on the earlier job's C.
      - high
      - A job header and a refusal both clear the lengths. A job starts only when A, B and C have
        each been loaded since its header.
-     - Bench error run with this sequence.
+     - Bench run ``refusals``, case ``refused_lengths`` (a refused job, then a job whose C header
+       is malformed and whose A is resent), and a second JOB header after A and B.
    * - 14
      - A scan chain that mixes the two clock domains relies on a phase between the shift clocks
        that nothing defines or times.
      - medium
      - In shift mode one test clock drives both clock ports, and the shift constraints time the
        two clocks as one, lockup paths included.
-     - Shift-mode timing at both corners (not run yet).
+     - Sign-off slack check in shift mode at SS and FF, passed on the fourth routed layout.
 
 Changed floorplan
 -----------------
@@ -164,51 +194,57 @@ against the requirements alone, and these cases came out of it.
      - The plan now derives the core from the design area at the floorplan (62,089 um2), which
        gives 100,000 um2 at 62.1%. It states that D = 8 leaves about 2.8 um for each facing
        channel.
-     - Floorplan check (utilization and aspect ratio of the core).
+     - Floorplan check (``make check_floorplan``, in CI), which holds the starting utilization to
+       62%. The frozen outline gives 62.1%.
    * - 16
      - The only evidence for splitting the through-bus was a trial overflow that the split alone
        does not remove, and the plan had the pin wires leaving the channels on vertical layers.
      - medium
      - The plan now counts the tracks at a channel edge, layer by layer. The split layout's own
        global route is the evidence.
-     - Global route overflow of the first routed run (not run yet).
+     - Global route of each of the four routed layouts, overflow 0 (table of runs).
    * - 17
      - The plan gave the whole 3% drop to the block, with no supply assumed at its pins.
      - low
      - The 3% is the block's share as the specification gives it, with an ideal supply assumed
        at the M8 and M9 pins.
-     - Sign-off drop check (not run yet).
+     - Sign-off drop check, 1.90% on VDD and 1.88% on VSS on the fourth routed layout. The third
+       layout failed it at 7.6% and 6.9%. The drop of the chip's own grid is not analysed here.
    * - 18
      - The M8 to M9 via pitch of 0.114 um is wider than the kit's 0.097 um and gives about 28%
        fewer cuts.
      - low
      - Kept, with the reason now in the plan. Denser arrays fail the sign-off's GDS wiring check.
-     - Sign-off drop and DRC checks (not run yet).
+     - Sign-off drop and DRC checks, both passed on the fourth routed layout.
    * - 19
      - The stage budget took the 5% derate as 5% of the period. It acts on the data path and the
        unshared clock paths, which leaves about 530 ps of logic in RVT, not 539 ps.
      - low
      - Budget restated. The 500 ps stage target keeps its margin.
-     - Stage-balance script on routed timing (not run yet).
+     - Stage-balance check and sign-off slack check on the fourth routed layout, both passed.
    * - 20
      - The through-bus hops are 177.5 and 177.9 um, not about 173 um, and neither can take a
        repeater.
      - low
      - Figures corrected. Each hop has about 425 ps for wire and flop delays.
-     - Placed timing of the through-bus (+113.8 ps at SS with ideal clocks).
+     - Through-bus timing in the first placement record (+108 ps at SS with ideal clocks) and the
+       sign-off slack check on the fourth routed layout. The +113.8 ps that this row gave before
+       has no run record.
    * - 21
      - The core is 4:3 but the die, with equal 2 um margins, is 369.4 x 278.0 um (1.329).
      - low
      - Open. The margins are to be made proportional when the outline is fixed.
-     - Listed in signoff/pending.
+     - Open. Listed in signoff/pending (``floorplan_die_aspect``) with the frozen outline,
+       370.124 x 278.593 um (1.3286).
    * - 22
      - The mixed scan chain puts a core-to-fabric path into the function netlist, and the plan
        did not say how the lockup latch is clocked.
      - low
      - The latch is clocked by the core flop's clock and is transparent while it is low.
        ``scan_en`` = 0 is the function-mode constant.
-     - Sign-off crossings check in function mode (not run yet). Shift simulation (not written
-       yet).
+     - Sign-off crossings check in function mode, passed in the second whole sign-off run. The
+       fourth run failed only the clocks and electrical checks. Scan shift check
+       (``checks/scan_shift.py``), 16 of 16 chains shift on the fourth routed layout.
    * - 23
      - The plan gave about 80,000 cells in one place and 39,864 in another.
      - low
@@ -218,4 +254,4 @@ against the requirements alone, and these cases came out of it.
      - "5% of its period or 30 ps" for the port registers gives two values for each clock.
      - low
      - No change in the design. The sign-off clocks check applies its own ASAP7 window.
-     - Sign-off clocks check (not run yet).
+     - Sign-off clocks check, as case 10.
