@@ -102,14 +102,24 @@ final: route
 	$(FLOW) finish
 	$(MAKE) --no-print-directory -f tools/tools.mk final_picture
 
-# The picture is drawn by KLayout from the final GDS, with a copy 800 pixels wide.
+# PICTURES
+# The layout picture is drawn by KLayout from the final DEF. The congestion picture needs the
+# global router's usage of each gcell, which only the layout tool reads from its database.
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/torun_ntt/base
 PYTHON_EXE ?= python3
-.PHONY: final_picture
+PICTURE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+.PHONY: final_picture congestion_grid
 final_picture: $(FLOW_REPORTS)/final.png
 
-$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.gds flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $< $@ $(FLOW_REPORTS)/final_small.png
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py layout $< $@ $(PICTURE_LEFS)
+
+congestion_grid: $(FLOW_REPORTS)/congestion_grid.txt
+
+$(FLOW_REPORTS)/congestion_grid.txt: $(FLOW_RESULTS)/5_1_grt.odb flow/congestion_grid.tcl
+	CONGESTION_LAYOUT=$< CONGESTION_GRID=$@ $(LAYOUT) -threads 2 -exit flow/congestion_grid.tcl \
+	    > $(FLOW_REPORTS)/congestion_grid.log 2>&1 || (tail -20 $(FLOW_REPORTS)/congestion_grid.log; exit 1)
 
 .PHONY: check_floorplan
 check_floorplan:
