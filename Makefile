@@ -25,8 +25,12 @@ signoff: final
 	signoff run signoff/torun_ntt.toml -j 8
 	$(MAKE) checks
 
-# PICTURE
-# The README's picture is the small copy of the final layout's picture.
-.PHONY: picture
+# PICTURES
+# The README's layout picture, and the congestion of the last global route for runs/
+.PHONY: picture congestion_picture
 picture: final_picture
-	cp $(FLOW_WORK)/reports/asap7/torun_ntt/base/final_small.png doc/layout.png
+	cp $(FLOW_REPORTS)/final.png doc/layout.png
+
+congestion_picture: congestion_grid
+	$(PYTHON_EXE) flow/picture.py congestion $(FLOW_REPORTS)/congestion_grid.txt $(FLOW_RESULTS)/6_final.def \
+	    runs/congestion.png $(PICTURE_LEFS)
