@@ -143,36 +143,79 @@ equivalence:
 	echo "EQUIVALENCE PASS: synthesized and layout netlists equal the RTL"
 
 # VIEWS
-# The hand-off views of the final layout. Each corner's timing view is written in a session
-# of its own, from a run-time copy of the function-mode constraints without the driving cell.
-# The slow corner's session also writes the abstract.
+# The hand-off views of the final layout. Each session of the layout tool loads one corner.
+# The timing views are written from a run-time copy of the function-mode constraints without
+# the driving cell, and the slow corner's session also writes the abstract.
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_THREADS ?= 4
 VIEW_SDC = $(VIEWS_WORK)/func_views.sdc
-VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEW_SDC) flow/write_views.tcl
-WRITE_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_LAYOUT=$(FLOW_RESULTS)/6_final \
-    VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$(1) VIEW_LIBERTY=$(VIEWS_DIR)/torun_ntt_$(1).lib $(2) \
-    $(LAYOUT) -exit flow/write_views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 || (tail -20 $(VIEWS_WORK)/$(1).log; exit 1)
+VIEW_LAYOUT = $(FLOW_RESULTS)/6_final
+VIEW_INPUTS = $(VIEW_LAYOUT).odb $(VIEW_LAYOUT).spef flow/views_libraries.tcl
+VIEW_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_LAYOUT=$(VIEW_LAYOUT) $(2) \
+    $(LAYOUT) -threads $(VIEW_THREADS) -exit $(1) > $(3) 2>&1 || (tail -20 $(3); exit 1)
 
-.PHONY: views
-views: $(addprefix $(VIEWS_DIR)/torun_ntt,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc)
+.PHONY: views views_check
+views: $(addprefix $(VIEWS_DIR)/torun_ntt,.gds .lef _ss.lib _ff.lib .v .spef) \
+    $(foreach mode,func shift,$(VIEWS_DIR)/torun_ntt_$(mode)_ss.sdc $(VIEWS_DIR)/torun_ntt_$(mode)_ff.sdc)
 
 $(VIEW_SDC): constraints/func.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/torun_ntt_ss.lib $(VIEWS_DIR)/torun_ntt.lef &: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS_WORK)
-	$(call WRITE_VIEW,ss,VIEW_LEF=$(VIEWS_DIR)/torun_ntt.lef)
+$(VIEWS_DIR)/torun_ntt_ss.lib $(VIEWS_DIR)/torun_ntt.lef &: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
+	$(call VIEW_SESSION,flow/write_views.tcl,VIEW_CORNER=ss VIEW_SDC=$(VIEW_SDC) \
+	    VIEW_LIBERTY=$(VIEWS_DIR)/torun_ntt_ss.lib VIEW_LEF=$(VIEWS_DIR)/torun_ntt.lef,$(VIEWS_WORK)/ss.log)
 
-$(VIEWS_DIR)/torun_ntt_%.lib: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS_WORK)
-	$(call WRITE_VIEW,$*)
+$(VIEWS_DIR)/torun_ntt_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
+	$(call VIEW_SESSION,flow/write_views.tcl,VIEW_CORNER=ff VIEW_SDC=$(VIEW_SDC) VIEW_LIBERTY=$@,$(VIEWS_WORK)/ff.log)
 
-$(VIEWS_DIR)/torun_ntt.gds: $(FLOW_RESULTS)/6_final.gds
-$(VIEWS_DIR)/torun_ntt.v: $(FLOW_RESULTS)/6_final.v
-$(VIEWS_DIR)/torun_ntt.spef: $(FLOW_RESULTS)/6_final.spef
-$(VIEWS_DIR)/torun_ntt.sdc: constraints/func.sdc
-$(addprefix $(VIEWS_DIR)/torun_ntt,.gds .v .spef .sdc):
+# Each mode's constraints at each corner, with the register that the port delays count from
+# written in
+define view_sdc
+$(VIEWS_DIR)/torun_ntt_$(1)_%.sdc: constraints/$(1).sdc $(VIEW_INPUTS) flow/views_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	$$(call VIEW_SESSION,flow/views_sdc.tcl,VIEW_CORNER=$$* VIEW_CONSTRAINTS=$$< VIEW_SDC_OUT=$$@,$(VIEWS_WORK)/sdc_$(1)_$$*.log)
+endef
+$(eval $(call view_sdc,func))
+$(eval $(call view_sdc,shift))
+
+# The kit has one set of extraction rules, so the final extraction serves both corners.
+$(VIEWS_DIR)/torun_ntt.gds: $(VIEW_LAYOUT).gds
+$(VIEWS_DIR)/torun_ntt.v: $(VIEW_LAYOUT).v
+$(VIEWS_DIR)/torun_ntt.spef: $(VIEW_LAYOUT).spef
+$(addprefix $(VIEWS_DIR)/torun_ntt,.gds .v .spef):
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# VIEW CHECKS
+# The abstract is held to the final DEF. Each timing view is put in a small top and timed with
+# the block's own constraints, against the routed block with its parasitics, port group by
+# port group. The top's reference registers take the clock arrival of the routed block's own.
+# A view may differ from the routed block by at most VIEW_TOLERANCE ps at any group.
+VIEW_TOLERANCE = 5
+.PRECIOUS: $(addprefix $(VIEWS_WORK)/,offsets_%.txt routed_%.txt nocredit_%.txt model_%.txt resolved_%.txt)
+$(VIEWS_WORK)/routed_%.txt $(VIEWS_WORK)/nocredit_%.txt $(VIEWS_WORK)/offsets_%.txt: $(VIEW_INPUTS) \
+    constraints/func.sdc flow/views_block_timing.tcl flow/views_ports.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(call VIEW_SESSION,flow/views_block_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
+	    VIEW_OFFSETS=$(VIEWS_WORK)/offsets_$*.txt VIEW_REPORT=$(VIEWS_WORK)/routed_$*.txt \
+	    VIEW_REPORT_NO_CREDIT=$(VIEWS_WORK)/nocredit_$*.txt,$(VIEWS_WORK)/routed_$*.log)
+
+$(VIEWS_WORK)/model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEWS_WORK)/offsets_%.txt constraints/func.sdc \
+    flow/views_libraries.tcl flow/views_model_timing.tcl flow/views_ports.tcl
+	$(call VIEW_SESSION,flow/views_model_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
+	    VIEW_LIBERTY=$< VIEW_OFFSETS=$(VIEWS_WORK)/offsets_$*.txt VIEW_TOP=$(VIEWS_WORK)/model_top_$*.v \
+	    VIEW_REPORT=$@,$(VIEWS_WORK)/model_$*.log)
+
+# The function-mode SDC for integration must time the routed block exactly as the sign-off
+# constraints do.
+$(VIEWS_WORK)/resolved_%.txt: $(VIEWS_DIR)/torun_ntt_func_%.sdc $(VIEW_INPUTS) flow/views_sdc_timing.tcl flow/views_ports.tcl
+	$(call VIEW_SESSION,flow/views_sdc_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=$< VIEW_REPORT=$@,$(VIEWS_WORK)/resolved_$*.log)
+
+views_check: views $(foreach corner,ss ff,$(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_$(corner).txt resolved_$(corner).txt))
+	python3 checks/views_lef.py $(VIEWS_DIR)/torun_ntt.lef $(VIEW_LAYOUT).def
+	$(foreach corner,ss ff,diff $(VIEWS_WORK)/routed_$(corner).txt $(VIEWS_WORK)/resolved_$(corner).txt && ) \
+	    echo "VIEWS SDC PASS: the resolved function-mode constraints time every port group as sign-off's"
+	python3 checks/views_compare.py --tolerance $(VIEW_TOLERANCE) \
+	    $(foreach corner,ss ff,--corner $(corner) $(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_$(corner).txt nocredit_$(corner).txt))
