@@ -1,16 +1,5 @@
 # LIBRARIES
-# One corner a session, because with several loaded the fast view takes the slow corner's
-# clock-to-output. The SRAM has a typical view only, which serves every corner.
-set corner [string toupper $::env(VIEW_CORNER)]
-set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    read_liberty $library_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $library_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
-read_liberty $library_dir/fakeram7_256x256.lib
+source [file dirname [info script]]/views_libraries.tcl
 
 # LAYOUT AND PARASITICS
 read_db $::env(VIEW_LAYOUT).odb
@@ -31,5 +20,32 @@ write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $
 # The abstract does not depend on the corner, so only the session that is given a file
 # name writes it.
 if {[info exists ::env(VIEW_LEF)]} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    set lef $::env(VIEW_LEF)
+    write_abstract_lef -bloat_occupied_layers $lef.full
+
+    # The writer blocks every layer in use over the whole outline, M8 and M9 too, where the
+    # block has only its supply straps. Those two layers are taken out of the obstructions
+    # so that the chip can route and join its grid between and over the straps, which stay
+    # as pins.
+    set input [open $lef.full r]
+    set output [open $lef w]
+    set in_obstruction 0
+    set skip 0
+    while {[gets $input line] >= 0} {
+        set words [string map {; ""} [string trim $line]]
+        if {$words eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && $words eq "END"} {
+            set in_obstruction 0
+            set skip 0
+        } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+            set skip [expr {[lindex $words 1] in {M8 M9}}]
+        }
+        if {!$skip} {
+            puts $output $line
+        }
+    }
+    close $input
+    close $output
+    file delete $lef.full
 }
