@@ -194,28 +194,38 @@ $(addprefix $(VIEWS_DIR)/torun_ntt,.gds .v .spef):
 # port group. The top's reference registers take the clock arrival of the routed block's own.
 # A view may differ from the routed block by at most VIEW_TOLERANCE ps at any group.
 VIEW_TOLERANCE = 5
-.PRECIOUS: $(addprefix $(VIEWS_WORK)/,offsets_%.txt routed_%.txt nocredit_%.txt model_%.txt resolved_%.txt)
-$(VIEWS_WORK)/routed_%.txt $(VIEWS_WORK)/nocredit_%.txt $(VIEWS_WORK)/offsets_%.txt: $(VIEW_INPUTS) \
-    constraints/func.sdc flow/views_block_timing.tcl flow/views_ports.tcl
-	mkdir -p $(VIEWS_WORK)
-	$(call VIEW_SESSION,flow/views_block_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
-	    VIEW_OFFSETS=$(VIEWS_WORK)/offsets_$*.txt VIEW_REPORT=$(VIEWS_WORK)/routed_$*.txt \
-	    VIEW_REPORT_NO_CREDIT=$(VIEWS_WORK)/nocredit_$*.txt,$(VIEWS_WORK)/routed_$*.log)
+.PRECIOUS: $(VIEWS_WORK)/model_%.txt
 
-$(VIEWS_WORK)/model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEWS_WORK)/offsets_%.txt constraints/func.sdc \
+# Each mode's resolved SDC must time the routed block exactly as the sign-off constraints do.
+define view_block_timing
+.PRECIOUS: $(addprefix $(VIEWS_WORK)/,routed_$(1)_%.txt nocredit_$(1)_%.txt offsets_$(1)_%.txt resolved_$(1)_%.txt)
+$(VIEWS_WORK)/routed_$(1)_%.txt $(VIEWS_WORK)/nocredit_$(1)_%.txt $(VIEWS_WORK)/offsets_$(1)_%.txt: $(VIEW_INPUTS) \
+    constraints/$(1).sdc flow/views_block_timing.tcl flow/views_ports.tcl
+	mkdir -p $(VIEWS_WORK)
+	$$(call VIEW_SESSION,flow/views_block_timing.tcl,VIEW_CORNER=$$* VIEW_CONSTRAINTS=constraints/$(1).sdc \
+	    VIEW_OFFSETS=$(VIEWS_WORK)/offsets_$(1)_$$*.txt VIEW_REPORT=$(VIEWS_WORK)/routed_$(1)_$$*.txt \
+	    VIEW_REPORT_NO_CREDIT=$(VIEWS_WORK)/nocredit_$(1)_$$*.txt,$(VIEWS_WORK)/routed_$(1)_$$*.log)
+
+$(VIEWS_WORK)/resolved_$(1)_%.txt: $(VIEWS_DIR)/torun_ntt_$(1)_%.sdc $(VIEW_INPUTS) flow/views_sdc_timing.tcl \
+    flow/views_ports.tcl
+	$$(call VIEW_SESSION,flow/views_sdc_timing.tcl,VIEW_CORNER=$$* VIEW_CONSTRAINTS=$$< VIEW_REPORT=$$@,$(VIEWS_WORK)/resolved_$(1)_$$*.log)
+endef
+$(eval $(call view_block_timing,func))
+$(eval $(call view_block_timing,shift))
+
+$(VIEWS_WORK)/model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEWS_WORK)/offsets_func_%.txt constraints/func.sdc \
     flow/views_libraries.tcl flow/views_model_timing.tcl flow/views_ports.tcl
 	$(call VIEW_SESSION,flow/views_model_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
-	    VIEW_LIBERTY=$< VIEW_OFFSETS=$(VIEWS_WORK)/offsets_$*.txt VIEW_TOP=$(VIEWS_WORK)/model_top_$*.v \
+	    VIEW_LIBERTY=$< VIEW_OFFSETS=$(VIEWS_WORK)/offsets_func_$*.txt VIEW_TOP=$(VIEWS_WORK)/model_top_$*.v \
 	    VIEW_REPORT=$@,$(VIEWS_WORK)/model_$*.log)
 
-# The function-mode SDC for integration must time the routed block exactly as the sign-off
-# constraints do.
-$(VIEWS_WORK)/resolved_%.txt: $(VIEWS_DIR)/torun_ntt_func_%.sdc $(VIEW_INPUTS) flow/views_sdc_timing.tcl flow/views_ports.tcl
-	$(call VIEW_SESSION,flow/views_sdc_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=$< VIEW_REPORT=$@,$(VIEWS_WORK)/resolved_$*.log)
-
-views_check: views $(foreach corner,ss ff,$(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_$(corner).txt resolved_$(corner).txt))
+VIEW_CHECK_REPORTS = $(foreach corner,ss ff,model_$(corner).txt \
+    $(foreach mode,func shift,routed_$(mode)_$(corner).txt resolved_$(mode)_$(corner).txt))
+views_check: views $(addprefix $(VIEWS_WORK)/,$(VIEW_CHECK_REPORTS))
 	python3 checks/views_lef.py $(VIEWS_DIR)/torun_ntt.lef $(VIEW_LAYOUT).def
-	$(foreach corner,ss ff,diff $(VIEWS_WORK)/routed_$(corner).txt $(VIEWS_WORK)/resolved_$(corner).txt && ) \
-	    echo "VIEWS SDC PASS: the resolved function-mode constraints time every port group as sign-off's"
+	$(foreach report,$(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner))), \
+	    diff $(VIEWS_WORK)/routed_$(report).txt $(VIEWS_WORK)/resolved_$(report).txt &&) \
+	    echo "VIEWS SDC PASS: each mode's resolved constraints time every port group as sign-off's at SS and FF"
 	python3 checks/views_compare.py --tolerance $(VIEW_TOLERANCE) \
-	    $(foreach corner,ss ff,--corner $(corner) $(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_$(corner).txt nocredit_$(corner).txt))
+	    $(foreach corner,ss ff,--corner $(corner) $(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_func_$(corner).txt \
+	    nocredit_func_$(corner).txt))
