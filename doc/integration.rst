@@ -1,79 +1,363 @@
 TORUN-NTT integration notes
 ===========================
 
-TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, of 369.36 x 278.02 um with 20 SRAM macros. The
-chip places 48 of them. These notes give what the chip team needs to place, supply and time the
-block, and how the hand-off views are made from the final layout.
+TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a 741 ps core clock and a
+512-bit fabric through-bus on its own 1,000 ps clock. The chip places 48 of them. These notes give
+what the chip team needs to place, supply, clock and time the block, and how the hand-off views
+are made and checked. Every figure comes from the fourth routed layout, which is not signed off
+(the README lists its open items). The views must be made again from the final layout.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the final layout in
-``build/flow/results/asap7/torun_ntt/base/``. It does not run the flow, so ``make final`` must
-come first.
+``make views`` writes the views from the final layout in
+``build/flow/results/asap7/torun_ntt/base/`` into ``build/views/``, or into the folder that
+``VIEWS_DIR`` names. It does not run the flow, so ``make final`` must come first. ``make
+views_check`` checks the views against the layout (section Checks). The views are build outputs
+and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 30 22 48
 
    * - File
      - View
      - How it is made
    * - ``torun_ntt.gds``
      - layout
-     - copy of the final GDS
+     - copy of the final GDS, the routed block merged with the kit's cell layouts
    * - ``torun_ntt.lef``
      - abstract
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers``, with M8 and M9 taken out of the
+       obstructions
    * - ``torun_ntt_ss.lib``
-     - timing at SS, 0.63 V, 100 C
-     - ``write_timing_model`` with the SS libraries
-   * - ``torun_ntt_tt.lib``
-     - timing at TT, 0.70 V, 25 C
-     - ``write_timing_model`` with the TT libraries
+     - timing at SS (0.63 V, 100 C), function mode
+     - ``write_timing_model`` in a session with the SS libraries only
    * - ``torun_ntt_ff.lib``
-     - timing at FF, 0.77 V, 0 C
-     - ``write_timing_model`` with the FF libraries
+     - timing at FF (0.77 V, 0 C), function mode
+     - ``write_timing_model`` in a session with the FF libraries only
    * - ``torun_ntt.v``
      - netlist
      - copy of the final netlist, with the scan chains stitched
    * - ``torun_ntt.spef``
-     - parasitics
+     - parasitics for SS and FF
      - copy of the final extraction
-   * - ``torun_ntt.sdc``
+   * - ``torun_ntt_func_ss.sdc``, ``torun_ntt_func_ff.sdc``
      - function-mode constraints
-     - copy of ``constraints/func.sdc``
+     - the function-mode constraints with the port reference resolved at that corner
+   * - ``torun_ntt_shift_ss.sdc``, ``torun_ntt_shift_ff.sdc``
+     - shift-mode constraints
+     - the shift-mode constraints, resolved in the same way
 
-``flow/write_views.tcl`` writes each timing view in a session of its own, with only that
-corner's libraries loaded, because with several corners in one session the fast view takes the
-slow corner's clock-to-output. Each session reads the final database, the SPEF and a run-time
-copy of the function-mode constraints without ``set_driving_cell`` (``build/views/work/``), so
-that no arc carries the delay of a driver outside the block. The slow corner's session also
-writes the abstract. The logs stand in ``build/views/work/``.
+The scripts are ``flow/write_views.tcl`` (timing views and abstract), ``flow/views_sdc.tcl``
+(constraints) and, for the checks, ``flow/views_block_timing.tcl``,
+``flow/views_model_timing.tcl``, ``flow/views_sdc_timing.tcl``, ``checks/views_lef.py`` and
+``checks/views_compare.py``. Each session of the layout tool loads one corner. The logs and
+reports stand in ``build/views/work/``.
 
-Some properties of the views must be kept in mind:
+Layout
+~~~~~~
 
-- The abstract blocks M1 to M9 and the threshold implant layers over the whole outline, pins
-  included, so nothing of the chip can be routed across the block.
-- The SRAM macro has a typical view only. Its own delays get 10% either way at every corner, so
-  every arc through a macro is an estimate.
-- The setup and hold checks of the timing views include the 5% OCV derate of the constraints.
-  The clock-to-output arcs do not.
-- The timing views leave out the bound and the hold exception on the scan path from ``clk`` to
-  ``fab_clk``. That path lies inside the block and touches no port, so no arc of the views
-  depends on it.
-- The views carry the clock insertion delay of both clocks (``max_clock_tree_path`` and
-  ``min_clock_tree_path``), which the chip's clock tree must balance against.
-- The Liberty area is the cell area. The outline is the one in the abstract.
-- The constraints are in ps and fF. They source the sign-off command's port-budget helper, which
-  refers the port delays to the mean clock arrival of the block's registers once
-  ``::clock_tree_built`` is 1.
+The kit has no layout for the SRAM macro ``fakeram7_256x256``, only its LEF and a typical
+Liberty view. The GDS therefore holds an empty cell of that name at each of the 20 macro places,
+and the chip must put the memory's own layout there. Sign-off of the fourth routed layout passed
+DRC and LVS with the macros taken as black boxes with their LEF pins. Its DRC deck ran on 213 of
+the die's 1,064 windows.
 
-Clocks
-------
+Abstract
+~~~~~~~~
+
+The abstract is 370.124 x 278.593 um. It holds every signal pin as placed (section Pins) and the
+``VDD`` and ``VSS`` straps on M8 and M9 as supply pins (section Supplies). M1 to M7 and the
+threshold implant layers are obstructed over the whole outline, so the chip routes nothing across
+the block below M8.
+
+The writer also obstructs M8 and M9 over the whole outline, because the block uses them. We take
+those two layers out of the obstructions in ``flow/write_views.tcl``, because the block has
+nothing on them but its supply straps, and the chip must reach the straps and may route between
+them.
+
+``checks/views_lef.py`` holds the abstract to the final DEF: the size must equal the die, every
+pin must have the DEF's layer and rectangle, ``VDD`` and ``VSS`` must be supply pins on M8 and
+M9, M1 to M7 must be obstructed over the outline, and M8 and M9 must be free. It passes on the
+abstract of the fourth routed layout (1,582 signal pins). It failed on the writer's own output
+(M8 and M9 obstructed) and on a copy without ``VDD``.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session of its own, with only that corner's libraries,
+because with several corners loaded the fast view takes the slow corner's clock-to-output. The
+session reads the final database, the SPEF and a copy of the function-mode constraints without
+``set_driving_cell``, so that no arc carries the delay of a driver outside the block. A view
+holds setup and hold of every input and clock-to-output of every output against ``clk`` or
+``fab_clk``, the port capacitances, the pulse widths, the minimum period and the clock tree path
+of each clock.
+
+.. list-table:: Clock figures of the views
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Clock
+     - Corner
+     - Minimum period
+     - Clock tree path, min to max
+     - Pin capacitance
+   * - ``clk``
+     - SS
+     - 733.3 ps (estimate)
+     - 190.0 to 339.7 ps
+     - 19.9 fF
+   * - ``clk``
+     - FF
+     - 487.4 ps (estimate)
+     - 133.7 to 191.9 ps
+     - 20.6 fF
+   * - ``fab_clk``
+     - SS
+     - 771.0 ps
+     - 275.7 to 320.5 ps
+     - 2.3 fF
+   * - ``fab_clk``
+     - FF
+     - 383.3 ps
+     - 159.0 to 194.1 ps
+     - 2.8 fF
+
+The tree paths are given at a clock slew of 0. The minimum period of ``clk`` covers the paths
+through the macros, whose timing is typical only, so it is an estimate. The constraints give the
+macros' own delays 10% either way at every corner.
+
+Note these limits of the views:
+
+- There is no view of shift mode. Shift must be timed flat, with the netlist, the SPEF and the
+  shift constraints.
+- The writer leaves out path exceptions with ``-through`` or ``-to``. The only such exceptions,
+  the bound and the hold exception from ``clk`` to ``fab_clk``, lie on the scan path inside the
+  block and touch no port.
+- The arcs of ``rst_n``, ``fab_rst_n`` and the scan ports are not compared with the routed
+  block.
+- Pin capacitances are the whole port net as one lump, which delays the clock at the pin behind a
+  weak driver (section Checks).
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules hold one corner only, so the final extraction serves SS and FF alike.
+Sign-off also takes one set of RC rules for both corners. The file is therefore named without a
+corner.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count the port budgets from the register nearest the mean clock
+arrival, which a helper of the sign-off command finds at run time. Each view of the constraints
+names that register for its corner instead, and propagates the clocks, so it reads without the
+helper. The files are in ps and fF. They name registers of the netlist, so they serve flat
+timing of the block, not a top that holds the timing view.
+
+.. list-table:: Port reference registers and clock arrivals
+   :header-rows: 1
+   :widths: 12 10 42 18 18
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Its arrival, early to late
+     - Mean arrival of all registers
+   * - ``clk``
+     - SS
+     - ``u_butterfly.b_register[106]$_DFF_P_``
+     - 331.3 to 388.9 ps
+     - 360.1 ps
+   * - ``clk``
+     - FF
+     - ``u_mont_mul.low_partial_carry[28]$_DFF_P_``
+     - 177.1 to 206.3 ps
+     - 191.7 ps
+   * - ``fab_clk``
+     - SS
+     - ``u_point_pipe.stage1_data[302]$_DFF_P_``
+     - 281.2 to 325.1 ps
+     - 303.1 ps
+   * - ``fab_clk``
+     - FF
+     - ``u_point_pipe.stage2_data[182]$_DFF_P_``
+     - 163.9 to 190.7 ps
+     - 177.3 ps
+
+The arrivals count from the clock edge at the input of the ``BUFx4`` driver that the constraints
+put on each clock port, with the 5% derate. The chip must clock the neighbours of each port group
+about this much later than the block's clock pin, or the port budgets shrink by the difference.
+
+Checks
+~~~~~~
+
+``make views_check`` runs three checks, and the timing ones take a session per corner:
+
+- The abstract check above.
+- Each mode's resolved constraints time the routed block with its SPEF, and the worst setup and
+  hold slack of every port group must equal those of the project's constraints. This passes for
+  both modes at SS and FF. Given the SS file at FF, it failed by 0.8 to 4.4 ps in every group,
+  because the reference register differs between the corners.
+- Each timing view is put in a small top with one register per clock, which stands for the
+  neighbours and is clocked at the arrival of the routed block's reference register. The top is
+  timed with the function-mode constraints, and its worst slack in each port group is compared
+  with the routed block's. A group may differ by at most 5 ps.
+
+The port groups are the stream in (paths from ``s_axis_tdata``, ``s_axis_tvalid`` and
+``s_axis_tlast``, and to ``s_axis_tready``), the stream out (to ``m_axis_tdata``,
+``m_axis_tvalid`` and ``m_axis_tlast``, and from ``m_axis_tready``), the through-bus in (from
+``point_in_*``) and the through-bus out (to ``point_out_*``). In the routed block an output path
+gets credit for the clock path that its register shares with the reference register. A neighbour
+in the chip shares no path with the block's tree, so the view has no such credit, and the
+comparison is made with the routed block timed without it. The table gives both.
+
+.. list-table:: Worst slack by port group, fourth routed layout (ps)
+   :header-rows: 1
+   :widths: 10 16 10 12 14 18 20
+
+   * - Corner
+     - Group
+     - Check
+     - View
+     - Routed
+     - Routed, no credit
+     - View - routed, no credit
+   * - SS
+     - stream in
+     - setup
+     - 16.13
+     - 15.73
+     - 15.73
+     - 0.40
+   * - SS
+     - stream in
+     - hold
+     - 65.44
+     - 67.91
+     - 67.91
+     - -2.47
+   * - SS
+     - stream out
+     - setup
+     - 15.85
+     - 19.81
+     - 19.81
+     - -3.96
+   * - SS
+     - stream out
+     - hold
+     - 83.51
+     - 84.94
+     - 84.94
+     - -1.43
+   * - SS
+     - through-bus in
+     - setup
+     - 82.97
+     - 82.41
+     - 82.41
+     - 0.56
+   * - SS
+     - through-bus in
+     - hold
+     - 72.45
+     - 71.07
+     - 71.07
+     - 1.38
+   * - SS
+     - through-bus out
+     - setup
+     - 22.42
+     - 41.69
+     - 23.56
+     - -1.14
+   * - SS
+     - through-bus out
+     - hold
+     - 110.85
+     - 128.12
+     - 109.99
+     - 0.86
+   * - FF
+     - stream in
+     - setup
+     - 185.41
+     - 186.61
+     - 186.61
+     - -1.20
+   * - FF
+     - stream in
+     - hold
+     - 29.38
+     - 30.01
+     - 30.01
+     - -0.63
+   * - FF
+     - stream out
+     - setup
+     - 164.16
+     - 166.53
+     - 166.53
+     - -2.37
+   * - FF
+     - stream out
+     - hold
+     - 44.38
+     - 47.25
+     - 38.74
+     - 5.64 (over)
+   * - FF
+     - through-bus in
+     - setup
+     - 243.57
+     - 244.63
+     - 244.63
+     - -1.06
+   * - FF
+     - through-bus in
+     - hold
+     - 40.48
+     - 40.42
+     - 40.42
+     - 0.06
+   * - FF
+     - through-bus out
+     - setup
+     - 199.09
+     - 215.59
+     - 199.71
+     - -0.62
+   * - FF
+     - through-bus out
+     - hold
+     - 82.08
+     - 97.61
+     - 81.73
+     - 0.35
+
+The hold of the stream out at FF (``m_axis_tdata[60]``) misses the tolerance by 0.64 ps, so
+``make views_check`` fails on the fourth routed layout. The view gives ``clk`` its whole port
+net, 20.6 fF at FF, as one lumped load, whereas the routed block's driver also sees the net's
+resistance. Behind the ``BUFx4`` driver of the constraints the clock therefore reaches the view's
+pin 7.2 ps later than the routed port, the view's outputs leave later, and their hold reads
+5.6 ps better than the routed block's. A single run of both sides with the driving cells removed
+agreed within 2.8 ps in every group at FF. Until the chip's own driver of ``clk`` has been timed
+flat against the view, the chip should keep 6 ps of hold margin at the stream-out outputs.
+
+The comparison was seen to fail on a copy of the SS view whose setup constraints were shifted by
+20 ps. Three groups then differed by 19.4 to 24.0 ps.
+
+The through-bus out shows the largest credit (18.1 ps at SS, 15.9 ps at FF), so the block's own
+slack there is that much better than the chip will see.
+
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 24 20 42
 
    * - Port
      - Function mode
@@ -81,26 +365,31 @@ Clocks
      - Registers
    * - ``clk``
      - 741 ps (1.35 GHz)
-     - 4 ns
+     - 4 ns (250 MHz)
      - everything but the through-bus
    * - ``fab_clk``
      - 1,000 ps (1.0 GHz)
-     - 4 ns
+     - 4 ns (250 MHz)
      - the two through-bus stages
 
-The two clocks are asynchronous, and no signal crosses between them in function mode. In shift
-mode one test clock drives both ports. ``scan_en`` and ``test_mode`` must be held at 0 in
-function mode.
+The two clocks are asynchronous in function mode, and no signal crosses between them there.
+``scan_en`` and ``test_mode`` must be held at 0 in function mode and at 1 in shift mode.
+
+In shift mode one tester clock must drive both clock ports, and its two branches must reach the
+pins within 100 ps of each other. Chain 14 crosses from ``clk`` to ``fab_clk`` behind a lockup
+latch, and the shift constraints add those 100 ps to the uncertainty between the clocks.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pin, and each goes through a two-flop
-synchronizer in its own domain. The clock must run while the pin is low, because the registers
-behind it take a synchronous reset.
+synchronizer in its own domain. The clock of the domain must run while its reset pin is low,
+because the registers behind the synchronizer take a synchronous reset. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 64
 
    * - Pin
      - Minimum low time
@@ -112,69 +401,124 @@ behind it take a synchronous reset.
      - 4 ``fab_clk`` cycles
      - the two valid stages of the through-bus. The core runs on
 
-A shorter pulse can be missed by the synchronizer and is not allowed. The west neighbour must
-hold ``point_in_valid`` low at every ``fab_clk`` edge from the first edge that sees
-``fab_rst_n`` low up to and including the third edge after it rises. The interface note,
-section Resets, gives the full rules.
+The low time counts rising edges of the domain's clock that see the pin low. A shorter pulse can
+be missed and is not allowed. The through-bus has no ready, so the west neighbour must keep a
+quiet window: ``point_in_valid`` must be low at every ``fab_clk`` edge from the first edge that
+sees ``fab_rst_n`` low up to and including the third edge that sees it high again. A point may be
+sent at the fourth. *TORUN-NTT interface*, section Resets, gives the full rules.
 
 Through-bus
 -----------
 
 The chip's 512-bit point stream and its valid cross the block from west to east on ``fab_clk``.
 The block holds its two register stages, so a point captured at edge k is captured by the east
-neighbour at edge k + 2. The latency is exactly two cycles, and a point can be sent every cycle.
-The input and output budgets are 500 ps each on ``fab_clk``. Bit i of ``point_out_data`` leaves
-at the height of bit i of ``point_in_data``, so the chip can abut the neighbours or join them by
-straight M6 wires.
+neighbour at edge k + 2, at any rate up to one point a cycle. The input and output budgets are
+500 ps each on ``fab_clk``. Bit i of ``point_out_data`` leaves at the height of bit i of
+``point_in_data``, so the neighbours can be joined by straight M6 wires.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 10 8 82
 
    * - Edge
      - Layer
-     - Pins
+     - Pins, in order
    * - north
      - M5
-     - ``s_axis_*``, ``clk``, ``rst_n`` and ``m_axis_*``, in the DMA neighbour's order (interface
-       note, section Pin order)
+     - from west to east, ``s_axis_tdata[0]`` to ``[255]`` (x = 2.400 to 181.872 um),
+       ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``rst_n``, ``clk`` (185.424 um),
+       ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, then ``m_axis_tdata[0]`` to
+       ``[255]`` (188.208 to 367.728 um), at a pitch of 0.672 to 0.720 um
    * - west
      - M6
-     - ``point_in_data[0]`` to ``[511]`` and ``point_in_valid``, valid northmost, then bits 0 to
-       255 and 256 to 511 from north to south at a pitch of 0.128 um
+     - from north to south, ``point_in_valid`` (y = 250.816 um), ``point_in_data[0]`` to
+       ``[255]`` (250.688 to 218.048 um), and ``point_in_data[256]`` to ``[511]`` (60.480 to
+       27.840 um), at a pitch of 0.128 um
    * - west
      - M4
-     - ``fab_clk`` and ``fab_rst_n``, between the two bus halves
+     - ``fab_clk`` (y = 188.400 um) and ``fab_rst_n`` (187.440 um), between the two halves
    * - east
      - M6
-     - ``point_out_data[0]`` to ``[511]`` and ``point_out_valid``, at the heights of their west
-       twins
+     - ``point_out_valid`` and ``point_out_data[0]`` to ``[511]``, each at the height of its
+       west twin
    * - south
      - M5
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+     - from west to east, ``scan_in[i]`` and ``scan_out[i]`` in pairs for chains 0 to 7,
+       ``scan_en``, ``test_mode``, then the pairs of chains 8 to 15
+
+The north order is the DMA neighbour's, as *TORUN-NTT interface*, section Pin order, gives it, so
+that every wire between them runs straight.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the straps of the block's mesh on M8 (west to east) and M9 (south to
-north), 1.6 um wide at a pitch of 21.6 um for each net. The chip's grid joins them there.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 14 14 30
+
+   * - Pin
+     - Layer
+     - Direction
+     - Straps
+     - Width
+     - Pitch of one net
+   * - ``VDD``, ``VSS``
+     - M8
+     - west to east
+     - 25 each
+     - 1.6 um
+     - 10.8 um
+   * - ``VDD``, ``VSS``
+     - M9
+     - south to north
+     - 34 each
+     - 1.6 um
+     - 10.8 um
+
+``VSS`` runs 3.2 um from ``VDD`` on both layers. The chip's grid joins the straps on M8 and M9.
 Signal routing inside the block uses M1 to M7 only.
 
 The block's share of the static drop is 3% of 0.63 V (18.9 mV) on each rail, with an ideal
-supply assumed at these pins, and the chip's own drop comes on top of it. The analysis takes
-4 mW for each of the 20 SRAM macros, 80 mW a block, which the chip's power plan must assume too
-until the macro has a real power view.
+supply at these pins. The chip's own drop comes on top of it. Sign-off of the fourth routed layout
+measured 1.9% on ``VDD`` and 1.88% on ``VSS``. The macro has no power view, so the analysis takes
+4 mW for each of the 20 macros, 80 mW a block, and both figures are estimates. The chip's power
+plan must assume the same until the memory has a power view.
 
-Open items
-----------
+Scan chains
+-----------
 
-The block is not signed off. The whole sign-off has not been run yet, and setup and hold after
-routing, static IR drop, DRC and LVS have no result. The open items stand in
-``signoff/pending``. The views are only as good as the final layout that they come from. The
-layout that was on hand when the target was first built came from an older netlist, and its SS
-view gives ``clk`` a minimum period of 780 ps against 741 ps, so views for the chip must be
-built again from a final layout that passes sign-off. No abstract or timing view has been read
-back into a chip-level design yet.
+The block has 16 scan chains of ``SDFH`` flops. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Each flop passes its inverted output to the next, so a chain of odd length
+inverts. The ``reset_sync`` flops are on no chain.
+
+.. list-table:: Scan chains, fourth routed layout
+   :header-rows: 1
+   :widths: 16 30 16 38
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0, 7
+     - ``clk``
+     - 586
+     - true
+   * - 1 to 6, 8 to 13
+     - ``clk``
+     - 587
+     - inverted
+   * - 14
+     - ``clk``, then ``fab_clk`` behind the lockup latch ``scan_lockup_14``
+     - 587
+     - inverted
+   * - 15
+     - ``fab_clk``
+     - 587
+     - inverted
+
+In function mode the scan outputs carry the last flop of their chain, so their values are not
+defined there. The project's scan check shifted every chain through the routed netlist with no
+wrong bit.
