@@ -151,10 +151,10 @@ Constraints
 ~~~~~~~~~~~
 
 The project's constraints count the port budgets from the register nearest the mean clock
-arrival, which a helper of the sign-off command finds at run time. Each view of the constraints
-names that register for its corner instead, and propagates the clocks, so it reads without the
-helper. The files are in ps and fF. They name registers of the netlist, so they serve flat
-timing of the block, not a top that holds the timing view.
+arrival, which a procedure of the sign-off command finds at run time. Each view of the
+constraints names that register for its corner instead, and propagates the clocks, so it reads
+without that procedure. The files are in ps and fF. They name registers of the netlist, so they
+serve flat timing of the block, not a top that holds the timing view.
 
 .. list-table:: Port reference registers and clock arrivals
    :header-rows: 1

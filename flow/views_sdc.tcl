@@ -12,9 +12,9 @@ set_propagated_clock [all_clocks]
 
 # RESOLVED COPY
 # The port delays count from the register nearest the mean clock arrival at this corner,
-# which a helper of the sign-off command finds. The copy names that register instead, so
-# that it reads without the helper, and propagates the clocks, as the helper does once the
-# tree is built. The written SDC of the layout tool is not used, because it leaves out the
+# which a procedure of the sign-off command finds. The copy names that register instead, so
+# that it reads without the procedure, and propagates the clocks, as the procedure does once
+# the tree is built. The written SDC of the layout tool is not used, because it leaves out the
 # case analysis and the derates.
 set input [open $::env(VIEW_CONSTRAINTS) r]
 set text [read $input]
@@ -26,7 +26,7 @@ foreach clock {clk fab_clk} {
     set text [string map [list "\[at_mean_arrival $clock\]" $words] $text]
 }
 if {[string match *at_mean_arrival* $text] || [string match *mean_clock_arrival* $text]} {
-    error "$::env(VIEW_CONSTRAINTS) calls the helper in a form that this copy does not resolve"
+    error "$::env(VIEW_CONSTRAINTS) calls the sign-off procedures in a form that this copy does not resolve"
 }
 set output [open $::env(VIEW_SDC_OUT) w]
 puts -nonewline $output $text
