@@ -258,11 +258,23 @@ module bank_array
   assign read_coset = coset_register;
 
   // ACCESS CHECKS
+`ifndef SYNTHESIS
+  // Registers start at any value and a disable condition is read after the edge, so each
+  // check waits until a reset has acted at an earlier edge.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Loads come only between jobs, so they never meet a scheduled access.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid |-> !(|poly_access || twiddle_read || coset_read))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen && load_valid |-> !(|poly_access || twiddle_read || coset_read))
     else $error("load during a scheduled access");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) |(poly_write & ~poly_access) == 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> |(poly_write & ~poly_access) == 1'b0)
     else $error("write request without access");
+`endif
 
 endmodule

@@ -500,12 +500,23 @@ module pass_scheduler
   assign product_taken = (a_load && a_select[0] == OPERAND_OTHER) || (b_load && b_select[0] == OPERAND_OTHER) ||
                          (|poly_write && write_source[0] == SOURCE_PRODUCT);
 
+`ifndef SYNTHESIS
+  // Registers start at any value and a disable condition is read after the edge, so each
+  // check waits until a reset has acted at an earlier edge.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one access a bank and cycle, and one write bus for all three banks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(poly_write))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> $onehot0(poly_write))
     else $error("two polynomial writes in one cycle");
 
   for (genvar bank = 0; bank < 6; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(bank_hits[bank]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> $onehot0(bank_hits[bank]))
       else $error("two accesses to bank %0d in one cycle", bank);
   end
 
@@ -513,19 +524,20 @@ module pass_scheduler
   for (genvar index = 0; index < EVENT_COUNT; index++) begin : g_offset_check
     localparam slot_event_t EVENT = slot_event(index, MUL_LATENCY, BFLY_LATENCY);
     if (EVENT.offset > 0 && EVENT.pass != 3'd7) begin : g_late
-      assert property (@(posedge clk) disable iff (rst !== 1'b0) fired[index] |-> $past(issued[EVENT.pass], EVENT.offset))
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen && fired[index] |-> $past(issued[EVENT.pass], EVENT.offset))
         else $error("event %0d is off its slot", index);
     end
   end
 
   // the product is taken exactly when the multiplier has it
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) product_taken == mul_done)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> product_taken == mul_done)
     else $error("product taken off the multiplier's done");
 
   // at most one product a slot
   for (genvar gap = 1; gap < SLOT_CYCLES; gap++) begin : g_start_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) mul_start |-> !$past(mul_start, gap))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen && mul_start |-> !$past(mul_start, gap))
       else $error("multiplier started twice within a slot");
   end
+`endif
 
 endmodule

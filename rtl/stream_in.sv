@@ -510,13 +510,25 @@ module stream_in
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Registers start at any value and a disable condition is read after the edge, so each
+  // check waits until a reset has acted at an earlier edge.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   one_status: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !((raise_status || refuse_now) && status_valid && !status_taken));
+    reset_seen |-> !((raise_status || refuse_now) && status_valid && !status_taken));
 
   status_or_start: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(check_pending && (in_valid || raise_status)));
+    reset_seen |-> !(check_pending && (in_valid || raise_status)));
 
   no_input_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(job_busy && in_valid));
+    reset_seen |-> !(job_busy && in_valid));
+`endif
 
 endmodule

@@ -169,10 +169,22 @@ module stream_out (
   assign m_axis_tvalid = out_valid & ~rst;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Registers start at any value and a disable condition is read after the edge, so each
+  // check waits until a reset has acted at an earlier edge.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   status_outside_h: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(status_valid && (h_active || out_push)));
+    reset_seen |-> !(status_valid && (h_active || out_push)));
 
   push_not_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(out_push && (free_count == 3'd0)));
+    reset_seen |-> !(out_push && (free_count == 3'd0)));
+`endif
 
 endmodule
