@@ -60,20 +60,64 @@ set core_count [llength [dict get $domains clk]]
 set fabric_count [llength [dict get $domains fab_clk]]
 set total [expr {$core_count + $fabric_count}]
 
-# ORDER BY LOCATION
-# Each domain is walked in rows of 10 um, west to east and back, so neighbours on a chain are
-# neighbours on the die.
-proc ::serpentine {insts bin_height} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $bin_height}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along [$inst getName] $inst]
+# ORDER BY CLOCK GATE AND LOCATION
+# A link between flops under different clock gates needs hold buffers, because the two clock
+# paths part near the root and the derate acts on all of both branches. Each domain is taken
+# gate by gate, and each gate's flops are walked in rows of 10 um, west to east and back, so
+# neighbours on a chain are neighbours on the die. The gates follow the same walk by the
+# centres of their flops.
+proc ::gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [::driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$driver getInst] getName]
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    set keyed [lsort -integer -index 1 [lsort -index 2 $keyed]]
-    set keyed [lsort -integer -index 0 $keyed]
-    return [lmap entry $keyed { lindex $entry 3 }]
+}
+
+proc ::walk_key {x y bin_height} {
+    set row [expr {int($y / $bin_height)}]
+    list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+proc ::serpentine {insts bin_height} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [::gate_of $inst] $inst
+    }
+    set ordered_groups {}
+    dict for {gate members} $groups {
+        set keyed {}
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend keyed [concat [::walk_key $x $y $bin_height] [list [$inst getName] $inst]]
+        }
+        set keyed [lsort -integer -index 1 [lsort -index 2 $keyed]]
+        set keyed [lsort -integer -index 0 $keyed]
+        set count [llength $members]
+        lappend ordered_groups [concat [::walk_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $bin_height] \
+            [list $gate [lmap entry $keyed { lindex $entry 3 }]]]
+    }
+    set ordered_groups [lsort -integer -index 1 [lsort -index 2 $ordered_groups]]
+    set ordered_groups [lsort -integer -index 0 $ordered_groups]
+    set order {}
+    foreach group $ordered_groups {
+        lappend order {*}[lindex $group 3]
+    }
+    return $order
 }
 
 proc ::split_even {insts parts} {
@@ -149,6 +193,14 @@ proc ::place_near {inst other} {
     $inst setPlacementStatus PLACED
 }
 
+# A port's own buffer stands at the port and stays as it is, so the wire to the chain's end
+# is left to the repair steps.
+proc ::place_at_port {inst port} {
+    set box [$port getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
@@ -170,7 +222,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$port_buffer findITerm A] connect $in_net
         set in_net [odb::dbNet_create $block "scan_in_$chain"]
         [$port_buffer findITerm Y] connect $in_net
-        ::place_near $port_buffer [lindex $flops 0]
+        ::place_at_port $port_buffer [$block findBTerm "scan_in\[$chain\]"]
     }
     set previous $in_net
     set previous_flop ""
@@ -220,7 +272,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         error "scan stitch: scan_out\[$chain\] is driven by $found, not by a tie cell"
     }
     [$buffer findITerm A] connect $previous
-    ::place_near $buffer $previous_flop
+    ::place_at_port $buffer $out_port
 }
 
 # Tie cells that no scan output reads any more
