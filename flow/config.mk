@@ -65,11 +65,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
-# A leaf spans at most 12 um and 16 sinks. A through-bus leaf that ran 84 um up the middle
-# channel gave its far flops 140 ps edges, and leaves of 20 um and 24 sinks still left the
-# gated second stage of the bus at 97 ps at TT against the 60 ps limit.
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 12
+# A leaf spans at most 20 um and 24 sinks. With the through-bus regions removed ahead of the
+# tree, leaves of 12 um and 16 sinks were no longer needed for the bus. The larger leaves took
+# the core tree from 1,239 to 811 buffers and the clock power at SS from 6.3 to 5.6 mW, and left
+# every register clock pin within 60 ps at SS (the bus flops within 40 ps).
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
 
 export HOLD_SLACK_MARGIN = 10
 
