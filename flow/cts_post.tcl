@@ -8,15 +8,29 @@ set dbu [$block getDbUnitsPerMicron]
 # wire than that tree: the north row's clock pins lie on the die's north edge, 84 um up the
 # facing channels from the nearest cell row.
 #
-# Each south pair shares a leaf buffer at the mouth of its channel. Each north macro has its
-# own, since two macro pins behind 84 um of wire would take the edge past the macro's slew
-# limit.
-set leaf_buffer BUFx12f_ASAP7_75t_R
+# A macro whose clock pin faces the middle channel has its leaf buffer in the channel's rows
+# beside the pin. Each other south pair shares a leaf buffer at the mouth of its channel. Each
+# other north macro has its own, a strong one, since a 25 fF pin behind 84 um of wire gives
+# slow edges whatever drives it.
+set pair_buffer BUFx12f_ASAP7_75t_R
+set far_buffer BUFx24_ASAP7_75t_R
 set root_buffer BUFx16f_ASAP7_75t_R
 set pair_distance 25.0
+set row_reach [expr {3 * $dbu}]
 
 proc ::center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The row beside a point, or an empty list
+proc ::row_beside {block x y reach} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax]} {
+            return [list [expr {max([$box xMin], min($x, [$box xMax] - 2 * $reach))}] [$box yMin]]
+        }
+    }
+    return {}
 }
 
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
@@ -24,10 +38,14 @@ set south {}
 set groups {}
 foreach name $::macro_clock_pins {
     set macro [$block findInst $name]
-    if {[[$macro getBBox] yMax] < $core_middle} {
+    lassign [::center [[$macro findITerm clk] getBBox]] x y
+    set beside [::row_beside $block $x $y $row_reach]
+    if {[llength $beside]} {
+        lappend groups [list [list $macro] $pair_buffer $beside]
+    } elseif {[[$macro getBBox] yMax] < $core_middle} {
         lappend south $macro
     } else {
-        lappend groups [list $macro]
+        lappend groups [list [list $macro] $far_buffer {}]
     }
 }
 set taken {}
@@ -44,28 +62,32 @@ foreach macro $south {
         }
     }
     lappend taken $macro $partner
-    lappend groups [expr {$partner eq "" ? [list $macro] : [list $macro $partner]}]
+    lappend groups [list [expr {$partner eq "" ? [list $macro] : [list $macro $partner]}] $pair_buffer {}]
 }
 
 set macro_net [odb::dbNet_create $block macro_clock]
 $macro_net setSigType CLOCK
-set master [[ord::get_db] findMaster $leaf_buffer]
 set index 0
 foreach group $groups {
-    set xs [lmap macro $group { lindex [::center [[$macro findITerm clk] getBBox]] 0 }]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set box [[lindex $group 0] getBBox]
-    if {[$box yMax] < $core_middle} {
-        set y [expr {[$box yMax] + 3 * $dbu}]
+    lassign $group members buffer_master location
+    if {[llength $location]} {
+        lassign $location x y
     } else {
-        set y [expr {[$box yMin] - 3 * $dbu}]
+        set xs [lmap macro $members { lindex [::center [[$macro findITerm clk] getBBox]] 0 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set box [[lindex $members 0] getBBox]
+        if {[$box yMax] < $core_middle} {
+            set y [expr {[$box yMax] + 3 * $dbu}]
+        } else {
+            set y [expr {[$box yMin] - 3 * $dbu}]
+        }
     }
-    set buffer [odb::dbInst_create $block $master "macro_clock_leaf_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "macro_clock_leaf_$index"]
     set net [odb::dbNet_create $block "macro_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $macro_net
     [$buffer findITerm Y] connect $net
-    foreach macro $group {
+    foreach macro $members {
         [$macro findITerm clk] connect $net
     }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
