@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shlex
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from check_common import FLOW_RESULTS, ROOT, WORK, CheckError, finish, main, run
 
 NAME = "clock_slew"
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
+
+# Sign-off holds register clock pins to 60 ps at TT in this kit. The design holds them, and the
+# macros' clock pins, to the same figure at every corner.
+CLOCK_PIN_LIMIT_PS = 60.0
 
 
 def commands(path):
@@ -42,6 +48,9 @@ def clock_path_limits(path):
     return limits
 
 
+RESULT = re.compile(r"^CLOCK_SLEW mode \S+ corner \S+ (sink|tree) pins (\d+) worst ([0-9.]+) at (\S*) limit (\S+) over (\d+)$", re.M)
+
+
 def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("--constraints", type=Path, default=ROOT / "constraints")
@@ -50,38 +59,50 @@ def body():
     files = sorted(arguments.constraints.glob("*.sdc"))
     if not files:
         raise CheckError(f"no SDC files in {arguments.constraints}")
-    found = {path: clock_path_limits(path) for path in files}
-    names = ", ".join(str(path.relative_to(arguments.constraints.parent)) for path in files)
-    if not any(found.values()):
-        finish(NAME, "clock_path_slew_limits", 0, True,
-               [f"read {names}: no set_max_transition -clock_path, so the clock-path slew has no limit "
-                f"of its own to measure"])
 
     folder = WORK / NAME
     folder.mkdir(parents=True, exist_ok=True)
     details = []
     failed = False
-    worst_all = 0.0
-    for path, limits in found.items():
-        if not limits:
-            details.append(f"{path.name}: no clock-path slew limit")
-            continue
-        limit = min(value for value, _ in limits)
+    worst_sink = 0.0
+    # One session a mode and corner, several at once
+    runs = []
+    for path in files:
+        limits = clock_path_limits(path)
+        tree_limit = f"{min(value for value, _ in limits):g}" if limits else "none"
         for corner in CORNERS:
-            log = folder / f"{path.stem}_{corner}.log"
-            output = run(["openroad", "-no_init", "-exit", str(ROOT / "checks/clock_slew.tcl")], log, 900,
-                         env={"FLOW_RESULTS": str(FLOW_RESULTS), "PROJECT_ROOT": str(ROOT), "CLOCK_SDC": str(path),
-                              "CLOCK_MODE": path.stem, "CLOCK_CORNER": corner, "LAYOUT_CORNER": corner, "CLOCK_LIMIT": str(limit)})
-            result = re.search(r"^CLOCK_SLEW mode \S+ corner \S+ pins (\d+) worst ([0-9.]+) at (\S*) limit \S+ over (\d+)$",
-                               output, re.M)
-            if not result:
-                raise CheckError(f"no slew result in {log}")
-            pins, worst, where, over = int(result.group(1)), float(result.group(2)), result.group(3), int(result.group(4))
-            worst_all = max(worst_all, worst)
+            runs.append((path, corner, tree_limit))
+
+    def measure(entry):
+        path, corner, tree_limit = entry
+        log = folder / f"{path.stem}_{corner}.log"
+        return log, run(["openroad", "-no_init", "-exit", str(ROOT / "checks/clock_slew.tcl")], log, 900,
+                        env={"FLOW_RESULTS": str(FLOW_RESULTS), "PROJECT_ROOT": str(ROOT), "CLOCK_SDC": str(path),
+                             "CLOCK_MODE": path.stem, "CLOCK_CORNER": corner, "LAYOUT_CORNER": corner,
+                             "CLOCK_PIN_LIMIT": f"{CLOCK_PIN_LIMIT_PS:g}", "CLOCK_TREE_LIMIT": tree_limit})
+
+    with ThreadPoolExecutor(max_workers=int(os.environ.get("CHECK_THREADS", "4"))) as pool:
+        outputs = list(pool.map(measure, runs))
+
+    listed = 0
+    for (path, corner, _), (log, output) in zip(runs, outputs):
+        results = {match.group(1): match for match in RESULT.finditer(output)}
+        if set(results) != {"sink", "tree"}:
+            raise CheckError(f"no sink and tree slew results in {log}")
+        for kind in ("sink", "tree"):
+            match = results[kind]
+            pins, worst, where, limit, over = (int(match.group(2)), float(match.group(3)), match.group(4),
+                                               match.group(5), int(match.group(6)))
+            if kind == "sink":
+                worst_sink = max(worst_sink, worst)
             failed |= over > 0
-            details.append(f"{path.stem} {corner}: {pins} clock pins, worst slew {worst:.1f} ps at {where}, "
-                           f"limit {limit:g}, {over} over")
-    finish(NAME, "clock_path_slew_worst_ps", f"{worst_all:.1f}", not failed, details)
+            details.append(f"{path.stem} {corner} {kind}: {pins} pins, worst slew {worst:.1f} ps at {where}, "
+                           f"limit {limit}, {over} over")
+        for line in output.splitlines():
+            if line.startswith("CLOCK_SLEW_OVER") and listed < 40:
+                details.append(f"  over {path.stem} {corner}: {line.split(None, 1)[1]}")
+                listed += 1
+    finish(NAME, "clock_pin_slew_worst_ps", f"{worst_sink:.1f}", not failed, details)
 
 
 if __name__ == "__main__":

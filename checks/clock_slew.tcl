@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # CLOCK TREE PINS
 # Every pin on the nets from the clock ports through buffers, inverters, gates and muxes
 # to the register clock pins.
-set limit $::env(CLOCK_LIMIT)
 set visited [dict create]
 set pending {}
 foreach port {clk fab_clk} {
@@ -49,21 +48,33 @@ if {[llength $pins] == 0} {
     error "clock slew: no clock tree pins found"
 }
 
-set worst 0.0
-set worst_pin ""
-set over 0
+# Sinks are the clock pins of registers, latches and macros. Every other pin is part of the
+# tree, and is held only to a clock-path limit of the constraints, where they set one.
+set sink_limit $::env(CLOCK_PIN_LIMIT)
+set tree_limit $::env(CLOCK_TREE_LIMIT)
+set figures [dict create sink {0 0.0 "" 0} tree {0 0.0 "" 0}]
 foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew eq ""} {
         error "clock slew: no slew at [get_full_name $pin]"
     }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set kind [expr {[get_property $pin direction] eq "input" && ![regexp {^(BUF|HB|INV|CKINV|ICG|CKMUX|MUX)} $master] ? "sink" : "tree"}]
+    set limit [expr {$kind eq "sink" ? $sink_limit : $tree_limit}]
+    lassign [dict get $figures $kind] count worst where over
+    incr count
     if {$slew > $worst} {
         set worst $slew
-        set worst_pin [get_full_name $pin]
+        set where [get_full_name $pin]
     }
-    if {$slew > $limit} {
+    if {$limit ne "none" && $slew > $limit} {
         incr over
+        puts [format "CLOCK_SLEW_OVER %s %.1f %s" $kind $slew [get_full_name $pin]]
     }
+    dict set figures $kind [list $count $worst $where $over]
 }
-puts [format "CLOCK_SLEW mode %s corner %s pins %d worst %.1f at %s limit %s over %d" $::env(CLOCK_MODE) \
-    $::env(CLOCK_CORNER) [llength $pins] $worst $worst_pin $limit $over]
+foreach kind {sink tree} {
+    lassign [dict get $figures $kind] count worst where over
+    puts [format "CLOCK_SLEW mode %s corner %s %s pins %d worst %.1f at %s limit %s over %d" $::env(CLOCK_MODE) \
+        $::env(CLOCK_CORNER) $kind $count $worst $where [expr {$kind eq "sink" ? $sink_limit : $tree_limit}] $over]
+}
