@@ -22,7 +22,7 @@ placed_def:
 
 .PHONY: signoff
 signoff: final
-	signoff run signoff/torun_ntt.toml -j 8
+	signoff run signoff/torun_ntt.toml -j 8 --record
 	$(MAKE) checks
 
 # PICTURES
