@@ -4,8 +4,9 @@ TORUN-NTT integration notes
 TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a 741 ps core clock and a
 512-bit fabric through-bus on its own 1,000 ps clock. The chip places 48 of them. These notes give
 what the chip team needs to place, supply, clock and time the block, and how the hand-off views
-are made and checked. Every figure comes from the fourth routed layout, which is not signed off
-(the README lists its open items). The views must be made again from the final layout.
+are made and checked. Every figure comes from the fifth layout (clean build of commit 0401e8c)
+unless it names another run. That layout is not signed off (the README lists its open items), and
+its sign-off had not finished when these notes were written.
 
 Hand-off views
 --------------
@@ -60,14 +61,15 @@ Layout
 
 The kit has no layout for the SRAM macro ``fakeram7_256x256``, only its LEF and a typical
 Liberty view. The GDS therefore holds an empty cell of that name at each of the 20 macro places,
-and the chip must put the memory's own layout there. Sign-off of the fourth routed layout passed
-DRC and LVS with the macros taken as black boxes with their LEF pins. Its DRC deck ran on 213 of
-the die's 1,064 windows.
+and the chip must put the memory's own layout there. DRC and LVS of the fifth layout had not
+finished, so no result is given for them here. Sign-off of the fourth routed layout passed DRC and
+LVS with the macros taken as black boxes with their LEF pins, and its DRC deck ran on 213 of that
+die's 1,064 windows.
 
 Abstract
 ~~~~~~~~
 
-The abstract is 370.124 x 278.593 um. It holds every signal pin as placed (section Pins) and the
+The abstract is 371.456 x 278.592 um. It holds every signal pin as placed (section Pins) and the
 ``VDD`` and ``VSS`` straps on M8 and M9 as supply pins (section Supplies). M1 to M7 and the
 threshold implant layers are obstructed over the whole outline, so the chip routes nothing across
 the block below M8.
@@ -80,8 +82,8 @@ them.
 ``checks/views_lef.py`` holds the abstract to the final DEF: the size must equal the die, every
 pin must have the DEF's layer and rectangle, ``VDD`` and ``VSS`` must be supply pins on M8 and
 M9, M1 to M7 must be obstructed over the outline, and M8 and M9 must be free. It passes on the
-abstract of the fourth routed layout (1,582 signal pins). It failed on the writer's own output
-(M8 and M9 obstructed) and on a copy without ``VDD``.
+abstract of the fifth layout (1,582 signal pins). On the fourth layout's views it failed on the
+writer's own output (M8 and M9 obstructed) and on a copy without ``VDD``.
 
 Timing views
 ~~~~~~~~~~~~
@@ -105,26 +107,26 @@ of each clock.
      - Pin capacitance
    * - ``clk``
      - SS
-     - 733.3 ps (estimate)
-     - 190.0 to 339.7 ps
-     - 19.9 fF
+     - 727.3 ps (estimate)
+     - 215.2 to 329.2 ps
+     - 4.7 fF
    * - ``clk``
      - FF
-     - 487.4 ps (estimate)
-     - 133.7 to 191.9 ps
-     - 20.6 fF
+     - 483.8 ps (estimate)
+     - 137.8 to 194.5 ps
+     - 5.6 fF
    * - ``fab_clk``
      - SS
-     - 771.0 ps
-     - 275.7 to 320.5 ps
+     - 727.1 ps
+     - 276.4 to 334.2 ps
      - 2.3 fF
    * - ``fab_clk``
      - FF
-     - 383.3 ps
-     - 159.0 to 194.1 ps
+     - 399.4 ps
+     - 162.3 to 202.2 ps
      - 2.8 fF
 
-The tree paths are given at a clock slew of 0. The minimum period of ``clk`` covers the paths
+The tree paths are given for a rising clock at a slew of 0. The minimum period of ``clk`` covers the paths
 through the macros, whose timing is typical only, so it is an estimate. The constraints give the
 macros' own delays 10% either way at every corner.
 
@@ -138,7 +140,7 @@ Note these limits of the views:
 - The arcs of ``rst_n``, ``fab_rst_n`` and the scan ports are not compared with the routed
   block.
 - Pin capacitances are the whole port net as one lump, which delays the clock at the pin behind a
-  weak driver (section Checks).
+  weak driver.
 
 Parasitics
 ~~~~~~~~~~
@@ -158,33 +160,28 @@ serve flat timing of the block, not a top that holds the timing view.
 
 .. list-table:: Port reference registers and clock arrivals
    :header-rows: 1
-   :widths: 12 10 42 18 18
+   :widths: 14 12 50 24
 
    * - Clock
      - Corner
      - Reference register
      - Its arrival, early to late
-     - Mean arrival of all registers
    * - ``clk``
      - SS
-     - ``u_butterfly.b_register[106]$_DFF_P_``
-     - 331.3 to 388.9 ps
-     - 360.1 ps
+     - ``u_mont_mul.digit_copy[2][13]$_DFF_P_``
+     - 290.3 to 345.5 ps
    * - ``clk``
      - FF
-     - ``u_mont_mul.low_partial_carry[28]$_DFF_P_``
-     - 177.1 to 206.3 ps
-     - 191.7 ps
+     - ``u_butterfly.b_raised_register[208]$_DFF_P_``
+     - 163.7 to 191.9 ps
    * - ``fab_clk``
      - SS
-     - ``u_point_pipe.stage1_data[302]$_DFF_P_``
-     - 281.2 to 325.1 ps
-     - 303.1 ps
+     - ``u_point_pipe.stage1_data[202]$_DFF_P_``
+     - 296.3 to 343.9 ps
    * - ``fab_clk``
      - FF
-     - ``u_point_pipe.stage2_data[182]$_DFF_P_``
-     - 163.9 to 190.7 ps
-     - 177.3 ps
+     - ``u_point_pipe.stage2_data[227]$_DFF_P_``
+     - 172.8 to 200.9 ps
 
 The arrivals count from the clock edge at the input of the ``BUFx4`` driver that the constraints
 put on each clock port, with the 5% derate. The chip must clock the neighbours of each port group
@@ -198,8 +195,8 @@ Checks
 - The abstract check above.
 - Each mode's resolved constraints time the routed block with its SPEF, and the worst setup and
   hold slack of every port group must equal those of the project's constraints. This passes for
-  both modes at SS and FF. Given the SS file at FF, it failed by 0.8 to 4.4 ps in every group,
-  because the reference register differs between the corners.
+  both modes at SS and FF. On the fourth layout's views, the SS file given at FF failed by 0.8
+  to 4.4 ps in every group, because the reference register differs between the corners.
 - Each timing view is put in a small top with one register per clock, which stands for the
   neighbours and is clocked at the arrival of the routed block's reference register. The top is
   timed with the function-mode constraints, and its worst slack in each port group is compared
@@ -213,7 +210,7 @@ gets credit for the clock path that its register shares with the reference regis
 in the chip shares no path with the block's tree, so the view has no such credit, and the
 comparison is made with the routed block timed without it. The table gives both.
 
-.. list-table:: Worst slack by port group, fourth routed layout (ps)
+.. list-table:: Worst slack by port group in ps, fifth layout (clean build of commit 0401e8c)
    :header-rows: 1
    :widths: 10 16 10 12 14 18 20
 
@@ -227,130 +224,135 @@ comparison is made with the routed block timed without it. The table gives both.
    * - SS
      - stream in
      - setup
-     - 16.13
-     - 15.73
-     - 15.73
-     - 0.40
+     - 15.63
+     - 20.40
+     - 20.40
+     - -4.77
    * - SS
      - stream in
      - hold
-     - 65.44
-     - 67.91
-     - 67.91
-     - -2.47
+     - 57.75
+     - 54.78
+     - 54.78
+     - 2.97
    * - SS
      - stream out
      - setup
-     - 15.85
-     - 19.81
-     - 19.81
-     - -3.96
+     - 33.25
+     - 32.29
+     - 32.29
+     - 0.96
    * - SS
      - stream out
      - hold
-     - 83.51
-     - 84.94
-     - 84.94
+     - 73.76
+     - 78.62
+     - 72.58
+     - 1.18
+   * - SS
+     - through-bus in
+     - setup
+     - 65.64
+     - 67.07
+     - 67.07
      - -1.43
    * - SS
      - through-bus in
-     - setup
-     - 82.97
-     - 82.41
-     - 82.41
-     - 0.56
-   * - SS
-     - through-bus in
      - hold
-     - 72.45
-     - 71.07
-     - 71.07
-     - 1.38
+     - 51.18
+     - 47.27
+     - 47.27
+     - 3.91
    * - SS
      - through-bus out
      - setup
-     - 22.42
-     - 41.69
-     - 23.56
-     - -1.14
+     - 20.75
+     - 41.03
+     - 22.51
+     - -1.76
    * - SS
      - through-bus out
      - hold
-     - 110.85
-     - 128.12
-     - 109.99
-     - 0.86
+     - 110.23
+     - 127.84
+     - 109.31
+     - 0.92
    * - FF
      - stream in
      - setup
-     - 185.41
-     - 186.61
-     - 186.61
-     - -1.20
+     - 188.28
+     - 194.05
+     - 194.05
+     - -5.77 (over)
    * - FF
      - stream in
      - hold
-     - 29.38
-     - 30.01
-     - 30.01
-     - -0.63
+     - 36.65
+     - 33.55
+     - 33.55
+     - 3.10
    * - FF
      - stream out
      - setup
-     - 164.16
-     - 166.53
-     - 166.53
-     - -2.37
+     - 177.04
+     - 176.82
+     - 176.82
+     - 0.22
    * - FF
      - stream out
      - hold
-     - 44.38
-     - 47.25
-     - 38.74
-     - 5.64 (over)
+     - 35.84
+     - 42.09
+     - 34.97
+     - 0.87
    * - FF
      - through-bus in
      - setup
-     - 243.57
-     - 244.63
-     - 244.63
-     - -1.06
+     - 225.88
+     - 229.74
+     - 229.74
+     - -3.86
    * - FF
      - through-bus in
      - hold
-     - 40.48
-     - 40.42
-     - 40.42
-     - 0.06
+     - 34.71
+     - 30.99
+     - 30.99
+     - 3.72
    * - FF
      - through-bus out
      - setup
-     - 199.09
-     - 215.59
-     - 199.71
-     - -0.62
+     - 202.72
+     - 225.83
+     - 203.46
+     - -0.74
    * - FF
      - through-bus out
      - hold
-     - 82.08
-     - 97.61
-     - 81.73
-     - 0.35
+     - 52.22
+     - 62.40
+     - 51.49
+     - 0.73
 
-The hold of the stream out at FF (``m_axis_tdata[60]``) misses the tolerance by 0.64 ps, so
-``make views_check`` fails on the fourth routed layout. The view gives ``clk`` its whole port
-net, 20.6 fF at FF, as one lumped load, whereas the routed block's driver also sees the net's
-resistance. Behind the ``BUFx4`` driver of the constraints the clock therefore reaches the view's
-pin 7.2 ps later than the routed port, the view's outputs leave later, and their hold reads
-5.6 ps better than the routed block's. A single run of both sides with the driving cells removed
-agreed within 2.8 ps in every group at FF. Until the chip's own driver of ``clk`` has been timed
-flat against the view, the chip should keep 6 ps of hold margin at the stream-out outputs.
+The setup of the stream in at FF (``s_axis_tvalid``) differs by -5.77 ps, 0.77 ps over the
+tolerance, so ``make views_check`` fails on the fifth layout. The view is the pessimistic side,
+and gives the group 188.28 ps of setup slack where the routed block has 194.05 ps. A chip
+timed with the view therefore loses up to 5.8 ps of setup margin into the stream in at FF but
+takes no risk, and integration needs to add no margin for this miss. Setup at FF has more than
+180 ps of slack in this group, so the loss does not matter in practice. At SS the same port
+differs by -4.77 ps, within the tolerance. We have not traced the cause of either difference.
 
-The comparison was seen to fail on a copy of the SS view whose setup constraints were shifted by
-20 ps. Three groups then differed by 19.4 to 24.0 ps.
+Where the view reads better than the routed block, it does so by at most 3.91 ps (the hold of
+the through-bus in at SS), within the tolerance. The hold of the stream out at FF, which missed
+by 5.64 ps on the fourth layout, now differs by 0.87 ps, and the view's ``clk`` pin now carries
+5.6 fF at FF instead of 20.6 fF.
 
-The through-bus out shows the largest credit (18.1 ps at SS, 15.9 ps at FF), so the block's own
-slack there is that much better than the chip will see.
+On the fourth layout's views, the comparison was seen to fail on a copy of the SS view whose
+setup constraints were shifted by 20 ps. Three groups then differed by 19.4 to 24.0 ps.
+
+The through-bus out shows the largest credit, so the block's own slack there is that much better
+than the chip will see. It is 18.5 ps at SS and, at FF, 22.4 ps for setup and 10.9 ps for hold.
+The stream out gets 6.0 ps (SS) and 7.1 ps (FF) of credit on hold.
 
 Clocks and modes
 ----------------
@@ -482,8 +484,9 @@ Supplies
 Signal routing inside the block uses M1 to M7 only.
 
 The block's share of the static drop is 3% of 0.63 V (18.9 mV) on each rail, with an ideal
-supply at these pins. The chip's own drop comes on top of it. Sign-off of the fourth routed layout
-measured 1.9% on ``VDD`` and 1.88% on ``VSS``. The macro has no power view, so the analysis takes
+supply at these pins. The chip's own drop comes on top of it. The drop analysis of the fifth
+layout had not finished, so it is not given here. Sign-off of the fourth routed layout, which has
+the same straps at these pins, measured 1.9% on ``VDD`` and 1.88% on ``VSS``. The macro has no power view, so the analysis takes
 4 mW for each of the 20 macros, 80 mW a block, and both figures are estimates. The chip's power
 plan must assume the same until the memory has a power view.
 
@@ -494,7 +497,7 @@ The block has 16 scan chains of ``SDFH`` flops. Chain i runs from ``scan_in[i]``
 ``scan_out[i]``. Each flop passes its inverted output to the next, so a chain of odd length
 inverts. The ``reset_sync`` flops are on no chain.
 
-.. list-table:: Scan chains, fourth routed layout
+.. list-table:: Scan chains, fifth layout (clean build of commit 0401e8c)
    :header-rows: 1
    :widths: 16 30 16 38
 
@@ -520,5 +523,6 @@ inverts. The ``reset_sync`` flops are on no chain.
      - inverted
 
 In function mode the scan outputs carry the last flop of their chain, so their values are not
-defined there. The project's scan check shifted every chain through the routed netlist with no
-wrong bit.
+defined there. The project's scan check shifted every chain of the fourth routed layout's
+netlist with no wrong bit. It had not been run on the fifth layout's netlist when these notes were
+written.
