@@ -230,10 +230,16 @@ so the core leaves 4.5 um for each facing channel. At D = 8 the core would shrin
 358 um, and the facing channels to about 2.8 um, which is near the floorplan's lower bound of
 2 um.
 
-The macros stand upright (R0 and MY) in two rows of ten, one along the south edge and one along
-the north edge, with the logic band between them (y = 86.2 to 191.9 um, 105.6 um tall). We first
-turned the macros by 90 degrees so that the pin edge faced the band, but the router found no
-access to any pin of a turned macro, so the macros keep the kit's orientation.
+The macros stand in two rows of ten, one along the south edge and one along the north edge,
+with the logic band between them (y = 86.2 to 192.4 um). We first turned the macros by 90
+degrees so that the pin edge faced the band, but the router found no access to any pin of a
+turned macro, so every macro keeps its pin edge upright. A macro's clock, address and write
+enable pins lie at the top of that edge and its read data pins at the bottom. The south row
+stands upright (R0 and MY), with the clock pins next to the band. The north macros of the
+facing channels stand upside down (MX and R180), because upright their clock pins lay 84 um up
+a channel that holds no cells, where no leaf buffer could stand and the pins saw 70 to 104 ps
+edges at SS. The two inverse-twiddle macros beside the middle channel stay upright, since the
+channel's rows reach their clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +259,8 @@ access to any pin of a turned macro, so the macros keep the kit's orientation.
 - The fifth and sixth macro of each row face a 14 um middle channel, which is wide enough for
   taps and holds cells.
 - Each macro sits on the M4 track grid. The MY macro of a pair stands one track higher than its
-  partner, so facing pins lie on different tracks.
+  partner, so facing pins lie on different tracks. Upside down the pins fall half a track off
+  the grid, so MX macros stand half a track higher and R180 macros half a track lower.
 - The through-bus enters on the west edge and leaves on the east edge in two halves. Bits 0 to
   255 cross over the north row and bits 256 to 511 over the south row, on M6. Both register
   stages of each half sit in that row's middle channel. The hop from the west die edge to the

@@ -19,8 +19,14 @@ namespace eval block_floorplan {
     }
     variable macro_suffix {\.u_sram\.u_macro$}
 
-    # MY puts the pins on the east edge, R0 on the west edge.
-    variable orientations {MY R0 MY R0 MY R0 MY R0 MY R0}
+    # MY and R180 put the pins on the east edge, R0 and MX on the west edge. A macro's clock pin
+    # lies at the top of its pin edge, so the north macros of the facing channels stand upside
+    # down (MX, R180) with the clock pin next to the logic. The two beside the middle channel
+    # keep their read pins next to the logic, as the channel's rows reach their clock pins.
+    variable orientations {
+        south {MY R0 MY R0 MY R0 MY R0 MY R0}
+        north {R180 MX R180 MX MY R0 R180 MX R180 MX}
+    }
 
     # The middle channel holds cells, so it needs room for taps; the facing channels only carry
     # the pin wires up to M5 and M6.
@@ -33,9 +39,10 @@ namespace eval block_floorplan {
 
     # Pins lie every 0.144 um up the pin edge on M4, so each macro sits on the M4 track grid.
     # The MY macro of a pair stands one track higher than its partner, so the pins that face
-    # each other across a channel lie on different tracks.
+    # each other across a channel lie on different tracks. Upside down, the pins sit half a
+    # track off, so MX and R180 macros are lifted by half a track, up and down.
     variable track_pitch 0.048
-    variable lift {MY 0.048 R0 0.0}
+    variable lift {MY 0.048 R0 0.0 MX 0.024 R180 -0.024}
 
     proc snap {value step} {
         expr {round(floor($value / $step + 1e-6)) * $step}
@@ -93,7 +100,7 @@ namespace eval block_floorplan {
         foreach {side y} [list south $south_y north $north_y] {
             set index 0
             foreach pattern [dict get $rows $side] {
-                set orient [lindex $orientations $index]
+                set orient [lindex [dict get $orientations $side] $index]
                 dict set placed "$side$index" [dict create pattern "$pattern$macro_suffix" side $side \
                     x [lindex $xs $index] y [format %.3f [expr {$y + [dict get $lift $orient]}]] orient $orient]
                 incr index

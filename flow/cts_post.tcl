@@ -26,7 +26,7 @@ proc ::center {box} {
 proc ::row_beside {block x y reach} {
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax]} {
+        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
             return [list [expr {max([$box xMin], min($x, [$box xMax] - 2 * $reach))}] [$box yMin]]
         }
     }
