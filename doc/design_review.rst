@@ -110,9 +110,11 @@ First reading
      - The floorplan leaves cell sites along the bus so that no hop over macros is longer than
        about 180 um.
      - Partial. The bus now crosses in two halves (cases 16 and 20). Sign-off's electrical check
-       passed every item but ``port_buffers`` on the fourth routed layout, and its clock-pin slew
-       on the bus flops at TT fails (80.4 ps against 60, in signoff/pending). No record gives the
-       bus's worst data slew or the placed positions of its cells.
+       passed on the fifth layout. The bus flops' clock edges were slow on the second to fourth
+       layouts because their leaf buffers were kept out of the bus region; with the region
+       removed before the clock tree, the project's clock slew script measures every bus clock
+       pin within 60 ps at SS, TT and FF (runs/fifth_layout.rst). No record gives the bus's
+       worst data slew.
    * - 10
      - The output delays seemed to leave no room for clock insertion delay. This was rejected in
        part, because port budgets count from the mean clock arrival. Skew of the port registers
@@ -233,9 +235,10 @@ against the requirements alone, and these cases came out of it.
    * - 21
      - The core is 4:3 but the die, with equal 2 um margins, is 369.4 x 278.0 um (1.329).
      - low
-     - Open. The margins are to be made proportional when the outline is fixed.
-     - Open. Listed in signoff/pending (``floorplan_die_aspect``) with the frozen outline,
-       370.124 x 278.593 um (1.3286).
+     - The die is exactly 4:3, 371.456 x 278.592 um, around the frozen core, with margins chosen
+       per side.
+     - The floorplan check holds the die to 4:3 to the nanometre (it fails the fourth layout's
+       1.3286), and passes on the fifth layout (runs/fifth_layout.rst).
    * - 22
      - The mixed scan chain puts a core-to-fabric path into the function netlist, and the plan
        did not say how the lockup latch is clocked.
