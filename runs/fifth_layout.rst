@@ -77,9 +77,9 @@ block (116 ps at SS, 106 ps at TT), which sign-off does not count among its cloc
 * The eight other north macros have their clock pins 84 um up a facing channel, which holds
   no rows. A leaf wire of three times the width (a non-default rule on M5 to M7) made no
   difference on layout C: the router drew every segment at the default width (TAPER). In E
-  these pins have BUFx24 leaf buffers, and they still measure 70 to 104 ps at SS. This stays
-  open in signoff/pending. Turning the north row over (MX), so that its clock pins face the
-  logic, was not tried; it moves the read data pins 84 um away instead.
+  these pins have BUFx24 leaf buffers, and they still measure 70 to 104 ps at SS. Turning
+  these macros upside down, so that their clock pins face the logic, closed it in the sixth
+  layout (sixth_layout.rst).
 
 Port buffers
 ------------
