@@ -4,7 +4,10 @@ Runs
 One row for each run that decided something. Figures are the run's own reports at the slow
 corner (SS, 0.63 V, 100 C) unless a column says otherwise. Placement timing uses ideal clocks
 with scan flops, clock gates, 5% derates and 25 ps of setup uncertainty in. The SRAM figures
-rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
+rest on the kit's abstract ``fakeram7_256x256`` views and are estimates. Overflow counts the gcell
+edges that the global router left short of tracks. Edges over the router's adjusted capacity
+that still have free tracks are not counted (2,100 to 3,000 of them on every layout from the
+fifth on, all routed clean in detailed routing).
 
 .. list-table::
    :header-rows: 1
@@ -89,4 +92,58 @@ rest on the kit's abstract ``fakeram7_256x256`` views and are estimates.
      - 0
      - 0
      - 8,837 (cells)
+     - :doc:`fourth_layout`
+   * - Random-start reset runs
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`random_start`
+   * - Trial layouts A to D (same netlist)
+     - final (GDS)
+     - -10.3 to +14.6 (flow)
+     - 0 to -11.3
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`fifth_layout`
+   * - Fifth routed layout (E), partial sign-off
+     - final (GDS), sign-off slack, clocks, electrical
+     - +16.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`fifth_layout`
+   * - Fifth routed layout, clean build of 0401e8c
+     - final (GDS), whole sign-off PASS, clock slew check failed
+     - +20.9 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 8,541 (cells)
+     - :doc:`final_signoff`
+   * - Trial F, north macros turned
+     - final (GDS)
+     - +20.6 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`sixth_layout`
+   * - Sixth routed layout, clean build of 2c51135
+     - final (GDS), whole sign-off PASS, project checks 7 of 7
+     - +29.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 8,289 (cells)
      - :doc:`final_signoff`
