@@ -1,8 +1,9 @@
 Hand-over report
 ================
 
-The figures below come from the project's own checks (``make checks``) on the fourth routed
-layout, which is recorded in runs/ with its whole sign-off run. Timing is at SS with the layout's extracted
+The figures below come from the project's own checks (``make checks``) on the sixth routed
+layout, the clean build of commit 2c51135, which is recorded in runs/final_signoff.rst with its
+whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
 
@@ -24,23 +25,23 @@ registers of the RTL and are kept through synthesis.
      - 8
      - 24
      - one-hot 1x, 2x, 3x selects of the multiplier digit pairs
-     - 22
+     - 26
    * - ``u_mont_mul.quotient_copy``
      - 8
      - 16
      - Montgomery quotient digit
-     - 14
+     - 17
    * - ``u_mont_mul.step_first_copy``
      - 13
      - 1
      - first-step masks of the accumulator
-     - 9
+     - 18
    * - ``u_bank_array`` read selects (``read_macro_copy``, ``twiddle_macro_copy``,
        ``coset_macro_copy``)
      - 6 each
      - 2
      - macro select of each bank's read register
-     - 5
+     - 7
    * - ``u_scheduler`` selects (``write_source_copy``, ``x_select_copy``, ``y_select_copy``,
        ``a_select_copy``, ``b_select_copy``, ``out_header_copy``)
      - 6 each
@@ -49,9 +50,11 @@ registers of the RTL and are kept through synthesis.
      - 47 (synthesis figure)
 
 The twiddle operand is not a broadcast register. It enters the multiplier as the digit-serial
-operand, whose register ``u_mont_mul.multiplier_word`` drives at most 17 loads a bit, and the
+operand, whose register ``u_mont_mul.multiplier_word`` drives at most 24 loads a bit, and the
 butterfly unit's operand register ``u_butterfly.y_register`` drives 2. The most loads on any
-checked register is 22, and the most sinks of any such register's buffer tree is 64.
+checked register is 26, and the most sinks of any such register's buffer tree is 64. The
+scheduler's select copies are not measured by the check; their figure is the synthesized
+netlist's.
 
 Stage balance
 -------------
@@ -62,23 +65,24 @@ Stage balance
    * - Stage
      - Worst setup slack (ps)
    * - Multiplier, 3x multiple
-     - 29.2
+     - 32.9
    * - Multiplier, quotient look-ahead word
-     - 19.7
+     - 22.9
    * - Multiplier, stage P
-     - 9.3
+     - 35.0
    * - Multiplier, stage A
-     - 13.7
+     - 20.8
    * - Multiplier, quotient loop
-     - 21.9
+     - 36.7
    * - Multiplier, final reduction
-     - 7.9
+     - 32.8
    * - Butterfly, modular add
-     - 15.1
+     - 29.5
    * - Butterfly, modular subtract
-     - 13.7
+     - 32.5
 
-The spread of the worst slacks is 21.2 ps (the check's own figure, from unrounded slacks), against the specification's 50 ps.
+The spread of the worst slacks is 15.8 ps (the check's own figure, from unrounded slacks), against
+the specification's 50 ps. The worst endpoint of each stage is given in runs/final_signoff.rst.
 
 Latency and throughput
 ----------------------
@@ -86,5 +90,6 @@ Latency and throughput
 - Butterfly latency, from operand read issue to result write, is 26 cycles, measured on the 32
   first-stage butterflies of an inverse pass in simulation and equal to ``BFLY_LATENCY``. The
   specification allows 3 x 256/D + 12 = 60 at D = 16.
-- A 64-point job takes 23,938 cycles in the testbench's workload run, against a bound of 29,552.
-- The SLVT share is 27.5% of the logic cells, against 32%.
+- A 64-point job takes 23,938 cycles in the testbench's workload run (the sign-off bench of the
+  same run), against a bound of 29,552.
+- The SLVT share is 28.6% of the logic cells (15,050 of 52,650), against 32%.
