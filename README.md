@@ -9,32 +9,48 @@ own 1 GHz clock.
 
 ![Routed layout](doc/layout.png)
 
+The picture shows the sixth routed layout: the SRAM macros in two rows (A, B and C banks,
+forward twiddles TF, inverse twiddles TI and the coset table K), the hatched keep-outs of the
+facing channels, the through-bus flops of both stages in the middle channels, standard-cell
+density in grey, and the clock trees above their leaves. No metal is drawn.
+
 ## Targets and results
 
-**The block is not signed off.** The last whole sign-off run (the fourth routed layout, in
-runs/final_signoff.rst) passes 26 checks and fails two, which stand in signoff/pending with their
-causes: the clock-pin slew of the through-bus flops at TT, and one input port
-(``m_axis_tready``) whose buffer repair folded away. The RTL is frozen.
-Each figure names the run behind it; runs/index.rst lists the runs, and the fourth routed layout
-is what the flow scripts of this commit build.
+**Sign-off.** `make signoff` on a clean checkout of commit 2c51135 (the sixth routed layout)
+gave `SIGNOFF PASS torun_ntt: 28 passed`, and the project's own checks passed 7 of 7
+(runs/final_signoff.rst). signoff/pending is empty. The RTL is frozen; the one change after the
+freeze qualifies its assertions by reset (runs/random_start.rst). Each figure below names the
+run behind it, and runs/index.rst lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +14.0 ps, sign-off slack 36 of 36 items | fourth routed layout |
-| Hold at SS and FF | no violation | +4.8 ps | fourth routed layout |
-| Port budgets and port-register skew | from the mean clock arrival | sign-off sdc and clocks port items passed | fourth routed layout |
-| Clock-pin slew at TT | at most 60 ps | 80.4 ps on 126 through-bus flops (open) | fourth routed layout |
-| Static IR drop | within 3% per rail | 1.9% VDD, 1.88% VSS | fourth routed layout |
-| 64-point job | at most 29,552 cycles | 23,938 cycles | testbench workload run |
-| Butterfly latency | at most 60 cycles | 26 cycles | project check |
-| Stage balance | within 50 ps | 21.2 ps spread | project check, fourth routed layout |
-| Loads per broadcast register | at most 48 | at most 22 | project check, fourth routed layout |
-| SLVT share | at most 32% | 27.5% | project check, fourth routed layout |
-| Scan | 16 chains within 10% | 16 chains of 564 to 565, all shift | project check, fourth routed layout |
-| Starting utilization | 62% | 62.1% | floorplan |
-| Routing, DRC, LVS, equivalence | clean | passed | fourth routed layout |
-| Port buffers | a buffer at every switching port | one missing on m_axis_tready (open) | fourth routed layout |
-| Cells | about 80,000 (estimate) | 41,678 synthesized | fourth routed layout |
+| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +29.8 ps (function), +633.1 ps (shift) | sign-off, sixth layout |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +8.0 ps | sign-off, sixth layout |
+| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 9.8 ps (clk), 7.4 ps (fab_clk) | sign-off, sixth layout |
+| Clock-pin slew | at most 60 ps | 25.0 ps at TT (sign-off); 36.3 / 26.0 / 21.3 ps at SS / TT / FF, registers and macros, both modes (project check) | sixth layout |
+| Static IR drop | within 3% per rail | 1.25% VDD, 1.36% VSS | sign-off, sixth layout |
+| 64-point job | at most 29,552 cycles | 23,938 cycles | testbench workload run, sign-off bench |
+| Butterfly latency | at most 60 cycles | 26 cycles | project check, sixth layout |
+| Stage balance | within 50 ps | 15.8 ps spread | project check, sixth layout |
+| Loads per broadcast register | at most 48 | at most 26 | project check, sixth layout |
+| SLVT share | at most 32% | 28.6% | project check, sixth layout |
+| Scan | 16 chains within 10% | 16 chains of 586 to 587, all shift | project check, sixth layout |
+| Outline | 4:3, 62% starting utilization | 371.456 x 278.592 um (4:3), 61.3% of the synthesized area | floorplan check, sixth layout |
+| Routing, DRC, LVS, equivalence | clean | passed | sign-off, sixth layout |
+| Port buffers | a buffer at every switching port | passed | sign-off, sixth layout |
+| Power at TT (workload) | none given | 189.3 mW (SRAM share an estimate) | sign-off, sixth layout |
+| Cells | about 80,000 placed (estimate) | 41,823 synthesized, 52,650 logic cells placed | sign-off and project check, sixth layout |
+
+Known limits of these figures:
+
+- Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
+  an estimate.
+- Sign-off's DRC ran its deck on 213 of the die's 1,064 windows, and does not judge the markers
+  in the 16 rules that stock blocks also break.
+- The clock tree's own pins (buffer inputs) reach 89.8 ps at SS. The constraints set no
+  clock-path slew limit, so only the clock pins of registers and macros are held to 60 ps.
+- The random-start reset runs on RTL pass but run by hand, not in CI (runs/random_start.rst).
+- The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
 
 ## Using it
 
@@ -56,14 +72,17 @@ and the wrappers. The top-level testbench runs in sign-off:
 `make final` builds the layout from synthesis to the GDS in build/flow, a stage at a time.
 `make check_floorplan` holds it to the floorplan and scan targets, `make checks` runs the
 project's own checks of the targets that sign-off does not measure, `make equivalence` proves
-the netlists equal to the RTL, and `make views` writes the hand-off views. `make signoff`
-does all of it and runs the whole sign-off.
+the netlists equal to the RTL, `make views` writes the hand-off views and `make views_check`
+compares the timing view with the routed block. `make signoff` builds everything from
+synthesis, runs the whole sign-off with `--record` (which rewrites runs/signoff.csv) and then
+the project's checks. `make picture` and `make congestion_picture` redraw doc/layout.png and
+runs/congestion.png.
 
 ## Documents
 
 - doc/plan.rst: the implementation plan, with its floorplan and clocking.
 - doc/interface.rst: ports, packets, every outcome at the ports, resets.
-- doc/design_review.rst: the review's failing cases and their fixes.
+- doc/design_review.rst: the review's failing cases, their fixes and what covers them.
 - doc/integration.rst: the hand-off views and notes for chip integration.
 - doc/handover.rst: copied registers, stage balance, fanout and latency.
 - runs/index.rst: the table of runs and their records.
