@@ -4,9 +4,9 @@ TORUN-NTT integration notes
 TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a 741 ps core clock and a
 512-bit fabric through-bus on its own 1,000 ps clock. The chip places 48 of them. These notes give
 what the chip team needs to place, supply, clock and time the block, and how the hand-off views
-are made and checked. Every figure comes from the fifth layout (clean build of commit 0401e8c)
-unless it names another run. That layout is not signed off (the README lists its open items), and
-its sign-off had not finished when these notes were written.
+are made and checked. Every figure comes from the sixth layout (clean build of commit 2c51135)
+unless it names another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks passed, as
+the run record *Whole sign-off of the fifth and sixth layouts* gives it.
 
 Hand-off views
 --------------
@@ -61,10 +61,11 @@ Layout
 
 The kit has no layout for the SRAM macro ``fakeram7_256x256``, only its LEF and a typical
 Liberty view. The GDS therefore holds an empty cell of that name at each of the 20 macro places,
-and the chip must put the memory's own layout there. DRC and LVS of the fifth layout had not
-finished, so no result is given for them here. Sign-off of the fourth routed layout passed DRC and
-LVS with the macros taken as black boxes with their LEF pins, and its DRC deck ran on 213 of that
-die's 1,064 windows.
+and the chip must put the memory's own layout there. Sign-off of the sixth layout passed DRC (3
+of 3 items) and LVS (7 of 7 items) with the macros taken as black boxes with their LEF pins. The
+DRC deck ran on 213 of the die's 1,064 windows, and 175,842 markers in 16 rules that stock blocks
+also break were not judged. The kit has no LVS deck, so LVS traced the metal and vias of the GDS
+to the cells' pins and extracted no device.
 
 Abstract
 ~~~~~~~~
@@ -82,8 +83,9 @@ them.
 ``checks/views_lef.py`` holds the abstract to the final DEF: the size must equal the die, every
 pin must have the DEF's layer and rectangle, ``VDD`` and ``VSS`` must be supply pins on M8 and
 M9, M1 to M7 must be obstructed over the outline, and M8 and M9 must be free. It passes on the
-abstract of the fifth layout (1,582 signal pins). On the fourth layout's views it failed on the
-writer's own output (M8 and M9 obstructed) and on a copy without ``VDD``.
+abstract of the sixth layout (1,582 signal pins), whose pins and straps equal the fifth layout's.
+On the fourth layout's views it failed on the writer's own output (M8 and M9 obstructed) and
+on a copy without ``VDD``.
 
 Timing views
 ~~~~~~~~~~~~
@@ -107,24 +109,24 @@ of each clock.
      - Pin capacitance
    * - ``clk``
      - SS
-     - 727.3 ps (estimate)
-     - 215.2 to 329.2 ps
-     - 4.7 fF
+     - 720.4 ps (estimate)
+     - 208.5 to 241.3 ps
+     - 4.8 fF
    * - ``clk``
      - FF
-     - 483.8 ps (estimate)
-     - 137.8 to 194.5 ps
-     - 5.6 fF
+     - 551.3 ps (estimate)
+     - 135.4 to 157.4 ps
+     - 5.7 fF
    * - ``fab_clk``
      - SS
-     - 727.1 ps
-     - 276.4 to 334.2 ps
-     - 2.3 fF
+     - 598.9 ps
+     - 202.0 to 225.2 ps
+     - 2.5 fF
    * - ``fab_clk``
      - FF
-     - 399.4 ps
-     - 162.3 to 202.2 ps
-     - 2.8 fF
+     - 337.1 ps
+     - 138.6 to 156.9 ps
+     - 3.0 fF
 
 The tree paths are given for a rising clock at a slew of 0. The minimum period of ``clk`` covers the paths
 through the macros, whose timing is typical only, so it is an estimate. The constraints give the
@@ -139,8 +141,9 @@ Note these limits of the views:
   block and touch no port.
 - The arcs of ``rst_n``, ``fab_rst_n`` and the scan ports are not compared with the routed
   block.
-- Pin capacitances are the whole port net as one lump, which delays the clock at the pin behind a
-  weak driver.
+- Pin capacitances are the whole port net as one lump. A driver outside the block therefore
+  sees the wire behind the pin without its resistance, and comes out slower than it is. That
+  costs setup margin and adds hold margin that the block does not have (section Checks).
 
 Parasitics
 ~~~~~~~~~~
@@ -168,20 +171,20 @@ serve flat timing of the block, not a top that holds the timing view.
      - Its arrival, early to late
    * - ``clk``
      - SS
-     - ``u_mont_mul.digit_copy[2][13]$_DFF_P_``
-     - 290.3 to 345.5 ps
+     - ``u_mont_mul.multiplicand[108]$_DFF_P_``
+     - 214.9 to 254.3 ps
    * - ``clk``
      - FF
-     - ``u_butterfly.b_raised_register[208]$_DFF_P_``
-     - 163.7 to 191.9 ps
+     - ``u_mont_mul.multiplier_word[43]$_DFF_P_``
+     - 138.8 to 161.6 ps
    * - ``fab_clk``
      - SS
-     - ``u_point_pipe.stage1_data[202]$_DFF_P_``
-     - 296.3 to 343.9 ps
+     - ``u_point_pipe.stage1_data[101]$_DFF_P_``
+     - 208.8 to 240.6 ps
    * - ``fab_clk``
      - FF
-     - ``u_point_pipe.stage2_data[227]$_DFF_P_``
-     - 172.8 to 200.9 ps
+     - ``u_point_pipe.stage1_data[70]$_DFF_P_``
+     - 141.8 to 162.0 ps
 
 The arrivals count from the clock edge at the input of the ``BUFx4`` driver that the constraints
 put on each clock port, with the 5% derate. The chip must clock the neighbours of each port group
@@ -195,8 +198,9 @@ Checks
 - The abstract check above.
 - Each mode's resolved constraints time the routed block with its SPEF, and the worst setup and
   hold slack of every port group must equal those of the project's constraints. This passes for
-  both modes at SS and FF. On the fourth layout's views, the SS file given at FF failed by 0.8
-  to 4.4 ps in every group, because the reference register differs between the corners.
+  both modes at SS and FF on the sixth layout. On the fourth layout's views, the SS file given
+  at FF failed by 0.8 to 4.4 ps in every group, because the reference register differs between
+  the corners.
 - Each timing view is put in a small top with one register per clock, which stands for the
   neighbours and is clocked at the arrival of the routed block's reference register. The top is
   timed with the function-mode constraints, and its worst slack in each port group is compared
@@ -210,7 +214,7 @@ gets credit for the clock path that its register shares with the reference regis
 in the chip shares no path with the block's tree, so the view has no such credit, and the
 comparison is made with the routed block timed without it. The table gives both.
 
-.. list-table:: Worst slack by port group in ps, fifth layout (clean build of commit 0401e8c)
+.. list-table:: Worst slack by port group in ps, sixth layout (clean build of commit 2c51135)
    :header-rows: 1
    :widths: 10 16 10 12 14 18 20
 
@@ -224,135 +228,161 @@ comparison is made with the routed block timed without it. The table gives both.
    * - SS
      - stream in
      - setup
-     - 15.63
-     - 20.40
-     - 20.40
+     - 39.25
+     - 43.97
+     - 43.97
+     - -4.72
+   * - SS
+     - stream in
+     - hold
+     - 21.22
+     - 17.43
+     - 17.43
+     - 3.79
+   * - SS
+     - stream out
+     - setup
+     - 34.53
+     - 34.33
+     - 34.33
+     - 0.20
+   * - SS
+     - stream out
+     - hold
+     - 52.39
+     - 52.53
+     - 52.53
+     - -0.14
+   * - SS
+     - through-bus in
+     - setup
+     - 93.49
+     - 96.33
+     - 96.33
+     - -2.84
+   * - SS
+     - through-bus in
+     - hold
+     - 79.53
+     - 69.83
+     - 69.83
+     - 9.70 (over)
+   * - SS
+     - through-bus out
+     - setup
+     - 56.90
+     - 70.38
+     - 58.22
+     - -1.32
+   * - SS
+     - through-bus out
+     - hold
+     - 111.21
+     - 122.34
+     - 110.19
+     - 1.02
+   * - FF
+     - stream in
+     - setup
+     - 194.13
+     - 198.90
+     - 198.90
      - -4.77
-   * - SS
-     - stream in
-     - hold
-     - 57.75
-     - 54.78
-     - 54.78
-     - 2.97
-   * - SS
-     - stream out
-     - setup
-     - 33.25
-     - 32.29
-     - 32.29
-     - 0.96
-   * - SS
-     - stream out
-     - hold
-     - 73.76
-     - 78.62
-     - 72.58
-     - 1.18
-   * - SS
-     - through-bus in
-     - setup
-     - 65.64
-     - 67.07
-     - 67.07
-     - -1.43
-   * - SS
-     - through-bus in
-     - hold
-     - 51.18
-     - 47.27
-     - 47.27
-     - 3.91
-   * - SS
-     - through-bus out
-     - setup
-     - 20.75
-     - 41.03
-     - 22.51
-     - -1.76
-   * - SS
-     - through-bus out
-     - hold
-     - 110.23
-     - 127.84
-     - 109.31
-     - 0.92
-   * - FF
-     - stream in
-     - setup
-     - 188.28
-     - 194.05
-     - 194.05
-     - -5.77 (over)
    * - FF
      - stream in
      - hold
-     - 36.65
-     - 33.55
-     - 33.55
-     - 3.10
+     - 10.15
+     - 7.86
+     - 7.86
+     - 2.29
    * - FF
      - stream out
      - setup
-     - 177.04
-     - 176.82
-     - 176.82
+     - 176.99
+     - 177.30
+     - 177.30
+     - -0.31
+   * - FF
+     - stream out
+     - hold
+     - 30.00
+     - 29.78
+     - 29.78
      - 0.22
    * - FF
-     - stream out
-     - hold
-     - 35.84
-     - 42.09
-     - 34.97
-     - 0.87
-   * - FF
      - through-bus in
      - setup
-     - 225.88
-     - 229.74
-     - 229.74
-     - -3.86
+     - 239.35
+     - 240.40
+     - 240.40
+     - -1.05
    * - FF
      - through-bus in
      - hold
-     - 34.71
-     - 30.99
-     - 30.99
-     - 3.72
+     - 46.23
+     - 39.45
+     - 39.45
+     - 6.78 (over)
    * - FF
      - through-bus out
      - setup
-     - 202.72
-     - 225.83
-     - 203.46
-     - -0.74
+     - 203.60
+     - 212.31
+     - 204.12
+     - -0.52
    * - FF
      - through-bus out
      - hold
-     - 52.22
-     - 62.40
-     - 51.49
-     - 0.73
+     - 76.72
+     - 84.37
+     - 76.17
+     - 0.55
 
-The setup of the stream in at FF (``s_axis_tvalid``) differs by -5.77 ps, 0.77 ps over the
-tolerance, so ``make views_check`` fails on the fifth layout. The view is the pessimistic side,
-and gives the group 188.28 ps of setup slack where the routed block has 194.05 ps. A chip
-timed with the view therefore loses up to 5.8 ps of setup margin into the stream in at FF but
-takes no risk, and integration needs to add no margin for this miss. Setup at FF has more than
-180 ps of slack in this group, so the loss does not matter in practice. At SS the same port
-differs by -4.77 ps, within the tolerance. We have not traced the cause of either difference.
+The comparison fails on the sixth layout, on the hold of the through-bus in at both corners. In
+both the view is the optimistic side, at the same port (``point_in_data[492]``):
 
-Where the view reads better than the routed block, it does so by at most 3.91 ps (the hold of
-the through-bus in at SS), within the tolerance. The hold of the stream out at FF, which missed
-by 5.64 ps on the fourth layout, now differs by 0.87 ps, and the view's ``clk`` pin now carries
-5.6 fF at FF instead of 20.6 fF.
+- SS: the view gives the group 79.53 ps of hold slack where the routed block has 69.83 ps, 9.70
+  ps more and 4.70 ps over the tolerance.
+- FF: the view gives 46.23 ps where the routed block has 39.45 ps, 6.78 ps more and 1.78 ps over.
+
+The cause is the lumped pin capacitance. The port buffer of ``point_in_data[492]``
+(``input522``) stands about 120 um east and 60 um north of its pin, so the view gives the pin
+29.9 fF, almost all of it wire. Timed at SS with the function-mode constraints, the ``BUFx4``
+that the constraints put on the port takes 41.70 ps into that lump in the top, but 27.33 ps
+into the routed wire, whose resistance hides part of the load from it. The data therefore
+reaches the pin 14.4 ps later in the top. The view's hold table, read at the top's slews, gives
+back 4.7 ps of this, which leaves the 9.70 ps. The reference register, its clock arrival (208.75
+ps) and the path inside the block (the port buffer straight into the ``stage1_data`` flop, with
+no hold buffer) are the same on both sides.
+
+Timing each through-bus input alone in the same sessions (a scratch run beside the check) shows
+the same error at every port, growing with the pin capacitance: about 0.4 ps a femtofarad at SS
+and 0.3 at FF, from under 1.5 ps below 10 fF to 12.9 ps (SS) and 8.5 ps (FF) at the longest port
+wires. Those ports have more hold slack than ``point_in_data[492]``, so they do not set the
+group's figure. The same effect runs the other way on
+setup, where the view is pessimistic. At ``s_axis_tvalid`` (22.9 fF) the driver takes 43.14 ps
+in the top and 32.95 ps in the routed block at SS, and the stream in setup differs by -4.72 ps
+(SS) and -4.77 ps (FF), within the tolerance. This is likely also the cause of the -5.77 ps miss
+of that group on the fifth layout, which was not traced there.
+
+A Liberty pin holds one capacitance, and the chip's timer drives the view as the check's top
+does, so the check reports what the chip will see. We made no change to the views or the
+comparison: a smaller pin capacitance would fit one driver only, and would hide load from the
+chip's capacitance and slew checks. The wire can only be shortened in the layout. Integration
+must therefore allow for the miss:
+
+- Hold into ``point_in_data`` and ``point_in_valid``, timed with the view, must keep at least
+  13 ps (SS) and 9 ps (FF) of slack, or the through-bus in must be timed flat with the netlist
+  and the SPEF.
+- The stream in hold differs by up to 3.79 ps in the same direction. It was not timed port by
+  port.
+- Setup read from the view is pessimistic by at most 4.8 ps in every group, and needs no margin.
 
 On the fourth layout's views, the comparison was seen to fail on a copy of the SS view whose
 setup constraints were shifted by 20 ps. Three groups then differed by 19.4 to 24.0 ps.
 
-The through-bus out shows the largest credit, so the block's own slack there is that much better
-than the chip will see. It is 18.5 ps at SS and, at FF, 22.4 ps for setup and 10.9 ps for hold.
-The stream out gets 6.0 ps (SS) and 7.1 ps (FF) of credit on hold.
+The through-bus out is the only group with credit, so the block's own slack there is that much
+better than the chip will see. It is 12.2 ps at SS and 8.2 ps at FF, for setup and hold alike.
 
 Clocks and modes
 ----------------
@@ -484,9 +514,9 @@ Supplies
 Signal routing inside the block uses M1 to M7 only.
 
 The block's share of the static drop is 3% of 0.63 V (18.9 mV) on each rail, with an ideal
-supply at these pins. The chip's own drop comes on top of it. The drop analysis of the fifth
-layout had not finished, so it is not given here. Sign-off of the fourth routed layout, which has
-the same straps at these pins, measured 1.9% on ``VDD`` and 1.88% on ``VSS``. The macro has no power view, so the analysis takes
+supply at these pins. The chip's own drop comes on top of it. Sign-off of the sixth layout
+measured a static drop of 1.25% (8.75 mV) on ``VDD`` and 1.36% (9.52 mV) on ``VSS``, with ideal
+supplies at the 34 M9 straps of each rail. The macro has no power view, so the analysis takes
 4 mW for each of the 20 macros, 80 mW a block, and both figures are estimates. The chip's power
 plan must assume the same until the memory has a power view.
 
@@ -523,6 +553,5 @@ inverts. The ``reset_sync`` flops are on no chain.
      - inverted
 
 In function mode the scan outputs carry the last flop of their chain, so their values are not
-defined there. The project's scan check shifted every chain of the fourth routed layout's
-netlist with no wrong bit. It had not been run on the fifth layout's netlist when these notes were
-written.
+defined there. The project's scan check shifted all 16 chains of the sixth layout's netlist
+in the same whole sign-off run. The flop counts in the table were not recounted on that netlist.
