@@ -18,7 +18,10 @@ density in grey, and the clock trees above their leaves. No metal is drawn.
 
 **Sign-off.** `make signoff` on a clean checkout of commit 2c51135 (the sixth routed layout)
 gave `SIGNOFF PASS torun_ntt: 28 passed`, and the project's own checks passed 7 of 7
-(runs/final_signoff.rst). signoff/pending is empty. The RTL is frozen; the one change after the
+(runs/final_signoff.rst). signoff/pending holds one row, for the project's check of the
+hand-off timing view: the view reads the through-bus inputs' hold up to 9.7 ps better than the
+routed block, because Liberty lumps each input's long port net into one load
+(doc/integration.rst gives the margin to keep). The RTL is frozen; the one change after the
 freeze qualifies its assertions by reset (runs/random_start.rst). Each figure below names the
 run behind it, and runs/index.rst lists every run.
 
