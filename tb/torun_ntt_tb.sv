@@ -1139,6 +1139,10 @@ module torun_ntt_tb;
     // zero, one and r - 1 words, and a zero multiplicand in many products
     play_case("edge_values", MODE_HOLD);
     require(h_packets_done == 2, "the H packet of the edge values");
+
+    // products whose unreduced value lies just below or just above r, in both pointwise multiplies
+    play_case("near_modulus", MODE_HOLD);
+    require(h_packets_done == 3, "the H packet of the products near r");
   endtask
 
   task automatic play_cases(string names [$]);

@@ -442,6 +442,74 @@ def case_edge_values():
     return case
 
 
+# Products whose unreduced sum acc lies within a short distance of r, below it (result r - d) or
+# at or above it (result d), so the carry that decides acc >= r runs through most columns of the
+# final correction. The pointwise step gets them in both of its products.
+NEAR_DISTANCE_BITS = [1, 12, 24, 40, 56, 60, 61, 62, 100, 128, 131, 132, 132, 133, 148, 150]
+
+
+def coset_to_domain(values, log_n):
+    """Domain evaluations of the polynomial of degree below n that takes the values on the coset."""
+    points = 1 << log_n
+    root = pow(model.ROOT_OF_UNITY, model.MAX_POINTS // points, model.MODULUS)
+    inverse_root = pow(root, -1, model.MODULUS)
+    inverse_points = pow(points, -1, model.MODULUS)
+    inverse_generator = pow(model.GENERATOR, -1, model.MODULUS)
+    plain = [model.from_montgomery(value) for value in values]
+    coefficients = []
+    for j in range(points):
+        total = sum(y * pow(inverse_root, i * j, model.MODULUS) for i, y in enumerate(plain))
+        coefficients.append(total * inverse_points * pow(inverse_generator, j, model.MODULUS) % model.MODULUS)
+    return [model.to_montgomery(sum(c * pow(root, j * k, model.MODULUS) for j, c in enumerate(coefficients)))
+            for k in range(points)]
+
+
+def near_distance(generator, index):
+    bits = NEAR_DISTANCE_BITS[index % len(NEAR_DISTANCE_BITS)]
+    return generator.randrange(1 << (bits - 1), 1 << bits) if bits > 1 else 1
+
+
+def near_multiplicand(product, multiplier):
+    """x with x * multiplier * 2^-256 = product (mod r)."""
+    return product * model.MONTGOMERY_R * pow(multiplier, -1, model.MODULUS) % model.MODULUS
+
+
+def near_modulus_pair(generator, index, above, multiplier=None):
+    """Operands whose product has acc = r - d (above False) or acc = r + d (above True)."""
+    for _ in range(100000):
+        distance = near_distance(generator, index)
+        product = distance if above else model.MODULUS - distance
+        y = multiplier if multiplier is not None else generator.randrange(1, model.MODULUS)
+        x = near_multiplicand(product, y)
+        result, raw = model.mont_mul_digit_serial(x, y)
+        assert result == product
+        if raw == (model.MODULUS + distance if above else model.MODULUS - distance):
+            return x, y, product
+    raise RuntimeError("no operands found for a product near r")
+
+
+def case_near_modulus():
+    case = Case("near_modulus")
+    case.tables(6)
+    z = model.vanishing_inverse(6)
+    coset_a, coset_b, coset_c, targets = [], [], [], []
+    for index in range(64):
+        scaled, _, target = near_modulus_pair(case.random, index // 2, index // 2 % 2 == 1, z)
+        a, b, product = near_modulus_pair(case.random, index // 2 + 3, index % 2 == 1)
+        coset_a.append(a)
+        coset_b.append(b)
+        coset_c.append(model.mod_sub(product, scaled))
+        targets.append(target)
+    values = [coset_to_domain(coset, 6) for coset in (coset_a, coset_b, coset_c)]
+    case.job(6)
+    for packet_type, bank in zip(model.DATA_TYPES, values):
+        case.data(packet_type, bank)
+    if model.quotient(*values, 6) != targets:
+        raise RuntimeError("near_modulus: H differs from the products aimed at")
+    case.expect_h(6, values)
+    return case
+
+
 def case_stray_words():
     case = Case("stray_words")
     case.tables(6)
@@ -493,6 +561,7 @@ CASES = [
     case_reset_mid_packet,
     case_edge_values,
     case_stray_words,
+    case_near_modulus,
 ]
 
 
