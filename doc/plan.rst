@@ -175,19 +175,38 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``sca
 DFT and clock gating
 --------------------
 
-There are sixteen scan chains with lengths within 10% of one another. The netlist has 8,003 core
+There are sixteen scan chains with lengths within 10% of one another. The netlist has 8,364 core
 and 1,026 fabric flops (the four synchronizer flops stay off the chains). Two fabric chains of
-513 next to fourteen core chains of 572 would differ by 11.5%, so chain 14 runs through core
-flops and then fabric flops, joined by one lockup latch, and all sixteen chains hold 564 or 565
+513 next to fourteen core chains of 598 would differ by 16%, so chain 14 runs through core
+flops and then fabric flops, joined by one lockup latch, and all sixteen chains hold 586 or 587
 flops. The lockup latch (``DLLx1``) is clocked by the core flop's clock and is transparent
 while it is low, so it holds the core bit over the fabric flop's capture edge. In function mode
-``scan_en`` = 0 is a constant, and the chain's core-to-fabric path carries no data. Flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after
-global placement, both as scripted stages. ``SDFH`` has only an inverted output, so each chain
+``scan_en`` = 0 is a constant, and the chain's core-to-fabric path carries no data. Flops are
+swapped to ``SDFH`` cells after the floorplan and stitched after global placement, both as
+scripted stages. The stitch takes the flops clock gate by clock gate and, under each gate, by
+location, because a link between flops under different gates needs hold buffers. ``SDFH`` has only an inverted output, so each chain
 inverts and the shift simulation expects it. The ``reset_sync`` flops stay off the chains.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable tied to ``scan_en``, on
 every register group with an enable: operand and digit registers, bank read registers, stream
 buffers and the through-bus data stages.
+
+Clock trees
+-----------
+
+Both register trees are built by the flow's tree builder with leaves of at most 24 sinks and
+20 um, and clock wires priced at M5's resistance. The through-bus flops are held in the middle
+channels by placement regions, which are removed before the tree is built, so that their leaf
+buffers can stand among them. The 20 macros are taken off the register tree and hung on a branch
+of their own that leaves the ``clk`` port ahead of the register tree's root, because their input
+hold of 50 ps needs their clock no later than the registers'. Each macro has a leaf buffer in the
+cell row beside its clock pin: the south macros' pins face the band, the inverse-twiddle macros'
+pins face the middle channel's rows, and the other north macros stand upside down (see
+Floorplan). Setup and hold are repaired after the tree at both corners.
+
+On the sixth layout (runs/final_signoff.rst) the registers' mean clock arrival at SS is 234 ps
+on ``clk`` and 222 ps on ``fab_clk``, the skew 21.3 ps, and the worst clock pin 25.0 ps at TT and
+36.3 ps at SS.
 
 Stage budget at 741 ps
 ----------------------
