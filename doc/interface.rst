@@ -852,6 +852,11 @@ stream, so the testbench may add idle cycles and back-pressure freely.
      - A 64-point job with C all zero, A one repeated word and B holding 0, 1, -1 and r - 1, so
        that products with an even multiplicand and a zero low digit are common
      - H
+   * - near_modulus
+     - A 64-point job whose pointwise products (A B and A B - C times Z) lie within 2^150 of r
+       on either side, so that the final correction's carries run through long stretches of
+       columns
+     - H
    * - stray_words
      - Words with bit 255 clear while a header is expected, and good COSET headers for other
        sizes inside a discarded rest, in Z and inside DATA_A, before a 64-point job that must run
