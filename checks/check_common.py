@@ -56,7 +56,7 @@ def main(name, body):
 
 
 def rtl_file_list(bench, folder):
-    """The RTL with the package first, our own models, then the bench."""
+    """The RTL with the package first, the project's own models, then the bench."""
     rtl = Path(os.environ.get("CHECK_RTL", ROOT / "rtl"))
     package = rtl / "torun_pkg.sv"
     if not package.exists():

@@ -36,7 +36,7 @@ def read_chains(report):
 
 
 def cell_models(folder):
-    """Cell models from the slow Liberty files; the clock gate comes from our own model."""
+    """Cell models from the slow Liberty files; the clock gate comes from the project's own model."""
     libraries = FLOW_HOME / "platforms/asap7/lib/NLDM"
     plain = folder / "liberty"
     plain.mkdir(parents=True, exist_ok=True)

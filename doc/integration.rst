@@ -75,8 +75,8 @@ The abstract is 371.456 x 278.592 um. It holds every signal pin as placed (secti
 threshold implant layers are obstructed over the whole outline, so the chip routes nothing across
 the block below M8.
 
-The writer also obstructs M8 and M9 over the whole outline, because the block uses them. We take
-those two layers out of the obstructions in ``flow/write_views.tcl``, because the block has
+The writer also obstructs M8 and M9 over the whole outline, because the block uses them. Those two
+layers are taken out of the obstructions in ``flow/write_views.tcl``, because the block has
 nothing on them but its supply straps, and the chip must reach the straps and may route between
 them.
 
@@ -366,8 +366,8 @@ in the top and 32.95 ps in the routed block at SS, and the stream in setup diffe
 of that group on the fifth layout, which was not traced there.
 
 A Liberty pin holds one capacitance, and the chip's timer drives the view as the check's top
-does, so the check reports what the chip will see. We made no change to the views or the
-comparison: a smaller pin capacitance would fit one driver only, and would hide load from the
+does, so the check reports what the chip will see. The views and the comparison were left as
+they are: a smaller pin capacitance would fit one driver only, and would hide load from the
 chip's capacitance and slew checks. The wire can only be shortened in the layout. Integration
 must therefore allow for the miss:
 

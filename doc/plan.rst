@@ -250,7 +250,7 @@ so the core leaves 4.5 um for each facing channel. At D = 8 the core would shrin
 2 um.
 
 The macros stand in two rows of ten, one along the south edge and one along the north edge,
-with the logic band between them (y = 86.2 to 192.4 um). We first turned the macros by 90
+with the logic band between them (y = 86.2 to 192.4 um). The macros were first turned by 90
 degrees so that the pin edge faced the band, but the router found no access to any pin of a
 turned macro, so every macro keeps its pin edge upright. A macro's clock, address and write
 enable pins lie at the top of that edge and its read data pins at the bottom. The south row

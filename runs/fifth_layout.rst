@@ -3,9 +3,9 @@ Fifth layout: through-bus clock, port buffers, outline and scan order
 
 The fourth layout failed sign-off on the clock-pin slew of 126 through-bus flops (80.4 ps at TT
 against 60) and on a missing input buffer at ``m_axis_tready``. Its die was 1.3286 wide for
-high, and the broadcast-load check had stopped on a deep buffer chain. We traced each of these
-on the fourth layout's databases, built four trial layouts (A to D) from the same netlist to
-judge the fixes, and then the fifth layout (E) with all of them.
+high, and the broadcast-load check had stopped on a deep buffer chain. Each of these was traced
+on the fourth layout's databases; four trial layouts (A to D) from the same netlist judged
+the fixes, and the fifth layout (E) took all of them.
 
 Through-bus clock
 -----------------
@@ -28,7 +28,7 @@ tree. On every trial layout the leaf buffers then stood among their flops, and t
 clock pin measured 30.6 to 39.3 ps at SS.
 
 Leaves of 12 um and 16 sinks had been chosen to work round the slow bus edges. With the cause
-gone we compared them with 20 um and 24 sinks on the same netlist (the project's clock slew
+gone they were compared with 20 um and 24 sinks on the same netlist (the project's clock slew
 script and the layout tool's power report at SS with the default activity):
 
 .. list-table::

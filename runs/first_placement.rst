@@ -6,8 +6,8 @@ chain stitching by location, detailed placement and setup repair at SS.
 
 Before setup repair the worst path was -754 ps. The placer's timing-driven buffering had strung
 35 to 70 buffers in a chain on each bit of the bank array's read select, which drives 256
-multiplexer inputs. We turned that buffering off (``GPL_KEEP_OVERFLOW = 0``), synthesized at
-high effort (the estimated miss fell from 4.6% to 2.0%), and let repair resize the scan flops
+multiplexer inputs. That buffering was turned off (``GPL_KEEP_OVERFLOW = 0``), the netlist
+synthesized at high effort (the estimated miss fell from 4.6% to 2.0%), and repair allowed to resize the scan flops
 and change their threshold voltage.
 
 .. list-table::

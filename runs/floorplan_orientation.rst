@@ -7,7 +7,7 @@ stacked vias down to the macros' M4 stripes, 324 vias per net per macro, a clean
 but the router found no access point for any pin of a turned macro. It reported DRT-0073 on
 all 10,460 macro pins, in both turned orientations, with the pins on tracks.
 
-We fell back to the plan's alternative of upright macros, in two rows of ten in facing pairs.
+The floorplan fell back to the plan's alternative of upright macros, in two rows of ten in facing pairs.
 A routing trial of the upright arrangement reached every pin. It left 32 spacing markers
 between macros standing back to back 14 nm apart, which a gap of 0.096 um removed.
 

@@ -3,7 +3,7 @@ Random-start reset runs
 
 Every bench run starts with both resets at their minimum length, with the registers at whatever
 value they power up in. In the sign-off bench the registers start at 0, so the runs passed
-there. We ran the same twelve runs with the registers of ``torun_ntt`` drawn at random, in the
+there. The same twelve runs were run with the registers of ``torun_ntt`` drawn at random, in the
 simulator (start seeds 1 to 3) and in the sign-off's own Verilator build of the bench, run with
 ``+verilator+rand+reset+2 +verilator+seed+N`` (N = 1 to 3). All 36 runs failed in both. In
 the simulator each run went on to print ``BENCH PASS`` and then exited with failed assertions,
@@ -66,7 +66,7 @@ Change
 ------
 
 In each of the four modules with checks (``bank_array``, ``pass_scheduler``, ``stream_in``,
-``stream_out``), we added a bit ``reset_seen`` that is set at any ``clk`` edge with ``rst``
+``stream_out``), a bit ``reset_seen`` was added that is set at any ``clk`` edge with ``rst``
 high. Each property now starts with ``reset_seen |->``, or ``reset_seen &&`` in front of its
 own antecedent, and keeps its disable condition. A check is thus judged only at edges after
 one at which ``rst`` was high, and never while ``rst`` is high. At power-on the first such
@@ -74,8 +74,8 @@ check comes at the edge at which ``rst`` falls. All of the checks are on the cor
 assertions.
 
 The bit and the checks stand in an ``ifndef SYNTHESIS`` block. The assertions and logic are
-otherwise unchanged. We elaborated the RTL as synthesis reads it before and after the change,
-and got the same design text, byte for byte. Yosys's read (``read_slang
+otherwise unchanged. The RTL, elaborated as synthesis reads it before and after the change,
+gave the same design text, byte for byte. Yosys's read (``read_slang
 --ignore-assertions``) also gave the same design apart from file-name attributes.
 
 Runs after the change

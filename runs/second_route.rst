@@ -47,6 +47,6 @@ into an AND gate; the port buffers are now held before global routing. The bench
 and it was taken out, with the interface note saying that their value in function mode is not
 defined.
 
-Our own equivalence proof passed on this layout, because it compares outputs with the
+The project's own equivalence proof passed on this layout, because it compares outputs with the
 registers free and the changed register did not reach an output. Sign-off's register-by-register
 comparison found it.

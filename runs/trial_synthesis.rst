@@ -25,9 +25,9 @@ The multiplier came out near 19,000 cells against the plan's 53,000, because sta
 four constant tables of four quotient bits each. The block is therefore about half the
 80,000 cells that the specification estimates.
 
-We kept ``DIGIT_BITS`` at 16. Of the two widths in the allowed range that divide 256, 16 gives
+``DIGIT_BITS`` stays at 16. Of the two widths in the allowed range that divide 256, 16 gives
 the larger design and so the one nearest 80,000 cells. D = 8 would take cells away and double
-the multiplier's cycles. We did not pad the design to reach the estimate.
+the multiplier's cycles. The design was not padded to reach the estimate.
 
 Loops of the multiplier
 -----------------------

@@ -1,4 +1,4 @@
-// Behavioural model of the ASAP7 integrated clock gate for our simulations.
+// Behavioural model of the ASAP7 integrated clock gate for the project's simulations.
 module ICGx2_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
