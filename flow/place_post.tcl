@@ -19,3 +19,57 @@ foreach port [$block getBTerms] {
     }
 }
 puts "port buffers held: [dict get $held INPUT] on inputs, [dict get $held OUTPUT] on outputs"
+
+# INPUT BUFFERS BESIDE THEIR PINS
+# The inputs enter beside or over the macros: the through-bus on M6 beside the corner macros,
+# the stream on M5 over the north row. The placer put their buffers near the registers that
+# they feed, up to 180 um from the pins. A Liberty view of the block holds each input's port
+# net as one lumped load, so a driver outside the block was timed into up to 30 fF where the
+# routed wire hides much of it behind its resistance, and the view read the inputs' hold up to
+# 10 ps better than the routed block. Each input's buffer goes to the free row nearest its
+# pin, so that the port net is only the run from the pin past the macros, and the long wire to
+# the registers is driven from inside the block. Detailed placement legalizes them there. The
+# scan inputs' buffers already stand at their pins, and the clocks have none.
+proc ::nearest_row_point {rows x y width} {
+    set best ""
+    foreach row $rows {
+        set box [$row getBBox]
+        set px [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $px $py]
+        }
+    }
+    return [lrange $best 1 2]
+}
+set rows [$block getRows]
+set moved 0
+set unbuffered {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || [string match scan_* $name] || [$port getNet] eq "NULL"} {
+        continue
+    }
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found 0
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] && [string match BUF* [$master getName]]} {
+            lassign [::nearest_row_point $rows $x $y [$master getWidth]] px py
+            $inst setLocation $px $py
+            incr found
+        }
+    }
+    if {$found == 0 && [regexp {^(point_in|s_axis|m_axis)_} $name]} {
+        lappend unbuffered $name
+    }
+    incr moved $found
+}
+if {[llength $unbuffered]} {
+    error "input buffers: [llength $unbuffered] data inputs have no held buffer: [lrange $unbuffered 0 9]"
+}
+puts "input buffers placed beside their pins: $moved"
