@@ -11,8 +11,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # LIBRARIES
-# LVT comes first, so the clock tree, hold and tie cells are LVT. Timing is repaired at the
-# slow corner and checked for hold at the fast one.
+# Timing is repaired at the slow corner and checked for hold at the fast one. The clock tree
+# takes its cells from the library that CTS_LIB_NAME names (section Clock tree).
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -71,6 +71,12 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # every register clock pin within 60 ps at SS (the bus flops within 40 ps).
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
+
+# The tree's buffers are SLVT. Left to pick a library itself, the tree builder took SLVT on the
+# sixth layout (224 to 237 ps of latency on clk at the tree step) and RVT on a layout that
+# differed only in where the input buffers stand (329 to 345 ps, one level deeper), so the
+# choice is made here, for the shorter tree and its smaller share of on-chip variation.
+export CTS_LIB_NAME = asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
 
 export HOLD_SLACK_MARGIN = 10
 
