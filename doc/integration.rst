@@ -98,7 +98,7 @@ holds setup and hold of every input and clock-to-output of every output against 
 ``fab_clk``, the port capacitances, the pulse widths, the minimum period and the clock tree path
 of each clock.
 
-.. list-table:: Clock figures of the views
+.. list-table:: Clock figures of the views, seventh layout
    :header-rows: 1
    :widths: 16 14 24 24 22
 
@@ -109,24 +109,24 @@ of each clock.
      - Pin capacitance
    * - ``clk``
      - SS
-     - 720.4 ps (estimate)
-     - 208.5 to 241.3 ps
-     - 4.8 fF
+     - 732.0 ps (estimate)
+     - 197.5 to 234.7 ps
+     - 5.3 fF
    * - ``clk``
      - FF
-     - 551.3 ps (estimate)
-     - 135.4 to 157.4 ps
-     - 5.7 fF
+     - 522.0 ps (estimate)
+     - 131.1 to 155.9 ps
+     - 6.2 fF
    * - ``fab_clk``
      - SS
-     - 598.9 ps
-     - 202.0 to 225.2 ps
-     - 2.5 fF
+     - 527.0 ps
+     - 203.0 to 220.1 ps
+     - 2.6 fF
    * - ``fab_clk``
      - FF
-     - 337.1 ps
-     - 138.6 to 156.9 ps
-     - 3.0 fF
+     - 277.6 ps
+     - 134.3 to 153.6 ps
+     - 3.1 fF
 
 The tree paths are given for a rising clock at a slew of 0. The minimum period of ``clk`` covers the paths
 through the macros, whose timing is typical only, so it is an estimate. The constraints give the
@@ -142,8 +142,9 @@ Note these limits of the views:
 - The arcs of ``rst_n``, ``fab_rst_n`` and the scan ports are not compared with the routed
   block.
 - Pin capacitances are the whole port net as one lump. A driver outside the block therefore
-  sees the wire behind the pin without its resistance, and comes out slower than it is. That
-  costs setup margin and adds hold margin that the block does not have (section Checks).
+  sees the wire behind the pin without its resistance, and comes out slower than it is. Each
+  input's buffer stands beside its pin, so the lumps are short runs past the macros, and the
+  error is within the figures of section Checks.
 
 Parasitics
 ~~~~~~~~~~
@@ -214,7 +215,7 @@ gets credit for the clock path that its register shares with the reference regis
 in the chip shares no path with the block's tree, so the view has no such credit, and the
 comparison is made with the routed block timed without it. The table gives both.
 
-.. list-table:: Worst slack by port group in ps, sixth layout (clean build of commit 2c51135)
+.. list-table:: Worst slack by port group in ps, seventh layout (clean build of commit 53b6e35)
    :header-rows: 1
    :widths: 10 16 10 12 14 18 20
 
@@ -228,155 +229,135 @@ comparison is made with the routed block timed without it. The table gives both.
    * - SS
      - stream in
      - setup
-     - 39.25
-     - 43.97
-     - 43.97
-     - -4.72
+     - 27.99
+     - 31.11
+     - 31.11
+     - -3.12
    * - SS
      - stream in
      - hold
-     - 21.22
-     - 17.43
-     - 17.43
-     - 3.79
+     - 43.06
+     - 42.17
+     - 42.17
+     - 0.89
    * - SS
      - stream out
      - setup
-     - 34.53
-     - 34.33
-     - 34.33
+     - 34.24
+     - 33.01
+     - 33.01
+     - 1.23
+   * - SS
+     - stream out
+     - hold
+     - 63.46
+     - 64.38
+     - 64.38
+     - -0.92
+   * - SS
+     - through-bus in
+     - setup
+     - 78.85
+     - 78.65
+     - 78.65
      - 0.20
    * - SS
-     - stream out
-     - hold
-     - 52.39
-     - 52.53
-     - 52.53
-     - -0.14
-   * - SS
-     - through-bus in
-     - setup
-     - 93.49
-     - 96.33
-     - 96.33
-     - -2.84
-   * - SS
      - through-bus in
      - hold
-     - 79.53
-     - 69.83
-     - 69.83
-     - 9.70 (over)
+     - 103.57
+     - 102.01
+     - 102.01
+     - 1.56
    * - SS
      - through-bus out
      - setup
-     - 56.90
-     - 70.38
-     - 58.22
-     - -1.32
+     - 71.58
+     - 100.30
+     - 72.80
+     - -1.22
    * - SS
      - through-bus out
      - hold
-     - 111.21
-     - 122.34
-     - 110.19
-     - 1.02
+     - 128.09
+     - 148.52
+     - 127.00
+     - 1.09
    * - FF
      - stream in
      - setup
-     - 194.13
-     - 198.90
-     - 198.90
-     - -4.77
+     - 190.77
+     - 193.72
+     - 193.72
+     - -2.95
    * - FF
      - stream in
      - hold
-     - 10.15
-     - 7.86
-     - 7.86
-     - 2.29
+     - 24.97
+     - 23.51
+     - 23.51
+     - 1.46
    * - FF
      - stream out
      - setup
-     - 176.99
-     - 177.30
-     - 177.30
-     - -0.31
+     - 175.64
+     - 174.96
+     - 174.96
+     - 0.68
    * - FF
      - stream out
      - hold
-     - 30.00
-     - 29.78
-     - 29.78
-     - 0.22
+     - 37.74
+     - 38.16
+     - 38.16
+     - -0.42
    * - FF
      - through-bus in
      - setup
-     - 239.35
-     - 240.40
-     - 240.40
+     - 243.55
+     - 244.60
+     - 244.60
      - -1.05
    * - FF
      - through-bus in
      - hold
-     - 46.23
-     - 39.45
-     - 39.45
-     - 6.78 (over)
+     - 56.36
+     - 56.42
+     - 56.42
+     - -0.06
    * - FF
      - through-bus out
      - setup
-     - 203.60
-     - 212.31
-     - 204.12
-     - -0.52
+     - 223.45
+     - 231.91
+     - 223.93
+     - -0.48
    * - FF
      - through-bus out
      - hold
-     - 76.72
-     - 84.37
-     - 76.17
-     - 0.55
+     - 86.49
+     - 94.11
+     - 86.13
+     - 0.36
 
-The comparison fails on the sixth layout, on the hold of the through-bus in at both corners. In
-both the view is the optimistic side, at the same port (``point_in_data[492]``):
+The comparison passes on the seventh layout: every group agrees within 3.12 ps at both corners
+(``VIEWS TIMING PASS: 16 group checks within 5.0 ps of the routed block``). These figures are
+from ``make views_check`` on trial I of the run record *Seventh layout: input buffers beside
+their pins*, whose final DEF and netlist are byte for byte those of the clean build.
 
-- SS: the view gives the group 79.53 ps of hold slack where the routed block has 69.83 ps, 9.70
-  ps more and 4.70 ps over the tolerance.
-- FF: the view gives 46.23 ps where the routed block has 39.45 ps, 6.78 ps more and 1.78 ps over.
+It failed on the sixth layout, on the hold of the through-bus in: the view read it 9.70 ps (SS)
+and 6.78 ps (FF) better than the routed block, at ``point_in_data[492]``. A Liberty pin holds
+one capacitance, and that port net ran about 180 um from its pin to its buffer near the bus
+registers, 29.9 fF in one lump. The driver that the constraints put on the port took 41.70 ps
+into the lump in the check's top, but 27.33 ps into the routed wire, whose resistance hides part
+of the load. The error grew with the pin capacitance, about 0.4 ps a femtofarad at SS. The fix
+is in the layout: each input's buffer now stands in the free row nearest its pin, so the port
+net is only the run from the pin past the macros (the pin capacitances of the seventh layout's
+SS view are given under Timing views above), and the long wire to the registers is inside the
+block, where the view and the routed block time it alike.
 
-The cause is the lumped pin capacitance. The port buffer of ``point_in_data[492]``
-(``input522``) stands about 120 um east and 60 um north of its pin, so the view gives the pin
-29.9 fF, almost all of it wire. Timed at SS with the function-mode constraints, the ``BUFx4``
-that the constraints put on the port takes 41.70 ps into that lump in the top, but 27.33 ps
-into the routed wire, whose resistance hides part of the load from it. The data therefore
-reaches the pin 14.4 ps later in the top. The view's hold table, read at the top's slews, gives
-back 4.7 ps of this, which leaves the 9.70 ps. The reference register, its clock arrival (208.75
-ps) and the path inside the block (the port buffer straight into the ``stage1_data`` flop, with
-no hold buffer) are the same on both sides.
-
-Timing each through-bus input alone in the same sessions (a scratch run beside the check) shows
-the same error at every port, growing with the pin capacitance: about 0.4 ps a femtofarad at SS
-and 0.3 at FF, from under 1.5 ps below 10 fF to 12.9 ps (SS) and 8.5 ps (FF) at the longest port
-wires. Those ports have more hold slack than ``point_in_data[492]``, so they do not set the
-group's figure. The same effect runs the other way on
-setup, where the view is pessimistic. At ``s_axis_tvalid`` (22.9 fF) the driver takes 43.14 ps
-in the top and 32.95 ps in the routed block at SS, and the stream in setup differs by -4.72 ps
-(SS) and -4.77 ps (FF), within the tolerance. This is likely also the cause of the -5.77 ps miss
-of that group on the fifth layout, which was not traced there.
-
-A Liberty pin holds one capacitance, and the chip's timer drives the view as the check's top
-does, so the check reports what the chip will see. The views and the comparison were left as
-they are: a smaller pin capacitance would fit one driver only, and would hide load from the
-chip's capacitance and slew checks. The wire can only be shortened in the layout. Integration
-must therefore allow for the miss:
-
-- Hold into ``point_in_data`` and ``point_in_valid``, timed with the view, must keep at least
-  13 ps (SS) and 9 ps (FF) of slack, or the through-bus in must be timed flat with the netlist
-  and the SPEF.
-- The stream in hold differs by up to 3.79 ps in the same direction. It was not timed port by
-  port.
-- Setup read from the view is pessimistic by at most 4.8 ps in every group, and needs no margin.
+Integration needs no margin beyond this comparison. The view is optimistic on hold by up to
+1.56 ps (through-bus in, SS) and 1.46 ps (stream in, FF), and its setup differs by at most
+3.12 ps, on the pessimistic side where it is largest (``s_axis_tvalid``).
 
 On the fourth layout's views, the comparison was seen to fail on a copy of the SS view whose
 setup constraints were shifted by 20 ps. Three groups then differed by 19.4 to 24.0 ps.

@@ -292,6 +292,12 @@ channel's rows reach their clock pins.
 - Both streams and ``clk``, ``rst_n`` are on the north edge in the order of the interface
   note. ``fab_clk`` and ``fab_rst_n`` are on the west edge between the bus halves. Scan and test
   pins are on the south edge.
+- Each input's buffer stands in the free row nearest its pin: the through-bus inputs' at the
+  west end of the logic band, beside the corner macro, and the stream inputs' in the band's top
+  row below their pins. The port net is then only the run from the pin past the macros, and the
+  rest of the hop is driven from inside the block. A timing view holds each port net as one
+  lumped load, and with the buffers near the registers (up to 180 um from the pins) it read the
+  inputs' hold up to 10 ps better than the routed block (runs/seventh_layout.rst).
 
 Power and IR drop
 -----------------
