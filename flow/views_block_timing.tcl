@@ -31,5 +31,8 @@ close $offsets
 # view has no such credit, and it is compared with the block timed without it.
 source [file dirname [info script]]/views_ports.tcl
 write_port_report $::env(VIEW_REPORT)
+if {[info exists ::env(VIEW_PORT_DETAIL)]} {
+    write_port_detail $::env(VIEW_PORT_DETAIL)
+}
 set ::sta_crpr_enabled 0
 write_port_report $::env(VIEW_REPORT_NO_CREDIT)

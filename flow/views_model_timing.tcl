@@ -75,3 +75,6 @@ dict for {clock times} $arrivals {
 # PORT GROUPS
 source [file dirname [info script]]/views_ports.tcl
 write_port_report $::env(VIEW_REPORT)
+if {[info exists ::env(VIEW_PORT_DETAIL)]} {
+    write_port_detail $::env(VIEW_PORT_DETAIL)
+}

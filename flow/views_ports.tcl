@@ -41,3 +41,30 @@ proc write_port_report {filename} {
     }
     close $report
 }
+
+# One line an input port and check: the port, setup or hold, and the worst slack of the paths
+# that start at it. The port-by-port report covers the inputs only, because a view's error from
+# the lumped port net falls on the paths from an input.
+proc write_port_detail {filename} {
+    global port_groups
+    set report [open $filename w]
+    set count 0
+    foreach {group ports} $port_groups {
+        foreach port [get_ports [lindex $ports 0]] {
+            foreach {check name} {max setup min hold} {
+                set paths [find_timing_paths -from $port -path_delay $check -group_path_count 1]
+                if {[llength $paths] == 0} {
+                    puts $report [format "%s %s %s none" $group [get_full_name $port] $name]
+                } else {
+                    puts $report [format "%s %s %s %.2f" $group [get_full_name $port] $name \
+                        [get_property [lindex $paths 0] slack]]
+                }
+                incr count
+            }
+        }
+    }
+    close $report
+    if {$count == 0} {
+        error "port detail: no input port found"
+    }
+}
