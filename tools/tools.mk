@@ -198,13 +198,13 @@ VIEW_TOLERANCE = 5
 
 # Each mode's resolved SDC must time the routed block exactly as the sign-off constraints do.
 define view_block_timing
-.PRECIOUS: $(addprefix $(VIEWS_WORK)/,routed_$(1)_%.txt nocredit_$(1)_%.txt offsets_$(1)_%.txt resolved_$(1)_%.txt)
-$(VIEWS_WORK)/routed_$(1)_%.txt $(VIEWS_WORK)/nocredit_$(1)_%.txt $(VIEWS_WORK)/offsets_$(1)_%.txt: $(VIEW_INPUTS) \
-    constraints/$(1).sdc flow/views_block_timing.tcl flow/views_ports.tcl
+.PRECIOUS: $(addprefix $(VIEWS_WORK)/,routed_$(1)_%.txt nocredit_$(1)_%.txt offsets_$(1)_%.txt resolved_$(1)_%.txt ports_routed_$(1)_%.txt)
+$(VIEWS_WORK)/routed_$(1)_%.txt $(VIEWS_WORK)/nocredit_$(1)_%.txt $(VIEWS_WORK)/offsets_$(1)_%.txt \
+    $(VIEWS_WORK)/ports_routed_$(1)_%.txt: $(VIEW_INPUTS) constraints/$(1).sdc flow/views_block_timing.tcl flow/views_ports.tcl
 	mkdir -p $(VIEWS_WORK)
 	$$(call VIEW_SESSION,flow/views_block_timing.tcl,VIEW_CORNER=$$* VIEW_CONSTRAINTS=constraints/$(1).sdc \
 	    VIEW_OFFSETS=$(VIEWS_WORK)/offsets_$(1)_$$*.txt VIEW_REPORT=$(VIEWS_WORK)/routed_$(1)_$$*.txt \
-	    VIEW_REPORT_NO_CREDIT=$(VIEWS_WORK)/nocredit_$(1)_$$*.txt,$(VIEWS_WORK)/routed_$(1)_$$*.log)
+	    VIEW_REPORT_NO_CREDIT=$(VIEWS_WORK)/nocredit_$(1)_$$*.txt VIEW_PORT_DETAIL=$(VIEWS_WORK)/ports_routed_$(1)_$$*.txt,$(VIEWS_WORK)/routed_$(1)_$$*.log)
 
 $(VIEWS_WORK)/resolved_$(1)_%.txt: $(VIEWS_DIR)/torun_ntt_$(1)_%.sdc $(VIEW_INPUTS) flow/views_sdc_timing.tcl \
     flow/views_ports.tcl
@@ -213,11 +213,19 @@ endef
 $(eval $(call view_block_timing,func))
 $(eval $(call view_block_timing,shift))
 
-$(VIEWS_WORK)/model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEWS_WORK)/offsets_func_%.txt constraints/func.sdc \
-    flow/views_libraries.tcl flow/views_model_timing.tcl flow/views_ports.tcl
+.PRECIOUS: $(VIEWS_WORK)/ports_model_%.txt
+$(VIEWS_WORK)/model_%.txt $(VIEWS_WORK)/ports_model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEWS_WORK)/offsets_func_%.txt \
+    constraints/func.sdc flow/views_libraries.tcl flow/views_model_timing.tcl flow/views_ports.tcl
 	$(call VIEW_SESSION,flow/views_model_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
 	    VIEW_LIBERTY=$< VIEW_OFFSETS=$(VIEWS_WORK)/offsets_func_$*.txt VIEW_TOP=$(VIEWS_WORK)/model_top_$*.v \
-	    VIEW_REPORT=$@,$(VIEWS_WORK)/model_$*.log)
+	    VIEW_REPORT=$(VIEWS_WORK)/model_$*.txt VIEW_PORT_DETAIL=$(VIEWS_WORK)/ports_model_$*.txt,$(VIEWS_WORK)/model_$*.log)
+
+# Port by port on the inputs: a report beside the views check, which shows how far each input's
+# paths in the view stand from the routed block's. It fails only when it cannot run.
+.PHONY: views_ports
+views_ports: $(foreach corner,ss ff,$(VIEWS_WORK)/ports_model_$(corner).txt $(VIEWS_WORK)/ports_routed_func_$(corner).txt)
+	python3 checks/views_port_detail.py --tolerance $(VIEW_TOLERANCE) \
+	    $(foreach corner,ss ff,--corner $(corner) $(VIEWS_WORK)/ports_model_$(corner).txt $(VIEWS_WORK)/ports_routed_func_$(corner).txt)
 
 VIEW_CHECK_REPORTS = $(foreach corner,ss ff,model_$(corner).txt \
     $(foreach mode,func shift,routed_$(mode)_$(corner).txt resolved_$(mode)_$(corner).txt))
