@@ -31,7 +31,7 @@ First reading
        operands and on 0, 1, r - 1, R mod r and other edge values. Bench run ``stalls`` plays
        the ``edge_values`` case. Loop slack in the trial synthesis record (+6 and +3 ps) and the
        first placement record (quotient loop +24.7 ps). Routed, the loops fall under the sign-off
-       slack check (sixth routed layout, passed).
+       slack check (seventh routed layout, passed).
    * - 2
      - The stage budget took 60 ps for clock-to-output and setup. A scan flop at SS takes about
        140 ps in RVT, and the quotient must also reach its copies across the array. Stage A is a
@@ -39,8 +39,8 @@ First reading
      - high
      - Budget restated from the SS library. Stage A and the quotient loop may use SLVT within
        the 32% share, and stage P may take two cycles.
-     - Sign-off slack check at SS and FF in both modes with extracted parasitics, +29.8 ps on the
-       sixth routed layout. SLVT share check (``checks/slvt_share.tcl``), 28.6% on the same
+     - Sign-off slack check at SS and FF in both modes with extracted parasitics, +18.8 ps on the
+       seventh routed layout. SLVT share check (``checks/slvt_share.tcl``), 28.9% on the same
        layout.
    * - 3
      - A core reset in mid-packet cleared the parser while the upstream kept sending, and the
@@ -122,8 +122,8 @@ First reading
      - medium
      - Port registers lie within 5% of the period or 30 ps of the mean arrival and get no deeper
        gating than their neighbours.
-     - Sign-off clocks check on the sixth routed layout, 16 of 16 items passed: the port
-       registers lie within 9.8 ps (clk) and 7.4 ps (fab_clk) of the mean arrival at every
+     - Sign-off clocks check on the seventh routed layout, 16 of 16 items passed: the port
+       registers lie within 7.8 ps (clk) and 9.1 ps (fab_clk) of the mean arrival at every
        corner (runs/final_signoff.rst).
    * - 11
      - Splitting the final carry-propagate add over two stages leaves stages of 180 to 250 ps
@@ -171,7 +171,7 @@ Second reading
      - medium
      - In shift mode one test clock drives both clock ports, and the shift constraints time the
        two clocks as one, lockup paths included.
-     - Sign-off slack check in shift mode at SS and FF, passed on the sixth routed layout.
+     - Sign-off slack check in shift mode at SS and FF, passed on the seventh routed layout.
 
 Changed floorplan
 -----------------
@@ -210,20 +210,20 @@ against the requirements alone, and these cases came out of it.
      - low
      - The 3% is the block's share as the specification gives it, with an ideal supply assumed
        at the M8 and M9 pins.
-     - Sign-off drop check, 1.25% on VDD and 1.36% on VSS on the sixth routed layout. The third
+     - Sign-off drop check, 1.07% on VDD and 1.10% on VSS on the seventh routed layout. The third
        layout failed it at 7.6% and 6.9%. The drop of the chip's own grid is not analysed here.
    * - 18
      - The M8 to M9 via pitch of 0.114 um is wider than the kit's 0.097 um and gives about 28%
        fewer cuts.
      - low
      - Kept, with the reason now in the plan. Denser arrays fail the sign-off's GDS wiring check.
-     - Sign-off drop and DRC checks, both passed on the sixth routed layout.
+     - Sign-off drop and DRC checks, both passed on the seventh routed layout.
    * - 19
      - The stage budget took the 5% derate as 5% of the period. It acts on the data path and the
        unshared clock paths, which leaves about 530 ps of logic in RVT, not 539 ps.
      - low
      - Budget restated. The 500 ps stage target keeps its margin.
-     - Stage-balance check (15.8 ps spread) and sign-off slack check on the sixth routed layout,
+     - Stage-balance check (21.0 ps spread) and sign-off slack check on the seventh routed layout,
        both passed.
    * - 20
      - The through-bus hops are 177.5 and 177.9 um, not about 173 um, and neither can take a
@@ -231,8 +231,8 @@ against the requirements alone, and these cases came out of it.
      - low
      - Figures corrected. Each hop has about 425 ps for wire and flop delays.
      - Through-bus timing in the first placement record (+108 ps at SS with ideal clocks) and the
-       sign-off slack check on the sixth routed layout, where the worst fab_clk endpoint has
-       +101.1 ps (runs/final_signoff.rst). The +113.8 ps that this row gave before has no run
+       sign-off slack check on the seventh routed layout, where the worst fab_clk endpoint has
+       +102.7 ps (runs/final_signoff.rst). The +113.8 ps that this row gave before has no run
        record.
    * - 21
      - The core is 4:3 but the die, with equal 2 um margins, is 369.4 x 278.0 um (1.329).
@@ -247,7 +247,7 @@ against the requirements alone, and these cases came out of it.
      - low
      - The latch is clocked by the core flop's clock and is transparent while it is low.
        ``scan_en`` = 0 is the function-mode constant.
-     - Sign-off crossings check in function mode, passed on the sixth routed layout. Scan shift
+     - Sign-off crossings check in function mode, passed on the seventh routed layout. Scan shift
        check (``checks/scan_shift.py``), 16 of 16 chains shift on the same layout.
    * - 23
      - The plan gave about 80,000 cells in one place and 39,864 in another.

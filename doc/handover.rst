@@ -1,8 +1,8 @@
 Hand-over report
 ================
 
-The figures below come from the project's own checks (``make checks``) on the sixth routed
-layout, the clean build of commit 2c51135, which is recorded in runs/final_signoff.rst with its
+The figures below come from the project's own checks (``make checks``) on the seventh routed
+layout, the clean build of commit 53b6e35, which is recorded in runs/final_signoff.rst with its
 whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
@@ -41,7 +41,7 @@ registers of the RTL and are kept through synthesis.
      - 6 each
      - 2
      - macro select of each bank's read register
-     - 7
+     - 6
    * - ``u_scheduler`` selects (``write_source_copy``, ``x_select_copy``, ``y_select_copy``,
        ``a_select_copy``, ``b_select_copy``, ``out_header_copy``)
      - 6 each
@@ -50,7 +50,7 @@ registers of the RTL and are kept through synthesis.
      - 47 (synthesis figure)
 
 The twiddle operand is not a broadcast register. It enters the multiplier as the digit-serial
-operand, whose register ``u_mont_mul.multiplier_word`` drives at most 24 loads a bit, and the
+operand, whose register ``u_mont_mul.multiplier_word`` drives at most 22 loads a bit, and the
 butterfly unit's operand register ``u_butterfly.y_register`` drives 2. The most loads on any
 checked register is 26, and the most sinks of any such register's buffer tree is 64. The
 scheduler's select copies are not measured by the check; their figure is the synthesized
@@ -65,24 +65,26 @@ Stage balance
    * - Stage
      - Worst setup slack (ps)
    * - Multiplier, 3x multiple
-     - 32.9
+     - 29.8
    * - Multiplier, quotient look-ahead word
-     - 22.9
+     - 9.2
    * - Multiplier, stage P
-     - 35.0
+     - 26.3
    * - Multiplier, stage A
-     - 20.8
+     - 11.4
    * - Multiplier, quotient loop
-     - 36.7
+     - 30.3
    * - Multiplier, final reduction
-     - 32.8
+     - 12.8
    * - Butterfly, modular add
-     - 29.5
+     - 25.3
    * - Butterfly, modular subtract
-     - 32.5
+     - 24.9
 
-The spread of the worst slacks is 15.8 ps (the check's own figure, from unrounded slacks), against
-the specification's 50 ps. The worst endpoint of each stage is given in runs/final_signoff.rst.
+The spread of the worst slacks is 21.0 ps (the check's own figure, from unrounded slacks), against
+the specification's 50 ps. The check times with the flow's own extraction, which reads about
+10 ps below sign-off at the worst endpoint (``u_mont_mul.low_partial_sum[15]``: 9.2 ps here,
+18.8 ps in sign-off). The worst endpoint of each stage is given in runs/final_signoff.rst.
 
 Latency and throughput
 ----------------------
@@ -92,4 +94,4 @@ Latency and throughput
   specification allows 3 x 256/D + 12 = 60 at D = 16.
 - A 64-point job takes 23,938 cycles in the testbench's workload run (the sign-off bench of the
   same run), against a bound of 29,552.
-- The SLVT share is 28.6% of the logic cells (15,050 of 52,650), against 32%.
+- The SLVT share is 28.9% of the logic cells (15,221 of 52,682), against 32%.

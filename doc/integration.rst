@@ -4,9 +4,9 @@ TORUN-NTT integration notes
 TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a 741 ps core clock and a
 512-bit fabric through-bus on its own 1,000 ps clock. The chip places 48 of them. These notes give
 what the chip team needs to place, supply, clock and time the block, and how the hand-off views
-are made and checked. Every figure comes from the sixth layout (clean build of commit 2c51135)
-unless it names another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks passed, as
-the run record *Whole sign-off of the fifth and sixth layouts* gives it.
+are made and checked. Every figure comes from the seventh layout (clean build of commit
+53b6e35) unless it names another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks
+passed, as the run record *Whole sign-off of the fifth, sixth and seventh layouts* gives it.
 
 Hand-off views
 --------------
@@ -61,10 +61,10 @@ Layout
 
 The kit has no layout for the SRAM macro ``fakeram7_256x256``, only its LEF and a typical
 Liberty view. The GDS therefore holds an empty cell of that name at each of the 20 macro places,
-and the chip must put the memory's own layout there. Sign-off of the sixth layout passed DRC (3
-of 3 items) and LVS (7 of 7 items) with the macros taken as black boxes with their LEF pins. The
-DRC deck ran on 213 of the die's 1,064 windows, and 175,842 markers in 16 rules that stock blocks
-also break were not judged. The kit has no LVS deck, so LVS traced the metal and vias of the GDS
+and the chip must put the memory's own layout there. Sign-off of the seventh layout passed DRC
+(3 of 3 items) and LVS (7 of 7 items) with the macros taken as black boxes with their LEF pins.
+The DRC deck ran on 213 of the die's 1,064 windows, and 170,928 markers in 16 rules that stock
+blocks also break were not judged. The kit has no LVS deck, so LVS traced the metal and vias of the GDS
 to the cells' pins and extracted no device.
 
 Abstract
@@ -83,7 +83,8 @@ them.
 ``checks/views_lef.py`` holds the abstract to the final DEF: the size must equal the die, every
 pin must have the DEF's layer and rectangle, ``VDD`` and ``VSS`` must be supply pins on M8 and
 M9, M1 to M7 must be obstructed over the outline, and M8 and M9 must be free. It passes on the
-abstract of the sixth layout (1,582 signal pins), whose pins and straps equal the fifth layout's.
+abstract of the seventh layout (1,582 signal pins). Its DEF's pin section is the sixth
+layout's, byte for byte.
 On the fourth layout's views it failed on the writer's own output (M8 and M9 obstructed) and
 on a copy without ``VDD``.
 
@@ -199,7 +200,7 @@ Checks
 - The abstract check above.
 - Each mode's resolved constraints time the routed block with its SPEF, and the worst setup and
   hold slack of every port group must equal those of the project's constraints. This passes for
-  both modes at SS and FF on the sixth layout. On the fourth layout's views, the SS file given
+  both modes at SS and FF on the seventh layout. On the fourth layout's views, the SS file given
   at FF failed by 0.8 to 4.4 ps in every group, because the reference register differs between
   the corners.
 - Each timing view is put in a small top with one register per clock, which stands for the
@@ -355,15 +356,102 @@ net is only the run from the pin past the macros (the pin capacitances of the se
 SS view are given under Timing views above), and the long wire to the registers is inside the
 block, where the view and the routed block time it alike.
 
-Integration needs no margin beyond this comparison. The view is optimistic on hold by up to
-1.56 ps (through-bus in, SS) and 1.46 ps (stream in, FF), and its setup differs by at most
-3.12 ps, on the pessimistic side where it is largest (``s_axis_tvalid``).
+The comparison holds each group's worst slack only. ``make views_ports`` times every input
+alone, in the same sessions, and reports the difference port by port (``checks/views_port_detail.py``,
+a report that fails only when it cannot run). On the seventh layout:
+
+.. list-table:: View minus routed block, input by input, ps (seventh layout)
+   :header-rows: 1
+   :widths: 10 18 10 10 22 22 10
+
+   * - Corner
+     - Group
+     - Check
+     - Inputs
+     - Most optimistic
+     - Most pessimistic
+     - Over 5 ps
+   * - SS
+     - through-bus in
+     - hold
+     - 513
+     - +3.71 (``point_in_data[27]``)
+     - -0.65
+     - 0
+   * - SS
+     - through-bus in
+     - setup
+     - 513
+     - +1.02
+     - -2.97 (``point_in_data[503]``)
+     - 0
+   * - SS
+     - stream in
+     - hold
+     - 258
+     - +13.73 (``s_axis_tdata[182]``)
+     - +0.08
+     - 103
+   * - SS
+     - stream in
+     - setup
+     - 258
+     - +0.83
+     - -13.94 (``s_axis_tdata[182]``)
+     - 100
+   * - FF
+     - through-bus in
+     - hold
+     - 513
+     - +3.29 (``point_in_data[27]``)
+     - -0.18
+     - 0
+   * - FF
+     - through-bus in
+     - setup
+     - 513
+     - +0.47
+     - -3.62 (``point_in_data[27]``)
+     - 0
+   * - FF
+     - stream in
+     - hold
+     - 258
+     - +8.18 (``s_axis_tdata[177]``)
+     - +0.53
+     - 87
+   * - FF
+     - stream in
+     - setup
+     - 258
+     - -0.25
+     - -8.70 (``s_axis_tdata[177]``)
+     - 87
+
+``m_axis_tready`` differs by at most 1.23 ps. Every through-bus input agrees within 3.71 ps, but
+the stream inputs do not: their pins stand on M5 over the north row of macros, 84 um tall, so
+each port net is at least the run past a macro, and the view gives them 7.1 to 35.8 fF (median
+17.1 fF) at SS. The error grows with that lump, from under 2.8 ps below 10 fF to 10.4 ps on
+average above 25 fF. The ports with the largest lumps have more hold slack than the group's
+worst (``s_axis_tdata[17]``, 42.17 ps at SS in the routed block), so they do not show in the
+group check. A trial that dealt the stream buffers over four rows to keep them off each other
+(trial J of the run record *Seventh layout: input buffers beside their pins*) moved them closer
+but made the largest error 15.73 ps, because the lump follows the routed length over the
+congested north row, not the buffer's place.
+
+Integration must therefore allow for the stream inputs:
+
+- Hold into ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast``, timed with the view, must
+  keep at least 14 ps (SS) and 9 ps (FF) of slack, or the stream in must be timed flat with the
+  netlist and the SPEF. The view is pessimistic on their setup by as much, which needs no margin.
+- Every other input, and every output group, needs no margin beyond 3.71 ps.
 
 On the fourth layout's views, the comparison was seen to fail on a copy of the SS view whose
 setup constraints were shifted by 20 ps. Three groups then differed by 19.4 to 24.0 ps.
 
 The through-bus out is the only group with credit, so the block's own slack there is that much
-better than the chip will see. It is 12.2 ps at SS and 8.2 ps at FF, for setup and hold alike.
+better than the chip will see. On the seventh layout the credit is 27.5 ps (setup) and 21.5 ps
+(hold) at SS, and 8.0 ps at FF.
 
 Clocks and modes
 ----------------
@@ -495,8 +583,8 @@ Supplies
 Signal routing inside the block uses M1 to M7 only.
 
 The block's share of the static drop is 3% of 0.63 V (18.9 mV) on each rail, with an ideal
-supply at these pins. The chip's own drop comes on top of it. Sign-off of the sixth layout
-measured a static drop of 1.25% (8.75 mV) on ``VDD`` and 1.36% (9.52 mV) on ``VSS``, with ideal
+supply at these pins. The chip's own drop comes on top of it. Sign-off of the seventh layout
+measured a static drop of 1.07% (7.52 mV) on ``VDD`` and 1.10% (7.71 mV) on ``VSS``, with ideal
 supplies at the 34 M9 straps of each rail. The macro has no power view, so the analysis takes
 4 mW for each of the 20 macros, 80 mW a block, and both figures are estimates. The chip's power
 plan must assume the same until the memory has a power view.
@@ -508,7 +596,7 @@ The block has 16 scan chains of ``SDFH`` flops. Chain i runs from ``scan_in[i]``
 ``scan_out[i]``. Each flop passes its inverted output to the next, so a chain of odd length
 inverts. The ``reset_sync`` flops are on no chain.
 
-.. list-table:: Scan chains, fifth layout (clean build of commit 0401e8c)
+.. list-table:: Scan chains, seventh layout (the flow's chain report of the clean build of commit 53b6e35)
    :header-rows: 1
    :widths: 16 30 16 38
 
@@ -534,5 +622,6 @@ inverts. The ``reset_sync`` flops are on no chain.
      - inverted
 
 In function mode the scan outputs carry the last flop of their chain, so their values are not
-defined there. The project's scan check shifted all 16 chains of the sixth layout's netlist
-in the same whole sign-off run. The flop counts in the table were not recounted on that netlist.
+defined there. The project's scan check shifted all 16 chains of the seventh layout's netlist
+in the same whole sign-off run, and the table's flop counts are those of the flow's chain report
+of that layout.

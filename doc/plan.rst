@@ -202,11 +202,13 @@ of their own that leaves the ``clk`` port ahead of the register tree's root, bec
 hold of 50 ps needs their clock no later than the registers'. Each macro has a leaf buffer in the
 cell row beside its clock pin: the south macros' pins face the band, the inverse-twiddle macros'
 pins face the middle channel's rows, and the other north macros stand upside down (see
-Floorplan). Setup and hold are repaired after the tree at both corners.
+Floorplan). Setup and hold are repaired after the tree at both corners. The trees' buffers
+come from the SLVT library, which the flow names, because the tree builder's own choice changed
+with small changes of the placement (runs/seventh_layout.rst).
 
-On the sixth layout (runs/final_signoff.rst) the registers' mean clock arrival at SS is 234 ps
-on ``clk`` and 222 ps on ``fab_clk``, the skew 21.3 ps, and the worst clock pin 25.0 ps at TT and
-36.3 ps at SS.
+On the seventh layout (runs/final_signoff.rst) the registers' mean clock arrival at SS is
+230.5 ps on ``clk`` and 221.3 ps on ``fab_clk``, the skew 21.2 ps, and the worst clock pin
+22.7 ps at TT and 35.2 ps at SS.
 
 Stage budget at 741 ps
 ----------------------

@@ -1,10 +1,61 @@
-Whole sign-off of the fifth and sixth layouts
-=============================================
+Whole sign-off of the fifth, sixth and seventh layouts
+======================================================
 
-Both runs are ``make signoff`` from a clean checkout with an empty build folder: synthesis, the
+Each run is ``make signoff`` from a clean checkout with an empty build folder: synthesis, the
 layout flow to the GDS, the whole sign-off with ``--record``, and the project's checks. Synthesis
-and the flow gave the same netlist both times (the synthesized netlists are identical, and the
-sixth layout's final netlist is identical to that of trial F).
+gave the same netlist every time, and each layout's final netlist and DEF are those of the trial
+that judged it (trial F for the sixth, trial I for the seventh, runs/seventh_layout.rst). The
+seventh layout is the signed-off one.
+
+Seventh layout, commit 53b6e35
+------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    figures: ... synth_cells=41823 die_area_um2=1.0348e+05 core_area_um2=1.0042e+05
+      cell_area_um2=8268.1 wire_length_um=1.7396e+06 power_mw=189.36 period_ns=0.741
+      setup_slack_ns=0.018798 hold_slack_ns=0.008234 ...
+    SIGNOFF PASS torun_ntt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks then passed, 7 of 7 (16 of 16 chains shift, no unknown control output
+after reset, at most 26 loads on a broadcast copy, stage spread 21.0 ps, butterfly latency 26
+cycles, SLVT 28.9%, worst clock pin 35.2 ps). runs/signoff.csv holds the run's figures.
+``make views_check`` on the same layout passed: the abstract matches the DEF, each mode's
+resolved constraints time every port group as the project's do, and the timing views agree
+with the routed block within 3.12 ps in all 16 port groups (doc/integration.rst).
+
+The same command on the sixth layout's commit, run again on this machine at the start of the
+seventh layout's work (commit 352a563, whose layout files are those of 2c51135), gave
+``SIGNOFF PASS torun_ntt: 28 passed`` once more, with the same setup (+29.8 ps) and hold
+(+8.0 ps).
 
 Sixth layout, commit 2c51135
 ----------------------------
@@ -52,7 +103,7 @@ Fifth layout, commit 0401e8c
 ----------------------------
 
 The same command on the fifth layout gave ``SIGNOFF PASS torun_ntt: 27 passed`` (no
-../shared/lock beside that checkout, so lock was not compared), with +20.9 ps of setup and
+lock files beside that checkout, so lock was not compared), with +20.9 ps of setup and
 +9.3 ps of hold. The project's checks passed 6 of 7. The clock slew script failed on the eight
 north macros of the facing channels (100.1 ps at SS), which the sixth layout closed
 (sixth_layout.rst). Its SLVT share was 31.2%.
@@ -67,61 +118,84 @@ Figures
      - Fourth layout
      - Fifth layout
      - Sixth layout
+     - Seventh layout
    * - Setup slack, SS, function mode (sign-off)
      - +14.0 ps
      - +20.9 ps
      - +29.8 ps
+     - +18.8 ps
    * - Setup slack, SS, shift mode (sign-off)
      - passed
      - +629.7 ps
      - +633.1 ps
+     - +621.6 ps
    * - Hold slack, SS and FF, both modes (sign-off)
      - +4.8 ps
      - +9.3 ps
      - +8.0 ps (FF)
+     - +8.2 ps (FF)
    * - Clock-pin slew at TT (sign-off)
      - 80.4 ps, 126 pins over
      - passed
      - 25.0 ps
+     - 22.7 ps
    * - Worst clock pin, SS / TT / FF, both modes (project script)
      - not measured
      - 100.1 / 95.0 / 92.6 ps
      - 36.3 / 26.0 / 21.3 ps
+     - 35.2 / 25.0 / 20.6 ps
+   * - Mean register clock arrival at SS, clk and fab_clk (sign-off)
+     - not recorded
+     - not recorded
+     - 233.8 and 223.9 ps
+     - 230.5 and 221.3 ps
    * - Port-register skew, clk and fab_clk (sign-off)
      - passed
      - passed
      - 9.8 and 7.4 ps
+     - 7.8 and 9.1 ps (FF)
    * - Drop on VDD and VSS
      - 1.90% and 1.88%
      - passed
      - 1.25% and 1.36%
+     - 1.07% and 1.10%
    * - Power at TT, workload run
      - 191.3 mW
      - 191.1 mW
      - 189.3 mW
+     - 189.4 mW
    * - Cell area
      - 8,837 um2
      - 8,541 um2
      - 8,289 um2
+     - 8,268 um2
    * - Stage spread (project check)
      - 21.2 ps
      - 12.7 ps
      - 15.8 ps
+     - 21.0 ps
    * - SLVT share (project check)
      - 27.5%
      - 31.2%
      - 28.6%
+     - 28.9%
    * - Most loads on a broadcast copy (project check)
      - 22
      - 24
      - 26
+     - 26
+   * - Views check, largest difference from the routed block
+     - not recorded
+     - -5.77 ps (over)
+     - 9.70 ps (over)
+     - 3.12 ps
 
 Worst paths
 -----------
 
-The ten worst setup endpoints of each clock in function mode, timed at SS on the sixth layout
-with sign-off's extracted SS parasitics, the function-mode constraints and propagated clocks
-(scratch timing run, endpoints only):
+The ten worst setup endpoints of each clock in function mode at SS, from the sign-off run's own
+timing table of the seventh layout (``make worst_endpoints``, which reads
+``timing/func/SS/sta.tsv`` of the run):
 
 .. list-table::
    :header-rows: 1
@@ -130,52 +204,55 @@ with sign-off's extracted SS parasitics, the function-mode constraints and propa
      - Slack (ps)
      - fab_clk endpoint
      - Slack (ps)
+   * - ``u_mont_mul.low_partial_sum[15]``
+     - 18.8
+     - ``u_point_pipe.stage1_data[237]``
+     - 102.7
+   * - ``u_mont_mul.product[127]``
+     - 19.2
+     - ``u_point_pipe.stage1_data[394]``
+     - 110.5
+   * - ``u_mont_mul.product[111]``
+     - 19.7
+     - ``point_out_data[103]``
+     - 113.0
    * - ``u_mont_mul.low_partial_sum[16]``
-     - 29.8
-     - ``point_out_data[337]``
-     - 101.1
-   * - ``u_mont_mul.acc_sum[216]``
-     - 30.3
-     - ``u_point_pipe.stage1_data[83]``
-     - 104.7
-   * - ``u_butterfly.sum_register[127]``
-     - 33.5
-     - ``u_point_pipe.stage1_data[236]``
-     - 107.6
-   * - ``u_mont_mul.low_partial_sum[29]``
-     - 34.8
-     - ``u_point_pipe.stage1_data[76]``
-     - 109.3
-   * - ``u_butterfly.sum_register[159]``
-     - 35.0
-     - ``u_point_pipe.stage1_data[161]``
-     - 109.8
-   * - ``u_mont_mul.low_partial_sum[9]``
-     - 35.0
-     - ``u_point_pipe.stage1_data[15]``
-     - 109.9
-   * - ``u_mont_mul.low_partial_sum[28]``
-     - 35.2
-     - ``point_out_data[151]``
-     - 110.7
-   * - ``u_mont_mul.acc_sum[223]``
-     - 35.8
-     - ``u_point_pipe.stage1_data[470]``
-     - 112.0
-   * - ``u_butterfly.sum_register[185]``
-     - 35.8
-     - ``point_out_data[158]``
-     - 112.1
-   * - ``u_butterfly.sum_register[126]``
-     - 35.8
-     - ``u_point_pipe.stage1_data[461]``
-     - 112.1
+     - 19.7
+     - ``u_point_pipe.stage1_data[246]``
+     - 113.6
+   * - ``u_mont_mul.product[239]``
+     - 20.1
+     - ``point_out_data[315]``
+     - 115.9
+   * - ``u_mont_mul.acc_sum[77]``
+     - 20.6
+     - ``u_point_pipe.stage1_data[18]``
+     - 116.9
+   * - ``u_mont_mul.product[231]``
+     - 21.0
+     - ``u_point_pipe.stage1_data[144]``
+     - 119.8
+   * - ``u_mont_mul.lookahead_word[30]``
+     - 22.2
+     - ``point_out_data[425]``
+     - 120.0
+   * - ``u_mont_mul.product[230]``
+     - 22.3
+     - ``point_out_data[310]``
+     - 120.2
+   * - ``u_mont_mul.product[78]``
+     - 24.2
+     - ``u_point_pipe.stage1_data[318]``
+     - 120.7
 
-In shift mode every path has over 2.5 ns of slack (worst ``scan_out[11]``, 2,661 ps, and
-``scan_out[15]``, 2,529 ps).
+In shift mode every path has over 600 ps of slack (worst ``u_core_reset.sync_stage[0]``, from
+``rst_n``, 621.6 ps). The sixth layout's lists, in this record's earlier version, came from
+a separate timing run, whose through-bus output figures differ from sign-off's
+(``point_out_data[337]``: 101.1 ps there, 96.8 ps in sign-off's table of the same layout).
 
-The worst path of each arithmetic stage, from the project's stage check on the sixth layout
-(its own extraction, SS):
+The worst path of each arithmetic stage, from the project's stage check on the seventh layout
+(the flow's own extraction, SS), which reads the worst endpoint about 10 ps below sign-off
+(``u_mont_mul.low_partial_sum[15]``: 9.2 ps in the check, 18.8 ps in sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -184,41 +261,42 @@ The worst path of each arithmetic stage, from the project's stage check on the s
      - Worst endpoint
      - Slack (ps)
    * - Multiplier, 3x multiple
-     - ``u_mont_mul.multiplicand_triple[199]``
-     - 32.9
+     - ``u_mont_mul.multiplicand_triple[254]``
+     - 29.8
    * - Multiplier, quotient look-ahead word
-     - ``u_mont_mul.low_partial_sum[16]``
-     - 22.9
+     - ``u_mont_mul.low_partial_sum[15]``
+     - 9.2
    * - Multiplier, stage P
-     - ``u_mont_mul.partial_sum[18]``
-     - 35.0
+     - ``u_mont_mul.partial_sum[61]``
+     - 26.3
    * - Multiplier, stage A
-     - ``u_mont_mul.acc_sum[216]``
-     - 20.8
+     - ``u_mont_mul.acc_sum[77]``
+     - 11.4
    * - Multiplier, quotient loop
-     - ``u_mont_mul.quotient_copy[0][14]``
-     - 36.7
+     - ``u_mont_mul.quotient_copy[7][14]``
+     - 30.3
    * - Multiplier, final reduction
-     - ``u_mont_mul.product[47]``
-     - 32.8
+     - ``u_mont_mul.product[127]``
+     - 12.8
    * - Butterfly, modular add
-     - ``u_butterfly.sum_register[127]``
-     - 29.5
+     - ``u_butterfly.sum_register[251]``
+     - 25.3
    * - Butterfly, modular subtract
-     - ``u_butterfly.diff_register[87]``
-     - 32.5
+     - ``u_butterfly.diff_register[219]``
+     - 24.9
 
-The spread is 15.8 ps against the specification's 50 ps.
+The spread is 21.0 ps against the specification's 50 ps.
 
 What the run did not judge
 --------------------------
 
-* DRC ran its deck on 213 of the die's 1,064 windows, and 175,842 markers in 16 rules that stock
+* DRC ran its deck on 213 of the die's 1,064 windows, and 170,928 markers in 16 rules that stock
   blocks also break were not judged.
 * The SRAM macros are black boxes with typical-only timing, so every path and power figure that
   touches them is an estimate.
 * The rtl check's equivalence rests on 20,000 random cycles for 10 of 34,295 compare points
   (``u_mont_mul.next_low_product``). The project's own equivalence proofs (``make equivalence``)
-  passed on the same netlists in the CI trial of commit 5873afe.
-* Six mutants survived the mutant check (26 of 30 and 18 of 20 caught); runs/mutants.rst gives
+  passed on the same netlists in a CI trial of commit 53b6e35.
+* Three mutants survived the mutant check (29 of 30 and 18 of 20 caught): 29, 102 and 106, in
+  the reset of ``u_stream_in.data_length`` and in ``u_scheduler.add_run``. runs/mutants.rst gives
   each one's answer.

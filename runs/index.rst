@@ -147,3 +147,57 @@ fifth on, all routed clean in detailed routing).
      - 0
      - 8,289 (cells)
      - :doc:`final_signoff`
+   * - Sixth routed layout, clean build of 352a563 on a new machine
+     - final (GDS), whole sign-off PASS, project checks 7 of 7
+     - +29.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 8,289 (cells)
+     - :doc:`final_signoff`
+   * - Trial G, through-bus input buffers at their pins
+     - final (GDS), views check failed (stream in hold 5.70 ps)
+     - +19.9 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`seventh_layout`
+   * - Trial H, every input buffer at its pin; clean build of 28ebc0d
+     - final (GDS), whole sign-off PASS, project checks 7 of 7, views check passed
+     - +22.8 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 8,446 (cells)
+     - :doc:`seventh_layout`
+   * - Trial I, trial H with the SLVT tree library named
+     - final (GDS), sign-off slack and electrical, views check passed
+     - +18.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`seventh_layout`
+   * - Trial J, stream input buffers dealt over four rows
+     - final (GDS), views check failed (stream in hold 6.62 ps)
+     - +14.5 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`seventh_layout`
+   * - Seventh routed layout, clean build of 53b6e35
+     - final (GDS), whole sign-off PASS, project checks 7 of 7, views check passed
+     - +18.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 8,268 (cells)
+     - :doc:`final_signoff`

@@ -137,3 +137,24 @@ sixth layout. These paths lie in the logic band, whose placement the moved input
 disturb, and the slack stays above the 14 ps that the closure asked to keep. The seventh layout
 is trial I's flow built from a clean checkout; its sign-off and views figures are in
 final_signoff.rst and doc/integration.rst.
+
+Port by port
+------------
+
+The views check holds each port group's worst slack. A port-by-port report (``make
+views_ports``) then timed every input alone in the same sessions. On the seventh layout every
+through-bus input agreed within 3.71 ps (SS) and 3.62 ps (FF), but 103 of the 258 stream inputs
+differed by more than 5 ps on hold at SS, the most 13.73 ps (``s_axis_tdata[182]``, optimistic on
+hold and pessimistic on setup by as much), and 87 at FF, the most 8.18 ps. The stream pins stand
+on M5 over the north row of macros, so each port net runs at least past a macro, and the view
+gives the stream inputs 7.1 to 35.8 fF. After legalization their buffers stood a median 94 um
+from their pins (the run past the macros is 86 um), the farthest 166 um, because the top row of
+the band had no room for all of them where they were put.
+
+Trial J dealt the buffers that share a nearest row over that row and the next three, so that
+the legalizer would not push them along the row. It moved them closer (median 90 um, farthest
+150 um), but ``s_axis_tdata[249]``, 96 um from its pin, still got 32.0 fF and the largest error
+grew to 15.73 ps. The group check failed there (stream in hold at SS, 6.62 ps), and the flow's
+final setup slack was +14.5 ps. The lump follows the routed length of the port net over the
+congested north row near the middle channel, not the buffer's place, so trial J was not kept.
+doc/integration.rst gives the margin that integration must keep on the stream inputs' hold.
