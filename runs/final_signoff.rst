@@ -300,3 +300,18 @@ What the run did not judge
 * Three mutants survived the mutant check (29 of 30 and 18 of 20 caught): 29, 102 and 106, in
   the reset of ``u_stream_in.data_length`` and in ``u_scheduler.add_run``. runs/mutants.rst gives
   each one's answer.
+
+Release
+-------
+
+``signoff run signoff/torun_ntt.toml --release -j 6`` ran twice on the clean checkout of the
+seventh layout, with the build of its ``make signoff`` left in place:
+
+* on commit 23a4d08, whose runs/signoff.csv still held the sixth layout's figures:
+  ``SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults``. The record check found every figure within its tolerance of the recorded one, the
+  setup slack too (18.8 ps against 29.8 ps recorded, within 14.8 ps).
+* on commit c6593d5, the release commit, whose runs/signoff.csv holds the seventh layout's
+  figures: ``SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults``, with every figure equal to the recorded one (setup 18.8 ps, hold 8.2 ps).
+  Release 1.0 is this commit.
