@@ -6,6 +6,10 @@ create_clock -name fab_clk -period 1000 [get_ports fab_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Every pin of both trees, buffers, gates and register clock pins alike, is held to the 60 ps
+# that sign-off sets on register clock pins.
+set_max_transition 60 -clock_path [all_clocks]
+
 # The core and the through-bus share no signal in function mode, and the two clocks come from
 # unrelated sources, so no path between them is timed as synchronous.
 set_clock_groups -asynchronous -allow_paths -name core_fabric -group [get_clocks clk] -group [get_clocks fab_clk]

@@ -8,6 +8,10 @@ create_clock -name clk -period 4000 [get_ports clk]
 create_clock -name fab_clk -period 4000 [get_ports fab_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Every pin of both trees, buffers, gates and register clock pins alike, is held to the 60 ps
+# that sign-off sets on register clock pins.
+set_max_transition 60 -clock_path [all_clocks]
 set_clock_uncertainty -setup 125 -from [get_clocks clk] -to [get_clocks fab_clk]
 set_clock_uncertainty -setup 125 -from [get_clocks fab_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 108 -from [get_clocks clk] -to [get_clocks fab_clk]
