@@ -2,7 +2,7 @@
 import argparse
 import sys
 
-GROUPS = ["stream_in", "stream_out", "bus_in", "bus_out"]
+GROUPS = ["stream_in", "stream_out", "bus_in", "bus_out", "scan", "reset"]
 CHECKS = ["setup", "hold"]
 
 
@@ -16,6 +16,7 @@ def read_report(path):
         for number, line in enumerate(handle, 1):
             words = line.split()
             if len(words) == 3 and words[2] == "none":
+                slacks[(words[0], words[1])] = None
                 continue
             try:
                 group, check, slack, port = words
@@ -33,6 +34,7 @@ def main():
     arguments = parser.parse_args()
 
     faults = []
+    judged = 0
     print(f"{'corner':6} {'group':10} {'check':5} {'model':>8} {'routed':>8} {'no credit':>9} {'difference':>10}  port")
     for corner, model_path, routed_path, bare_path in arguments.corner:
         model = read_report(model_path)
@@ -46,6 +48,15 @@ def main():
                     faults.append(f"{corner} {group} {check}: no path in {', '.join(missing)}")
                     print(f"{corner:6} {group:10} {check:5} {'missing':>8}")
                     continue
+                timed = [slacks[key] is not None for slacks in (model, routed, bare)]
+                if not any(timed):
+                    print(f"{corner:6} {group:10} {check:5} {'none':>8}")
+                    continue
+                if not all(timed):
+                    faults.append(f"{corner} {group} {check}: timed on one side only")
+                    print(f"{corner:6} {group:10} {check:5} {'one side':>8}")
+                    continue
+                judged += 1
                 difference = model[key][0] - bare[key][0]
                 print(f"{corner:6} {group:10} {check:5} {model[key][0]:8.2f} {routed[key][0]:8.2f} {bare[key][0]:9.2f} {difference:10.2f}  {model[key][1]}")
                 if abs(difference) > arguments.tolerance:
@@ -54,8 +65,8 @@ def main():
     if faults:
         for fault in faults:
             print(f"  {fault}")
-        sys.exit(f"VIEWS TIMING FAIL: {len(faults)} of {len(arguments.corner) * len(GROUPS) * len(CHECKS)} group checks, tolerance {arguments.tolerance} ps")
-    print(f"VIEWS TIMING PASS: {len(arguments.corner) * len(GROUPS) * len(CHECKS)} group checks within {arguments.tolerance} ps of the routed block")
+        sys.exit(f"VIEWS TIMING FAIL: {len(faults)} of {judged} group checks, tolerance {arguments.tolerance} ps")
+    print(f"VIEWS TIMING PASS: {judged} group checks within {arguments.tolerance} ps of the routed block")
 
 
 if __name__ == "__main__":

@@ -28,11 +28,11 @@ close $offsets
 # PORT GROUPS
 # The routed block gets credit for the clock path that an output's register shares with the
 # reference register. A neighbour in the chip shares no path with the block's tree, so the
-# view has no such credit, and it is compared with the block timed without it.
+# view has no such credit, and it is compared with the block timed without it, port by port too.
 source [file dirname [info script]]/views_ports.tcl
 write_port_report $::env(VIEW_REPORT)
+set ::sta_crpr_enabled 0
+write_port_report $::env(VIEW_REPORT_NO_CREDIT)
 if {[info exists ::env(VIEW_PORT_DETAIL)]} {
     write_port_detail $::env(VIEW_PORT_DETAIL)
 }
-set ::sta_crpr_enabled 0
-write_port_report $::env(VIEW_REPORT_NO_CREDIT)

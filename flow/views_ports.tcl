@@ -5,6 +5,8 @@ set port_groups {
     stream_out {{m_axis_tready} {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}}
     bus_in     {{point_in_data[*] point_in_valid} {}}
     bus_out    {{} {point_out_data[*] point_out_valid}}
+    scan       {{scan_in[*]} {scan_out[*]}}
+    reset      {{rst_n fab_rst_n} {}}
 }
 
 # Worst slack of a group's paths at one check, with the port where it lies
@@ -42,29 +44,33 @@ proc write_port_report {filename} {
     close $report
 }
 
-# One line an input port and check: the port, setup or hold, and the worst slack of the paths
-# that start at it. The port-by-port report covers the inputs only, because a view's error from
-# the lumped port net falls on the paths from an input.
+# One line a port and check: the port, setup or hold, and the worst slack of the paths that
+# start at an input or end at an output
 proc write_port_detail {filename} {
     global port_groups
     set report [open $filename w]
     set count 0
     foreach {group ports} $port_groups {
-        foreach port [get_ports [lindex $ports 0]] {
-            foreach {check name} {max setup min hold} {
-                set paths [find_timing_paths -from $port -path_delay $check -group_path_count 1]
-                if {[llength $paths] == 0} {
-                    puts $report [format "%s %s %s none" $group [get_full_name $port] $name]
-                } else {
-                    puts $report [format "%s %s %s %.2f" $group [get_full_name $port] $name \
-                        [get_property [lindex $paths 0] slack]]
+        foreach {option names} [list -from [lindex $ports 0] -to [lindex $ports 1]] {
+            if {$names eq ""} {
+                continue
+            }
+            foreach port [get_ports $names] {
+                foreach {check name} {max setup min hold} {
+                    set paths [find_timing_paths $option $port -path_delay $check -group_path_count 1]
+                    if {[llength $paths] == 0} {
+                        puts $report [format "%s %s %s none" $group [get_full_name $port] $name]
+                    } else {
+                        puts $report [format "%s %s %s %.3f" $group [get_full_name $port] $name \
+                            [get_property [lindex $paths 0] slack]]
+                    }
+                    incr count
                 }
-                incr count
             }
         }
     }
     close $report
     if {$count == 0} {
-        error "port detail: no input port found"
+        error "port detail: no port found"
     }
 }
