@@ -163,12 +163,22 @@ $(VIEW_SDC): constraints/func.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/torun_ntt_ss.lib $(VIEWS_DIR)/torun_ntt.lef &: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
+# The timing view as the layout tool writes it, before the port-by-port correction
+$(VIEWS_WORK)/raw_ss.lib $(VIEWS_DIR)/torun_ntt.lef &: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
 	$(call VIEW_SESSION,flow/write_views.tcl,VIEW_CORNER=ss VIEW_SDC=$(VIEW_SDC) \
-	    VIEW_LIBERTY=$(VIEWS_DIR)/torun_ntt_ss.lib VIEW_LEF=$(VIEWS_DIR)/torun_ntt.lef,$(VIEWS_WORK)/ss.log)
+	    VIEW_LIBERTY=$(VIEWS_WORK)/raw_ss.lib VIEW_LEF=$(VIEWS_DIR)/torun_ntt.lef,$(VIEWS_WORK)/ss.log)
 
-$(VIEWS_DIR)/torun_ntt_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
+$(VIEWS_WORK)/raw_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
 	$(call VIEW_SESSION,flow/write_views.tcl,VIEW_CORNER=ff VIEW_SDC=$(VIEW_SDC) VIEW_LIBERTY=$@,$(VIEWS_WORK)/ff.log)
+
+# Each port's arcs are moved where the written view reads the port better than the routed block,
+# so that the view is never optimistic at a port.
+VIEW_GUARD = 0.1
+$(VIEWS_DIR)/torun_ntt_%.lib: $(VIEWS_WORK)/raw_%.lib $(VIEWS_WORK)/ports_raw_%.txt $(VIEWS_WORK)/ports_routed_func_%.txt \
+    flow/views_correct.py constraints/func.sdc
+	python3 flow/views_correct.py --guard $(VIEW_GUARD) --constraints constraints/func.sdc $< $(VIEWS_WORK)/ports_raw_$*.txt \
+	    $(VIEWS_WORK)/ports_routed_func_$*.txt $@ > $(VIEWS_WORK)/correct_$*.log 2>&1 || (cat $(VIEWS_WORK)/correct_$*.log; exit 1)
+	cat $(VIEWS_WORK)/correct_$*.log
 
 # Each mode's constraints at each corner, with the register that the port delays count from
 # written in
@@ -213,23 +223,35 @@ endef
 $(eval $(call view_block_timing,func))
 $(eval $(call view_block_timing,shift))
 
-.PRECIOUS: $(VIEWS_WORK)/ports_model_%.txt
-$(VIEWS_WORK)/model_%.txt $(VIEWS_WORK)/ports_model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEWS_WORK)/offsets_func_%.txt \
-    constraints/func.sdc flow/views_libraries.tcl flow/views_model_timing.tcl flow/views_ports.tcl
+.PRECIOUS: $(VIEWS_WORK)/ports_model_%.txt $(VIEWS_WORK)/ports_raw_%.txt $(VIEWS_WORK)/raw_%.lib
+VIEW_MODEL_INPUTS = $(VIEWS_WORK)/offsets_func_%.txt constraints/func.sdc flow/views_libraries.tcl flow/views_model_timing.tcl \
+    flow/views_ports.tcl
+$(VIEWS_WORK)/model_%.txt $(VIEWS_WORK)/ports_model_%.txt: $(VIEWS_DIR)/torun_ntt_%.lib $(VIEW_MODEL_INPUTS)
 	$(call VIEW_SESSION,flow/views_model_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
 	    VIEW_LIBERTY=$< VIEW_OFFSETS=$(VIEWS_WORK)/offsets_func_$*.txt VIEW_TOP=$(VIEWS_WORK)/model_top_$*.v \
 	    VIEW_REPORT=$(VIEWS_WORK)/model_$*.txt VIEW_PORT_DETAIL=$(VIEWS_WORK)/ports_model_$*.txt,$(VIEWS_WORK)/model_$*.log)
 
-# Port by port on the inputs: a report beside the views check, which shows how far each input's
-# paths in the view stand from the routed block's. It fails only when it cannot run.
+$(VIEWS_WORK)/ports_raw_%.txt: $(VIEWS_WORK)/raw_%.lib $(VIEW_MODEL_INPUTS)
+	$(call VIEW_SESSION,flow/views_model_timing.tcl,VIEW_CORNER=$* VIEW_CONSTRAINTS=constraints/func.sdc \
+	    VIEW_LIBERTY=$< VIEW_OFFSETS=$(VIEWS_WORK)/offsets_func_$*.txt VIEW_TOP=$(VIEWS_WORK)/raw_top_$*.v \
+	    VIEW_REPORT=$(VIEWS_WORK)/model_raw_$*.txt VIEW_PORT_DETAIL=$@,$(VIEWS_WORK)/raw_$*.log)
+
+# PORT BY PORT
+# Every port of the port groups, at both corners, setup and hold: the view may read no port
+# better than the routed block by more than VIEW_NOISE ps, and no port's slack in the view may
+# be negative. Ports where the view is more pessimistic than VIEW_TOLERANCE are listed.
+# VIEW_PORTS_OF names the views to judge: corrected (the hand-off views) or raw (as written).
+VIEW_NOISE = 0.05
+VIEW_PORTS_OF = corrected
+VIEW_PORT_REPORT = $(if $(filter raw,$(VIEW_PORTS_OF)),ports_raw,ports_model)
 .PHONY: views_ports
-views_ports: $(foreach corner,ss ff,$(VIEWS_WORK)/ports_model_$(corner).txt $(VIEWS_WORK)/ports_routed_func_$(corner).txt)
-	python3 checks/views_port_detail.py --tolerance $(VIEW_TOLERANCE) \
-	    $(foreach corner,ss ff,--corner $(corner) $(VIEWS_WORK)/ports_model_$(corner).txt $(VIEWS_WORK)/ports_routed_func_$(corner).txt)
+views_ports: $(foreach corner,ss ff,$(VIEWS_WORK)/$(VIEW_PORT_REPORT)_$(corner).txt $(VIEWS_WORK)/ports_routed_func_$(corner).txt)
+	python3 checks/views_port_detail.py --noise $(VIEW_NOISE) --tolerance $(VIEW_TOLERANCE) \
+	    $(foreach corner,ss ff,--corner $(corner) $(VIEWS_WORK)/$(VIEW_PORT_REPORT)_$(corner).txt $(VIEWS_WORK)/ports_routed_func_$(corner).txt)
 
 VIEW_CHECK_REPORTS = $(foreach corner,ss ff,model_$(corner).txt \
     $(foreach mode,func shift,routed_$(mode)_$(corner).txt resolved_$(mode)_$(corner).txt))
-views_check: views $(addprefix $(VIEWS_WORK)/,$(VIEW_CHECK_REPORTS))
+views_check: views $(addprefix $(VIEWS_WORK)/,$(VIEW_CHECK_REPORTS)) views_ports
 	python3 checks/views_lef.py $(VIEWS_DIR)/torun_ntt.lef $(VIEW_LAYOUT).def
 	$(foreach report,$(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner))), \
 	    diff $(VIEWS_WORK)/routed_$(report).txt $(VIEWS_WORK)/resolved_$(report).txt &&) \
