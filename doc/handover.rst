@@ -11,7 +11,10 @@ Copied registers
 ----------------
 
 Each broadcast register is copied so that no copy drives more than 48 loads. The copies are
-registers of the RTL and are kept through synthesis.
+registers of the RTL and are kept through synthesis. The figures of the table come from
+``make checks CHECKS=broadcast_loads`` on the release 1.0 layout (the seventh routed layout, the
+clean build of commit 53b6e35), and will be replaced by those of the next layout. Loads are
+counted for each bit of a copy on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -21,40 +24,56 @@ registers of the RTL and are kept through synthesis.
      - Width of a copy
      - Function
      - Most loads of one copy
+     - Most sinks of its buffer tree
    * - ``u_mont_mul.digit_copy``
      - 8
      - 24
      - one-hot 1x, 2x, 3x selects of the multiplier digit pairs
      - 26
+     - 42
    * - ``u_mont_mul.quotient_copy``
      - 8
      - 16
      - Montgomery quotient digit
      - 17
+     - 29
    * - ``u_mont_mul.step_first_copy``
      - 13
      - 1
      - first-step masks of the accumulator
      - 18
-   * - ``u_bank_array`` read selects (``read_macro_copy``, ``twiddle_macro_copy``,
-       ``coset_macro_copy``)
+     - 64
+   * - ``u_bank_array`` read selects (``read_macro_copy`` of each of the three polynomial banks,
+       ``twiddle_macro_copy``, ``coset_macro_copy``)
      - 6 each
      - 2
      - macro select of each bank's read register
      - 6
+     - 47
    * - ``u_scheduler`` selects (``write_source_copy``, ``x_select_copy``, ``y_select_copy``,
        ``a_select_copy``, ``b_select_copy``, ``out_header_copy``)
      - 6 each
      - 2 (1 for ``out_header_copy``)
      - operand and write-data selects of the butterfly unit and bank array
-     - 47 (synthesis figure)
+     - 8
+     - 49
+
+The check reads the number of copies and the width of each copied register from the RTL
+declarations and their generate loops, and fails where the layout has another number of
+copies or bits. On this layout it found all 459 copy flops: 192, 128 and 13 in the multiplier,
+60 in the bank array and 66 in the scheduler.
+
+The limit is held on the loads of each copy's own output net. After the layout's repair most
+scheduler and bank-array copies drive a few buffers, so the sinks behind those buffers are given
+in the last column, which the check reports but does not hold. The largest scheduler tree,
+behind ``write_source_copy[0][0]``, reaches 43 gates of the column muxes (one a column), 5 OR
+gates and the scan input of the next flop in its chain. Note that a copy whose buffers also
+drive a sibling copy's loads shows only in the tree figure.
 
 The twiddle operand is not a broadcast register. It enters the multiplier as the digit-serial
-operand, whose register ``u_mont_mul.multiplier_word`` drives at most 22 loads a bit, and the
-butterfly unit's operand register ``u_butterfly.y_register`` drives 2. The most loads on any
-checked register is 26, and the most sinks of any such register's buffer tree is 64. The
-scheduler's select copies are not measured by the check; their figure is the synthesized
-netlist's.
+operand, whose register ``u_mont_mul.multiplier_word`` drives at most 22 loads a bit (47 tree
+sinks), and the butterfly unit's operand register ``u_butterfly.y_register`` drives 2. The most
+loads on any checked register is 26, and the most sinks of any such register's buffer tree is 64.
 
 Stage balance
 -------------
