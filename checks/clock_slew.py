@@ -49,6 +49,7 @@ def clock_path_limits(path):
 
 
 RESULT = re.compile(r"^CLOCK_SLEW mode \S+ corner \S+ (sink|tree) pins (\d+) worst ([0-9.]+) at (\S*) limit (\S+) over (\d+)$", re.M)
+REACHED = re.compile(r"^CLOCK_PINS mode \S+ corner \S+ registers (\d+) reached (\d+)$", re.M)
 
 
 def body():
@@ -64,7 +65,7 @@ def body():
     folder.mkdir(parents=True, exist_ok=True)
     details = []
     failed = False
-    worst_sink = 0.0
+    worst = {"sink": 0.0, "tree": 0.0}
     # One session a mode and corner, several at once
     runs = []
     for path in files:
@@ -84,25 +85,35 @@ def body():
     with ThreadPoolExecutor(max_workers=int(os.environ.get("CHECK_THREADS", "4"))) as pool:
         outputs = list(pool.map(measure, runs))
 
-    listed = 0
+    listed = unlisted = 0
     for (path, corner, _), (log, output) in zip(runs, outputs):
         results = {match.group(1): match for match in RESULT.finditer(output)}
-        if set(results) != {"sink", "tree"}:
-            raise CheckError(f"no sink and tree slew results in {log}")
+        reached = REACHED.search(output)
+        if set(results) != {"sink", "tree"} or not reached:
+            raise CheckError(f"no pin count and slew results in {log}")
+        registers, found = int(reached.group(1)), int(reached.group(2))
+        failed |= registers == 0 or found != registers
+        details.append(f"{path.stem} {corner}: {found} of {registers} register, latch and macro clock pins on the walk")
         for kind in ("sink", "tree"):
             match = results[kind]
-            pins, worst, where, limit, over = (int(match.group(2)), float(match.group(3)), match.group(4),
-                                               match.group(5), int(match.group(6)))
-            if kind == "sink":
-                worst_sink = max(worst_sink, worst)
-            failed |= over > 0
-            details.append(f"{path.stem} {corner} {kind}: {pins} pins, worst slew {worst:.1f} ps at {where}, "
+            pins, slew, where, limit, over = (int(match.group(2)), float(match.group(3)), match.group(4),
+                                              match.group(5), int(match.group(6)))
+            worst[kind] = max(worst[kind], slew)
+            failed |= pins == 0 or over > 0
+            details.append(f"{path.stem} {corner} {kind}: {pins} pins, worst slew {slew:.1f} ps at {where}, "
                            f"limit {limit}, {over} over")
         for line in output.splitlines():
-            if line.startswith("CLOCK_SLEW_OVER") and listed < 40:
+            if not line.startswith("CLOCK_SLEW_OVER"):
+                continue
+            if listed < 40:
                 details.append(f"  over {path.stem} {corner}: {line.split(None, 1)[1]}")
                 listed += 1
-    finish(NAME, "clock_pin_slew_worst_ps", f"{worst_sink:.1f}", not failed, details)
+            else:
+                unlisted += 1
+    if unlisted:
+        details.append(f"  {unlisted} more pins over their limit, listed in the logs of {folder}")
+    details.append(f"FIGURE clock_tree_slew_worst_ps {worst['tree']:.1f}")
+    finish(NAME, "clock_pin_slew_worst_ps", f"{worst['sink']:.1f}", not failed, details)
 
 
 if __name__ == "__main__":

@@ -8,7 +8,9 @@ source [file join [file dirname [info script]] parasitics.tcl]
 
 # CLOCK TREE PINS
 # Every pin on the nets from the clock ports through buffers, inverters, gates and muxes
-# to the register clock pins.
+# to the register clock pins. The walk passes only the cells of the tree; any other cell that
+# a clock net reaches, other than at a register, latch or macro clock pin, stops the check.
+set tree_cells {^(BUF|HB|INV|CKINV|ICG|CKMUX|MUX)}
 set visited [dict create]
 set pending {}
 foreach port {clk fab_clk} {
@@ -19,6 +21,8 @@ foreach port {clk fab_clk} {
     lappend pending [get_nets [[$bterm getNet] getName]]
 }
 set pins {}
+set kinds [dict create]
+set strays {}
 while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -30,36 +34,59 @@ while {[llength $pending] > 0} {
     foreach pin [get_pins -quiet -of_objects $net] {
         lappend pins $pin
         if {[get_property $pin direction] ne "input"} {
+            dict set kinds [get_full_name $pin] tree
             continue
         }
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[regexp {^(BUF|HB|INV|CKINV|ICG|CKMUX|MUX)} $master]} {
+        if {[regexp $tree_cells $master]} {
+            dict set kinds [get_full_name $pin] tree
             foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
                 set next [get_nets -quiet -of_objects $output]
                 if {$next ne ""} {
                     lappend pending $next
                 }
             }
+        } elseif {[get_property $pin is_register_clock]} {
+            dict set kinds [get_full_name $pin] sink
+        } else {
+            lappend strays "[get_full_name $pin] ($master)"
         }
     }
 }
 if {[llength $pins] == 0} {
     error "clock slew: no clock tree pins found"
 }
+if {[llength $strays] > 0} {
+    error "clock slew: [llength $strays] pins on the clock nets are neither tree cells nor clock pins, such as [lrange $strays 0 4]"
+}
+
+# Every clock pin of a register, latch or macro must be on the walk
+set clock_pins [all_registers -clock_pins]
+set missed {}
+foreach pin $clock_pins {
+    if {![dict exists $kinds [get_full_name $pin]]} {
+        lappend missed [get_full_name $pin]
+    }
+}
+puts [format "CLOCK_PINS mode %s corner %s registers %d reached %d" $::env(CLOCK_MODE) $::env(CLOCK_CORNER) \
+    [llength $clock_pins] [expr {[llength $clock_pins] - [llength $missed]}]]
+if {[llength $missed] > 0} {
+    error "clock slew: the walk from the clock ports misses [llength $missed] register clock pins, such as [lrange $missed 0 4]"
+}
 
 # Sinks are the clock pins of registers, latches and macros. Every other pin is part of the
-# tree, and is held only to a clock-path limit of the constraints, where they set one.
+# tree, and is held only to a clock-path limit of the constraints, where they set one. A pin
+# without a positive slew was not timed, so it stops the check.
 set sink_limit $::env(CLOCK_PIN_LIMIT)
 set tree_limit $::env(CLOCK_TREE_LIMIT)
 set figures [dict create sink {0 0.0 "" 0} tree {0 0.0 "" 0}]
 foreach pin $pins {
     set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-        error "clock slew: no slew at [get_full_name $pin]"
+    if {![string is double -strict $slew] || $slew <= 0} {
+        error "clock slew: no slew at [get_full_name $pin] ('$slew')"
     }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    set kind [expr {[get_property $pin direction] eq "input" && ![regexp {^(BUF|HB|INV|CKINV|ICG|CKMUX|MUX)} $master] ? "sink" : "tree"}]
+    set kind [dict get $kinds [get_full_name $pin]]
     set limit [expr {$kind eq "sink" ? $sink_limit : $tree_limit}]
     lassign [dict get $figures $kind] count worst where over
     incr count
