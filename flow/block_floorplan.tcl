@@ -37,6 +37,11 @@ namespace eval block_floorplan {
     # obstructions.
     variable back_gap 0.096
 
+    # The north row stands below a strip of cell rows along the core's north edge, so that each
+    # stream input's buffer can stand under its pin and the port net is a few microns long. The
+    # strip is the rows' 2 um halo above the macros and four rows of cells.
+    variable north_strip 3.1
+
     # Pins lie every 0.144 um up the pin edge on M4, so each macro sits on the M4 track grid.
     # The MY macro of a pair stands one track higher than its partner, so the pins that face
     # each other across a channel lie on different tracks. Upside down, the pins sit half a
@@ -63,6 +68,7 @@ namespace eval block_floorplan {
         variable track_pitch
         variable lift
         variable back_gap
+        variable north_strip
         lassign $core llx lly urx ury
         lassign $macro_size width height
 
@@ -95,7 +101,7 @@ namespace eval block_floorplan {
         }
 
         set south_y [format %.3f [snap_up $lly $track_pitch]]
-        set north_y [format %.3f [snap [expr {$ury - $height - $track_pitch}] $track_pitch]]
+        set north_y [format %.3f [snap [expr {$ury - $north_strip - $height - $track_pitch}] $track_pitch]]
         set placed {}
         foreach {side y} [list south $south_y north $north_y] {
             set index 0

@@ -27,9 +27,10 @@ puts "port buffers held: [dict get $held INPUT] on inputs, [dict get $held OUTPU
 # net as one lumped load, so a driver outside the block was timed into up to 30 fF where the
 # routed wire hides much of it behind its resistance, and the view read the inputs' hold up to
 # 10 ps better than the routed block. Each input's buffer goes to the free row nearest its
-# pin, so that the port net is only the run from the pin past the macros, and the long wire to
-# the registers is driven from inside the block. Detailed placement legalizes them there. The
-# scan inputs' buffers already stand at their pins, and the clocks have none.
+# pin, so that the port net is only the run from the pin to that row, and the long wire to the
+# registers is driven from inside the block. For the stream that row lies in the strip above
+# the north macros, a few microns from the pin. Detailed placement legalizes them there. The
+# scan inputs' buffers are left where the placer put them, and the clocks have none.
 proc ::nearest_row_point {rows x y width} {
     set best ""
     foreach row $rows {
