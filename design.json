@@ -54,18 +54,18 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=stalls +seed=2",
-      "+test=errors +seed=3",
-      "+test=refusals +seed=4",
-      "+test=compute_wait +seed=5",
-      "+test=reset_packet +seed=6",
-      "+test=reset_unload +seed=7",
-      "+test=reset_fabric +seed=8",
-      "+test=reset_both +seed=9",
-      "+test=reset_phases +seed=10",
-      "+test=throughbus +seed=11",
-      "+test=job1024 +seed=12"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=stalls +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=errors +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=refusals +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=compute_wait +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_packet +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_unload +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_fabric +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_phases +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=throughbus +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=job1024 +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
