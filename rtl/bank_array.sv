@@ -260,8 +260,9 @@ module bank_array
   // ACCESS CHECKS
 `ifndef SYNTHESIS
   // Registers start at any value and a disable condition is read after the edge, so each
-  // check waits until a reset has acted at an earlier edge.
-  bit reset_seen;
+  // check waits until a reset has acted at an earlier edge. The bit is initialized because a
+  // simulator's random start can draw it as 1, which arms every check at power-on.
+  bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
