@@ -2,6 +2,7 @@
 """Runs the project's own tests and prints one closing line of counts."""
 
 import argparse
+import json
 import os
 import shlex
 import subprocess
@@ -12,15 +13,29 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "test")
 
 
-def simulator_command(files, top, params=(), plusargs=()):
+def simulator_command(files, top, params=(), plusargs=(), random_start=None):
     template = os.environ.get("SIM_RUN")
     param_form = os.environ.get("SIM_PARAM")
-    if not template or not param_form:
-        raise RuntimeError("SIM_RUN and SIM_PARAM must be set (make test sets them)")
+    start_form = os.environ.get("SIM_RANDOM_START")
+    if not template or not param_form or not start_form:
+        raise RuntimeError("SIM_RUN, SIM_PARAM and SIM_RANDOM_START must be set (make test sets them)")
     param_words = " ".join(param_form.format(name=name, value=value) for name, value in params)
+    if random_start is not None:
+        module, seed = random_start
+        param_words += " " + start_form.format(module=module, seed=seed)
     text = template.format(files=files, top=top, params=param_words,
                            plusargs=" ".join(plusargs))
     return shlex.split(text)
+
+
+# The top-level testbench takes its files from the design description that sign-off reads.
+def top_file_list():
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    path = os.path.join(BUILD, "torun_ntt_tb.f")
+    with open(path, "w") as handle:
+        handle.write("\n".join(design["files"] + design["bench"]["files"]) + "\n")
+    return os.path.relpath(path, ROOT), design["top"], design["bench"]["top"]
 
 
 def python_command(*words):
@@ -33,6 +48,7 @@ def python_command(*words):
 def test_list(selection):
     lists = "tests/lists"
     vectors = "+vectors=tests/cases/mont_mul/vectors.hex"
+    top_files, design_top, bench_top = top_file_list()
     tests = [
         ("model_self_test", python_command("model/torun_model.py", "--self-test"), None, False),
         ("vectors_current", python_command("tests/cases/make_cases.py", "--check"), None, False),
@@ -45,6 +61,15 @@ def test_list(selection):
         ("mont_mul_d8", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",
                                           [("DIGIT_BITS", 8)], [vectors]), "BENCH PASS", False),
     ]
+
+    # RESET RUNS FROM A RANDOM START
+    # The simulator draws the design's registers at random. Seeds differ from the sign-off
+    # bench, which draws its own start.
+    for seed, run in enumerate(["reset_packet", "reset_unload", "reset_fabric", "reset_both", "reset_phases"], 21):
+        tests.append((f"random_start_{run}",
+                      simulator_command(top_files, bench_top, plusargs=[f"+test={run}", f"+seed={seed}"],
+                                        random_start=(design_top, seed)),
+                      "BENCH PASS", False))
     if selection:
         tests = [test for test in tests if test[0] in selection]
     return tests
