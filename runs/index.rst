@@ -94,7 +94,7 @@ fifth on, all routed clean in detailed routing).
      - 8,837 (cells)
      - :doc:`fourth_layout`
    * - Random-start reset runs
-     - RTL simulation
+     - RTL sign-off bench and gatesim
      - n/a
      - n/a
      - n/a

@@ -21,8 +21,9 @@ in grey, and the clock trees above their leaves. No metal is drawn.
 gave `SIGNOFF PASS torun_ntt: 28 passed`, and the project's own checks passed 7 of 7
 (runs/final_signoff.rst). signoff/pending is empty. The hand-off views of the same layout pass
 `make views_check`: the timing views agree with the routed block within 3.12 ps in every port
-group (doc/integration.rst). The RTL is frozen; the one change after the freeze qualifies its
-assertions by reset (runs/random_start.rst). Each figure below names the run behind it, and
+group (doc/integration.rst). The RTL is frozen. The changes after the freeze are in its
+assertion code alone, which waits for a reset through a qualifier with a start value of its own
+(runs/random_start.rst). Each figure below names the run behind it, and
 runs/index.rst lists every run.
 
 **Release 1.0** is commit c6593d5, whose layout files are those of 53b6e35:
@@ -62,7 +63,8 @@ Known limits of these figures:
   stand over the north macros, so the view reads their hold up to 13.7 ps (SS) and 8.2 ps (FF)
   better than the routed block at single ports; integration keeps that margin
   (doc/integration.rst).
-- The random-start reset runs on RTL pass but run by hand, not in CI (runs/random_start.rst).
+- Every RTL run of the sign-off bench starts from a random register state, and none from all
+  zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
 - Three mutants survive sign-off's mutant check, in logic that no port shows
   (runs/mutants.rst).
@@ -80,7 +82,7 @@ The test command is
 
 It runs the reference model's self-test, checks that the committed vectors are current, and
 runs the unit benches of the multiplier (D = 16 and D = 8), the stream units, the through-bus
-and the wrappers. The top-level testbench runs in sign-off:
+and the wrappers, and the five reset runs of the top-level testbench from a random start. The top-level testbench runs in sign-off:
 
     signoff run signoff/torun_ntt.toml --only lock,design,bench
 
