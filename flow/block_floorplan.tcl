@@ -112,10 +112,17 @@ namespace eval block_floorplan {
                 incr index
             }
         }
+
+        # The west and east pins beside the north row, and those at the top of the band, keep
+        # the places they had before the row stepped down for the strip, so that the neighbours'
+        # pins need not move. They still stand beside the row.
+        set pin_north_y [format %.3f [snap [expr {$ury - $height - $track_pitch}] $track_pitch]]
         return [dict create macros $placed channels $channels facing $facing middle $middle \
             band [list [expr {$south_y + $height + $track_pitch}] $north_y] \
             north [list $north_y [expr {$north_y + $height + $track_pitch}]] \
             south [list $south_y [expr {$south_y + $height + $track_pitch}]] \
+            pin_band_top $pin_north_y \
+            pin_north [list $pin_north_y [expr {$pin_north_y + $height + $track_pitch}]] \
             macro_size $macro_size core $core]
     }
 }

@@ -73,9 +73,9 @@ foreach {edge y} [list north $die_ury south $die_lly] {
 # WEST AND EAST
 # The through-bus crosses on M6 over both macro rows, so its pins share one pitch on both
 # edges and bit i enters and leaves at the same height. The other ports of these edges sit on
-# M4 at the top of the logic band.
+# M4 near the top of the logic band.
 set pitch 0.128
-lassign [dict get $geometry band] band_low band_high
+set band_high [dict get $geometry pin_band_top]
 foreach {edge x} [list west $die_llx east $die_urx] {
     foreach span {north south band} {
         set ports [lmap port [dict get $edges $edge] { expr {[dict get $spans $port] eq $span ? $port : [continue]} }]
@@ -87,7 +87,7 @@ foreach {edge x} [list west $die_llx east $die_urx] {
             }
             continue
         }
-        lassign [dict get $geometry $span] low high
+        lassign [dict get $geometry [expr {$span eq "north" ? "pin_north" : $span}]] low high
         set top [expr {[block_floorplan::snap [expr {($high + $low + ([llength $ports] - 1) * $pitch) / 2.0}] 0.064] + 0.016}]
         if {$top - ([llength $ports] - 1) * $pitch < $low} {
             error "pins: [llength $ports] pins at $pitch um do not fit beside the $span row"
