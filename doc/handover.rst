@@ -1,8 +1,8 @@
 Hand-over report
 ================
 
-The figures below come from the project's own checks (``make checks``) on the seventh routed
-layout, the clean build of commit 53b6e35, which is recorded in runs/final_signoff.rst with its
+The figures below come from the project's own checks (``make checks``) on the eighth routed
+layout, the clean build of commit b799db4, which is recorded in runs/final_signoff.rst with its
 whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
@@ -12,9 +12,8 @@ Copied registers
 
 Each broadcast register is copied so that no copy drives more than 48 loads. The copies are
 registers of the RTL and are kept through synthesis. The figures of the table come from
-``make checks CHECKS=broadcast_loads`` on the release 1.0 layout (the seventh routed layout, the
-clean build of commit 53b6e35), and will be replaced by those of the next layout. Loads are
-counted for each bit of a copy on the final netlist.
+``make checks CHECKS=broadcast_loads`` on the final netlist of the eighth layout. Loads are
+counted for each bit of a copy.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +28,13 @@ counted for each bit of a copy on the final netlist.
      - 8
      - 24
      - one-hot 1x, 2x, 3x selects of the multiplier digit pairs
-     - 26
+     - 23
      - 42
    * - ``u_mont_mul.quotient_copy``
      - 8
      - 16
      - Montgomery quotient digit
-     - 17
+     - 16
      - 29
    * - ``u_mont_mul.step_first_copy``
      - 13
@@ -55,8 +54,8 @@ counted for each bit of a copy on the final netlist.
      - 6 each
      - 2 (1 for ``out_header_copy``)
      - operand and write-data selects of the butterfly unit and bank array
-     - 8
-     - 49
+     - 7
+     - 48
 
 The check reads the number of copies and the width of each copied register from the RTL
 declarations and their generate loops, and fails where the layout has another number of
@@ -65,15 +64,15 @@ copies or bits. On this layout it found all 459 copy flops: 192, 128 and 13 in t
 
 The limit is held on the loads of each copy's own output net. After the layout's repair most
 scheduler and bank-array copies drive a few buffers, so the sinks behind those buffers are given
-in the last column, which the check reports but does not hold. The largest scheduler tree,
-behind ``write_source_copy[0][0]``, reaches 43 gates of the column muxes (one a column), 5 OR
-gates and the scan input of the next flop in its chain. Note that a copy whose buffers also
-drive a sibling copy's loads shows only in the tree figure.
+in the last column, which the check reports but does not hold. The largest scheduler trees,
+behind ``write_source_copy``, ``a_select_copy`` and ``out_header_copy``, reach 48 sinks, and the
+multiplier's ``step_first_copy[0]`` reaches 64 through its buffers, as on the earlier layouts.
+Note that a copy whose buffers also drive a sibling copy's loads shows only in the tree figure.
 
 The twiddle operand is not a broadcast register. It enters the multiplier as the digit-serial
-operand, whose register ``u_mont_mul.multiplier_word`` drives at most 22 loads a bit (47 tree
+operand, whose register ``u_mont_mul.multiplier_word`` drives at most 21 loads a bit (47 tree
 sinks), and the butterfly unit's operand register ``u_butterfly.y_register`` drives 2. The most
-loads on any checked register is 26, and the most sinks of any such register's buffer tree is 64.
+loads on any checked register is 23, and the most sinks of any such register's buffer tree is 64.
 
 Stage balance
 -------------
@@ -84,26 +83,27 @@ Stage balance
    * - Stage
      - Worst setup slack (ps)
    * - Multiplier, 3x multiple
-     - 29.8
+     - 26.4
    * - Multiplier, quotient look-ahead word
-     - 9.2
-   * - Multiplier, stage P
-     - 26.3
-   * - Multiplier, stage A
-     - 11.4
-   * - Multiplier, quotient loop
-     - 30.3
-   * - Multiplier, final reduction
-     - 12.8
-   * - Butterfly, modular add
-     - 25.3
-   * - Butterfly, modular subtract
      - 24.9
+   * - Multiplier, stage P
+     - 37.7
+   * - Multiplier, stage A
+     - 36.7
+   * - Multiplier, quotient loop
+     - 44.6
+   * - Multiplier, final reduction
+     - 41.6
+   * - Butterfly, modular add
+     - 31.0
+   * - Butterfly, modular subtract
+     - 34.8
 
-The spread of the worst slacks is 21.0 ps (the check's own figure, from unrounded slacks), against
-the specification's 50 ps. The check times with the flow's own extraction, which reads about
-10 ps below sign-off at the worst endpoint (``u_mont_mul.low_partial_sum[15]``: 9.2 ps here,
-18.8 ps in sign-off). The worst endpoint of each stage is given in runs/final_signoff.rst.
+The spread of the worst slacks is 19.6 ps (the check's own figure, from unrounded slacks), against
+the specification's 50 ps. The check times with the flow's own extraction, which reads below
+sign-off: its worst stage is at 24.9 ps (``u_mont_mul.low_partial_sum[17]``), and sign-off's worst
+setup slack of the layout is +33.3 ps. The worst endpoint of each stage is given in
+runs/final_signoff.rst.
 
 Latency and throughput
 ----------------------
@@ -113,4 +113,4 @@ Latency and throughput
   specification allows 3 x 256/D + 12 = 60 at D = 16.
 - A 64-point job takes 23,938 cycles in the testbench's workload run (the sign-off bench of the
   same run), against a bound of 29,552.
-- The SLVT share is 28.9% of the logic cells (15,221 of 52,682), against 32%.
+- The SLVT share is 31.0% of the logic cells (16,329 of 52,721), against 32%.

@@ -4,9 +4,9 @@ TORUN-NTT integration notes
 TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a 741 ps core clock and a
 512-bit fabric through-bus on its own 1,000 ps clock. The chip places 48 of them. These notes give
 what the chip team needs to place, supply, clock and time the block, and how the hand-off views
-are made and checked. Every figure comes from the seventh layout (clean build of commit
-53b6e35) unless it names another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks
-passed, as the run record *Whole sign-off of the fifth, sixth and seventh layouts* gives it.
+are made and checked. Every figure comes from the eighth layout (clean build of commit
+b799db4) unless it names another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks
+passed, as the run record *Whole sign-off of the fifth to eighth layouts* gives it.
 
 Hand-off views
 --------------
@@ -33,10 +33,11 @@ and are not committed.
        obstructions
    * - ``torun_ntt_ss.lib``
      - timing at SS (0.63 V, 100 C), function mode
-     - ``write_timing_model`` in a session with the SS libraries only
+     - ``write_timing_model`` in a session with the SS libraries only, corrected port by port
+       against the routed block (section Checks)
    * - ``torun_ntt_ff.lib``
      - timing at FF (0.77 V, 0 C), function mode
-     - ``write_timing_model`` in a session with the FF libraries only
+     - the same with the FF libraries only
    * - ``torun_ntt.v``
      - netlist
      - copy of the final netlist, with the scan chains stitched
@@ -52,8 +53,8 @@ and are not committed.
 
 The scripts are ``flow/write_views.tcl`` (timing views and abstract), ``flow/views_sdc.tcl``
 (constraints) and, for the checks, ``flow/views_block_timing.tcl``,
-``flow/views_model_timing.tcl``, ``flow/views_sdc_timing.tcl``, ``checks/views_lef.py`` and
-``checks/views_compare.py``. Each session of the layout tool loads one corner. The logs and
+``flow/views_model_timing.tcl``, ``flow/views_sdc_timing.tcl``, ``flow/views_correct.py``,
+``checks/views_lef.py``, ``checks/views_compare.py`` and ``checks/views_port_detail.py``. Each session of the layout tool loads one corner. The logs and
 reports stand in ``build/views/work/``.
 
 Layout
@@ -61,9 +62,9 @@ Layout
 
 The kit has no layout for the SRAM macro ``fakeram7_256x256``, only its LEF and a typical
 Liberty view. The GDS therefore holds an empty cell of that name at each of the 20 macro places,
-and the chip must put the memory's own layout there. Sign-off of the seventh layout passed DRC
+and the chip must put the memory's own layout there. Sign-off of the eighth layout passed DRC
 (3 of 3 items) and LVS (7 of 7 items) with the macros taken as black boxes with their LEF pins.
-The DRC deck ran on 213 of the die's 1,064 windows, and 170,928 markers in 16 rules that stock
+The DRC deck ran on 213 of the die's 1,064 windows, and 165,095 markers in 16 rules that stock
 blocks also break were not judged. The kit has no LVS deck, so LVS traced the metal and vias of the GDS
 to the cells' pins and extracted no device.
 
@@ -83,8 +84,8 @@ them.
 ``checks/views_lef.py`` holds the abstract to the final DEF: the size must equal the die, every
 pin must have the DEF's layer and rectangle, ``VDD`` and ``VSS`` must be supply pins on M8 and
 M9, M1 to M7 must be obstructed over the outline, and M8 and M9 must be free. It passes on the
-abstract of the seventh layout (1,582 signal pins). Its DEF's pin section is the sixth
-layout's, byte for byte.
+abstract of the eighth layout (1,582 signal pins). The pins stand where they stood on the sixth
+and seventh layouts.
 On the fourth layout's views it failed on the writer's own output (M8 and M9 obstructed) and
 on a copy without ``VDD``.
 
@@ -99,7 +100,7 @@ holds setup and hold of every input and clock-to-output of every output against 
 ``fab_clk``, the port capacitances, the pulse widths, the minimum period and the clock tree path
 of each clock.
 
-.. list-table:: Clock figures of the views, seventh layout
+.. list-table:: Clock figures of the views, eighth layout
    :header-rows: 1
    :widths: 16 14 24 24 22
 
@@ -110,24 +111,24 @@ of each clock.
      - Pin capacitance
    * - ``clk``
      - SS
-     - 732.0 ps (estimate)
-     - 197.5 to 234.7 ps
-     - 5.3 fF
+     - 716.3 ps (estimate)
+     - 204.8 to 243.3 ps
+     - 5.9 fF
    * - ``clk``
      - FF
-     - 522.0 ps (estimate)
-     - 131.1 to 155.9 ps
-     - 6.2 fF
+     - 512.6 ps (estimate)
+     - 129.7 to 156.4 ps
+     - 7.0 fF
    * - ``fab_clk``
      - SS
-     - 527.0 ps
-     - 203.0 to 220.1 ps
-     - 2.6 fF
+     - 673.7 ps
+     - 209.8 to 228.6 ps
+     - 4.6 fF
    * - ``fab_clk``
      - FF
-     - 277.6 ps
-     - 134.3 to 153.6 ps
-     - 3.1 fF
+     - 347.7 ps
+     - 135.5 to 150.5 ps
+     - 5.1 fF
 
 The tree paths are given for a rising clock at a slew of 0. The minimum period of ``clk`` covers the paths
 through the macros, whose timing is typical only, so it is an estimate. The constraints give the
@@ -140,12 +141,12 @@ Note these limits of the views:
 - The writer leaves out path exceptions with ``-through`` or ``-to``. The only such exceptions,
   the bound and the hold exception from ``clk`` to ``fab_clk``, lie on the scan path inside the
   block and touch no port.
-- The arcs of ``rst_n``, ``fab_rst_n`` and the scan ports are not compared with the routed
-  block.
 - Pin capacitances are the whole port net as one lump. A driver outside the block therefore
   sees the wire behind the pin without its resistance, and comes out slower than it is. Each
-  input's buffer stands beside its pin, so the lumps are short runs past the macros, and the
-  error is within the figures of section Checks.
+  input's buffer stands in the row nearest its pin, so the lumps are short, and what error is
+  left is corrected port by port (section Checks). The correction is exact for the port
+  environment of the constraints, a ``BUFx4`` driver on every input and 4 fF (10 fF on the
+  through-bus) on every output.
 
 Parasitics
 ~~~~~~~~~~
@@ -173,20 +174,20 @@ serve flat timing of the block, not a top that holds the timing view.
      - Its arrival, early to late
    * - ``clk``
      - SS
-     - ``u_mont_mul.multiplicand[108]$_DFF_P_``
-     - 214.9 to 254.3 ps
+     - ``u_stream_in.job_z[126]$_DFF_P_``
+     - 220.0 to 259.8 ps
    * - ``clk``
      - FF
-     - ``u_mont_mul.multiplier_word[43]$_DFF_P_``
-     - 138.8 to 161.6 ps
+     - ``u_mont_mul.multiplier_word[196]$_DFF_P_``
+     - 137.4 to 161.7 ps
    * - ``fab_clk``
      - SS
-     - ``u_point_pipe.stage1_data[101]$_DFF_P_``
-     - 208.8 to 240.6 ps
+     - ``u_point_pipe.stage1_data[368]$_DFF_P_``
+     - 216.2 to 249.1 ps
    * - ``fab_clk``
      - FF
-     - ``u_point_pipe.stage1_data[70]$_DFF_P_``
-     - 141.8 to 162.0 ps
+     - ``u_point_pipe.stage2_data[438]$_DFF_P_``
+     - 139.4 to 160.0 ps
 
 The arrivals count from the clock edge at the input of the ``BUFx4`` driver that the constraints
 put on each clock port, with the 5% derate. The chip must clock the neighbours of each port group
@@ -195,28 +196,33 @@ about this much later than the block's clock pin, or the port budgets shrink by 
 Checks
 ~~~~~~
 
-``make views_check`` runs three checks, and the timing ones take a session per corner:
+``make views_check`` runs four checks, and the timing ones take a session per corner:
 
 - The abstract check above.
 - Each mode's resolved constraints time the routed block with its SPEF, and the worst setup and
   hold slack of every port group must equal those of the project's constraints. This passes for
-  both modes at SS and FF on the seventh layout. On the fourth layout's views, the SS file given
+  both modes at SS and FF on the eighth layout. On the fourth layout's views, the SS file given
   at FF failed by 0.8 to 4.4 ps in every group, because the reference register differs between
   the corners.
 - Each timing view is put in a small top with one register per clock, which stands for the
   neighbours and is clocked at the arrival of the routed block's reference register. The top is
   timed with the function-mode constraints, and its worst slack in each port group is compared
   with the routed block's. A group may differ by at most 5 ps.
+- The same top and the routed block time every port of the groups alone, at both corners, setup
+  and hold. The view may read no port better than the routed block by more than 0.05 ps, and no
+  port's slack in the view may be negative. Ports where the view is more pessimistic than 5 ps
+  are listed.
 
 The port groups are the stream in (paths from ``s_axis_tdata``, ``s_axis_tvalid`` and
 ``s_axis_tlast``, and to ``s_axis_tready``), the stream out (to ``m_axis_tdata``,
 ``m_axis_tvalid`` and ``m_axis_tlast``, and from ``m_axis_tready``), the through-bus in (from
-``point_in_*``) and the through-bus out (to ``point_out_*``). In the routed block an output path
-gets credit for the clock path that its register shares with the reference register. A neighbour
-in the chip shares no path with the block's tree, so the view has no such credit, and the
-comparison is made with the routed block timed without it. The table gives both.
+``point_in_*``), the through-bus out (to ``point_out_*``), the scan ports and both resets. In
+the routed block an output path gets credit for the clock path that its register shares with the
+reference register. A neighbour in the chip shares no path with the block's tree, so the view has
+no such credit, and the comparison is made with the routed block timed without it. The table
+gives both.
 
-.. list-table:: Worst slack by port group in ps, seventh layout (clean build of commit 53b6e35)
+.. list-table:: Worst slack by port group in ps, eighth layout (clean build of commit b799db4)
    :header-rows: 1
    :widths: 10 16 10 12 14 18 20
 
@@ -230,228 +236,368 @@ comparison is made with the routed block timed without it. The table gives both.
    * - SS
      - stream in
      - setup
-     - 27.99
-     - 31.11
-     - 31.11
-     - -3.12
+     - 56.57
+     - 56.67
+     - 56.67
+     - -0.10
    * - SS
      - stream in
      - hold
-     - 43.06
-     - 42.17
-     - 42.17
-     - 0.89
+     - 24.33
+     - 25.10
+     - 25.10
+     - -0.77
    * - SS
      - stream out
      - setup
-     - 34.24
-     - 33.01
-     - 33.01
-     - 1.23
+     - 46.05
+     - 46.15
+     - 46.15
+     - -0.10
    * - SS
      - stream out
      - hold
-     - 63.46
-     - 64.38
-     - 64.38
-     - -0.92
+     - 57.88
+     - 58.72
+     - 58.72
+     - -0.84
    * - SS
      - through-bus in
      - setup
-     - 78.85
-     - 78.65
-     - 78.65
-     - 0.20
+     - 99.26
+     - 99.36
+     - 99.36
+     - -0.10
    * - SS
      - through-bus in
      - hold
-     - 103.57
-     - 102.01
-     - 102.01
-     - 1.56
+     - 93.28
+     - 93.54
+     - 93.54
+     - -0.26
    * - SS
      - through-bus out
      - setup
-     - 71.58
-     - 100.30
-     - 72.80
-     - -1.22
+     - 50.90
+     - 65.06
+     - 52.01
+     - -1.11
    * - SS
      - through-bus out
      - hold
-     - 128.09
-     - 148.52
-     - 127.00
-     - 1.09
+     - 122.01
+     - 138.83
+     - 122.11
+     - -0.10
+   * - SS
+     - scan
+     - setup
+     - 43.66
+     - 59.50
+     - 44.23
+     - -0.57
+   * - SS
+     - scan
+     - hold
+     - 69.94
+     - 70.04
+     - 70.04
+     - -0.10
+   * - SS
+     - reset
+     - setup
+     - 629.02
+     - 629.12
+     - 629.12
+     - -0.10
    * - FF
      - stream in
      - setup
-     - 190.77
-     - 193.72
-     - 193.72
-     - -2.95
+     - 187.68
+     - 187.78
+     - 187.78
+     - -0.10
    * - FF
      - stream in
      - hold
-     - 24.97
-     - 23.51
-     - 23.51
-     - 1.46
+     - 13.09
+     - 13.44
+     - 13.44
+     - -0.35
    * - FF
      - stream out
      - setup
-     - 175.64
-     - 174.96
-     - 174.96
-     - 0.68
+     - 185.15
+     - 185.25
+     - 185.25
+     - -0.10
    * - FF
      - stream out
      - hold
-     - 37.74
-     - 38.16
-     - 38.16
-     - -0.42
+     - 28.16
+     - 28.62
+     - 28.62
+     - -0.46
    * - FF
      - through-bus in
      - setup
-     - 243.55
-     - 244.60
-     - 244.60
-     - -1.05
+     - 228.40
+     - 228.51
+     - 228.51
+     - -0.11
    * - FF
      - through-bus in
      - hold
-     - 56.36
-     - 56.42
-     - 56.42
-     - -0.06
+     - 56.50
+     - 56.60
+     - 56.60
+     - -0.10
    * - FF
      - through-bus out
      - setup
-     - 223.45
-     - 231.91
-     - 223.93
-     - -0.48
+     - 202.04
+     - 214.66
+     - 202.54
+     - -0.50
    * - FF
      - through-bus out
      - hold
-     - 86.49
-     - 94.11
-     - 86.13
-     - 0.36
+     - 77.36
+     - 85.40
+     - 77.46
+     - -0.10
+   * - FF
+     - scan
+     - setup
+     - 208.14
+     - 219.76
+     - 208.50
+     - -0.36
+   * - FF
+     - scan
+     - hold
+     - 26.00
+     - 26.10
+     - 26.10
+     - -0.10
+   * - FF
+     - reset
+     - setup
+     - 669.64
+     - 669.74
+     - 669.74
+     - -0.10
 
-The comparison passes on the seventh layout: every group agrees within 3.12 ps at both corners
-(``VIEWS TIMING PASS: 16 group checks within 5.0 ps of the routed block``). These figures are
-from ``make views_check`` on trial I of the run record *Seventh layout: input buffers beside
-their pins*, whose final DEF and netlist are byte for byte those of the clean build.
+The comparison passes on the eighth layout (``VIEWS TIMING PASS: 22 group checks within 5.0 ps
+of the routed block``). The reset groups have no hold check, because the constraints set none.
 
-It failed on the sixth layout, on the hold of the through-bus in: the view read it 9.70 ps (SS)
-and 6.78 ps (FF) better than the routed block, at ``point_in_data[492]``. A Liberty pin holds
-one capacitance, and that port net ran about 180 um from its pin to its buffer near the bus
-registers, 29.9 fF in one lump. The driver that the constraints put on the port took 41.70 ps
-into the lump in the check's top, but 27.33 ps into the routed wire, whose resistance hides part
-of the load. The error grew with the pin capacitance, about 0.4 ps a femtofarad at SS. The fix
-is in the layout: each input's buffer now stands in the free row nearest its pin, so the port
-net is only the run from the pin past the macros (the pin capacitances of the seventh layout's
-SS view are given under Timing views above), and the long wire to the registers is inside the
-block, where the view and the routed block time it alike.
+Port by port
+~~~~~~~~~~~~
 
-The comparison holds each group's worst slack only. ``make views_ports`` times every input
-alone, in the same sessions, and reports the difference port by port (``checks/views_port_detail.py``,
-a report that fails only when it cannot run). On the seventh layout:
+The layout tool writes a view that holds each port net as one lumped pin capacitance. The
+constraints' driver takes longer into that lump than into the routed wire, whose resistance hides
+part of the load, and the view reads the port's hold better and its setup worse than the routed
+block. In release 1.0 the stream pins stood over the north macros and their port nets held up to
+35.8 fF, and the written view read their hold up to 13.7 ps better (run record *Eighth layout:
+clock-path slew limit and stream buffers above the north row*). The north row now stands below
+four rows of cells, where the stream inputs' buffers stand under their pins, and the stream port
+nets hold 0.8 to 4.0 fF (median 1.1 fF).
 
-.. list-table:: View minus routed block, input by input, ps (seventh layout)
+What error is left is corrected in the view. The flow times the written view port by port in the
+small top, and ``flow/views_correct.py`` moves the arcs of every port that it reads within 0.1 ps
+of the routed block, or better, so that the view reads exactly 0.1 ps less slack there. An
+input's setup or hold constraint tables are raised. An output's late arc is made later for setup
+and its early arc earlier for hold, by the amount over the constraints' cell derate, which the top
+applies to the view's arcs. The other ports keep the writer's arcs. The corrected ports read
+0.100 ps below the routed block to within 0.001 ps, the rounding of the tables and reports.
+
+.. list-table:: Routed block minus view, port by port, ps, eighth layout
    :header-rows: 1
-   :widths: 10 18 10 10 22 22 10
+   :widths: 8 16 8 8 22 22 16
 
    * - Corner
      - Group
      - Check
-     - Inputs
-     - Most optimistic
-     - Most pessimistic
-     - Over 5 ps
+     - Ports
+     - Written view, least (port)
+     - Hand-off view, most (port)
+     - Hand-off view, worst slack
    * - SS
-     - through-bus in
+     - stream in
+     - setup
+     - 259
+     - -1.45 (``s_axis_tdata[244]``)
+     - +0.94 (``s_axis_tready``)
+     - 56.56
+   * - SS
+     - stream in
      - hold
-     - 513
-     - +3.71 (``point_in_data[27]``)
-     - -0.65
-     - 0
+     - 259
+     - -1.25 (``s_axis_tready``)
+     - +0.80 (``s_axis_tdata[243]``)
+     - 24.33
+   * - SS
+     - stream out
+     - setup
+     - 259
+     - -1.43 (``m_axis_tready``)
+     - +1.14 (``m_axis_tvalid``)
+     - 46.05
+   * - SS
+     - stream out
+     - hold
+     - 259
+     - -1.47 (``m_axis_tvalid``)
+     - +0.83 (``m_axis_tready``)
+     - 57.88
    * - SS
      - through-bus in
      - setup
      - 513
-     - +1.02
-     - -2.97 (``point_in_data[503]``)
-     - 0
+     - -1.22 (``point_in_data[264]``)
+     - +3.02 (``point_in_data[506]``)
+     - 99.26
    * - SS
-     - stream in
+     - through-bus in
      - hold
-     - 258
-     - +13.73 (``s_axis_tdata[182]``)
-     - +0.08
-     - 103
+     - 513
+     - -4.30 (``point_in_data[506]``)
+     - +0.59 (``point_in_data[17]``)
+     - 93.28
    * - SS
+     - through-bus out
+     - setup
+     - 513
+     - +0.39 (``point_out_data[91]``)
+     - +1.37 (``point_out_data[2]``)
+     - 50.90
+   * - SS
+     - through-bus out
+     - hold
+     - 513
+     - -1.45 (``point_out_data[192]``)
+     - +0.10 (``point_out_data[280]``)
+     - 122.01
+   * - SS
+     - scan
+     - setup
+     - 32
+     - +0.28 (``scan_out[5]``)
+     - +9.66 (``scan_in[8]``)
+     - 43.66
+   * - SS
+     - scan
+     - hold
+     - 32
+     - -9.87 (``scan_in[8]``)
+     - +0.10 (``scan_out[9]``)
+     - 69.94
+   * - SS
+     - reset
+     - setup
+     - 2
+     - -218.93 (``rst_n``)
+     - +0.10 (``rst_n``)
+     - 629.02
+   * - FF
      - stream in
      - setup
-     - 258
-     - +0.83
-     - -13.94 (``s_axis_tdata[182]``)
-     - 100
+     - 259
+     - -0.87 (``s_axis_tdata[244]``)
+     - +0.51 (``s_axis_tready``)
+     - 187.68
+   * - FF
+     - stream in
+     - hold
+     - 259
+     - -0.77 (``s_axis_tready``)
+     - +0.44 (``s_axis_tvalid``)
+     - 13.09
+   * - FF
+     - stream out
+     - setup
+     - 259
+     - -0.84 (``m_axis_tready``)
+     - +0.63 (``m_axis_tvalid``)
+     - 185.15
+   * - FF
+     - stream out
+     - hold
+     - 259
+     - -0.82 (``m_axis_tdata[208]``)
+     - +0.46 (``m_axis_tready``)
+     - 28.16
+   * - FF
+     - through-bus in
+     - setup
+     - 513
+     - -0.65 (``point_in_data[10]``)
+     - +3.11 (``point_in_data[506]``)
+     - 228.41
    * - FF
      - through-bus in
      - hold
      - 513
-     - +3.29 (``point_in_data[27]``)
-     - -0.18
-     - 0
+     - -3.66 (``point_in_data[506]``)
+     - +0.38 (``point_in_data[102]``)
+     - 56.50
    * - FF
-     - through-bus in
+     - through-bus out
      - setup
      - 513
-     - +0.47
-     - -3.62 (``point_in_data[27]``)
-     - 0
+     - +0.22 (``point_out_data[363]``)
+     - +0.79 (``point_out_data[2]``)
+     - 202.03
    * - FF
-     - stream in
+     - through-bus out
      - hold
-     - 258
-     - +8.18 (``s_axis_tdata[177]``)
-     - +0.53
-     - 87
+     - 513
+     - -0.73 (``point_out_data[272]``)
+     - +0.10 (``point_out_data[117]``)
+     - 77.36
    * - FF
-     - stream in
+     - scan
      - setup
-     - 258
-     - -0.25
-     - -8.70 (``s_axis_tdata[177]``)
-     - 87
+     - 32
+     - +0.23 (``scan_out[5]``)
+     - +6.71 (``scan_in[8]``)
+     - 208.14
+   * - FF
+     - scan
+     - hold
+     - 32
+     - -6.37 (``scan_in[8]``)
+     - +0.10 (``scan_out[11]``)
+     - 26.00
+   * - FF
+     - reset
+     - setup
+     - 2
+     - -135.78 (``rst_n``)
+     - +0.10 (``rst_n``)
+     - 669.64
 
-``m_axis_tready`` differs by at most 1.23 ps. Every through-bus input agrees within 3.71 ps, but
-the stream inputs do not: their pins stand on M5 over the north row of macros, 84 um tall, so
-each port net is at least the run past a macro, and the view gives them 7.1 to 35.8 fF (median
-17.1 fF) at SS. The error grows with that lump, from under 2.8 ps below 10 fF to 10.4 ps on
-average above 25 fF. The ports with the largest lumps have more hold slack than the group's
-worst (``s_axis_tdata[17]``, 42.17 ps at SS in the routed block), so they do not show in the
-group check. A trial that dealt the stream buffers over four rows to keep them off each other
-(trial J of the run record *Seventh layout: input buffers beside their pins*) moved them closer
-but made the largest error 15.73 ps, because the lump follows the routed length over the
-congested north row, not the buffer's place.
+The fifth column gives the written view before correction, where a negative figure is
+optimistic. The sixth gives the hand-off view. The resets are bounded in the constraints by a
+maximum delay that ignores clock latency. The writer turns the bound into a setup arc to the
+clock pin, and the top times that arc with the clock's latency, so the written view reads the
+resets 136 to 219 ps better, and their arcs move the most.
 
-Integration must therefore allow for the stream inputs:
+One port stays more pessimistic than 5 ps, which is safe and needs no margin: ``scan_in[8]`` on
+setup, by 9.66 ps (SS) and 6.71 ps (FF). Its pin stands on the south edge over a south macro,
+so its port net runs to the band (25.0 fF at SS).
 
-- Hold into ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast``, timed with the view, must
-  keep at least 14 ps (SS) and 9 ps (FF) of slack, or the stream in must be timed flat with the
-  netlist and the SPEF. The view is pessimistic on their setup by as much, which needs no margin.
-- Every other input, and every output group, needs no margin beyond 3.71 ps.
+The release 1.0 views fail the port-by-port check. ``make views_ports VIEW_PORTS_OF=raw`` on
+the release 1.0 layout judges the views as written, byte for byte those that release handed
+off, and gave ``VIEWS PORTS FAIL: 3312 of 6308 port checks are optimistic by more than 0.05 ps or
+negative in the view``. On the fourth layout's views, the group comparison was seen to fail on a
+copy of the SS view whose setup constraints were shifted by 20 ps. Three groups then differed by
+19.4 to 24.0 ps.
 
-On the fourth layout's views, the comparison was seen to fail on a copy of the SS view whose
-setup constraints were shifted by 20 ps. Three groups then differed by 19.4 to 24.0 ps.
-
-The through-bus out is the only group with credit, so the block's own slack there is that much
-better than the chip will see. On the seventh layout the credit is 27.5 ps (setup) and 21.5 ps
-(hold) at SS, and 8.0 ps at FF.
+The output groups have credit, so the block's own slack there is that much better than the chip
+will see. On the eighth layout the through-bus out has 13.1 ps (setup) and 16.7 ps (hold) of
+credit at SS and 12.1 and 7.9 ps at FF, and the scan outputs 15.3 ps (SS) and 11.3 ps (FF) of
+setup credit.
 
 Clocks and modes
 ----------------
@@ -583,8 +729,8 @@ Supplies
 Signal routing inside the block uses M1 to M7 only.
 
 The block's share of the static drop is 3% of 0.63 V (18.9 mV) on each rail, with an ideal
-supply at these pins. The chip's own drop comes on top of it. Sign-off of the seventh layout
-measured a static drop of 1.07% (7.52 mV) on ``VDD`` and 1.10% (7.71 mV) on ``VSS``, with ideal
+supply at these pins. The chip's own drop comes on top of it. Sign-off of the eighth layout
+measured a static drop of 1.28% (8.99 mV) on ``VDD`` and 1.20% (8.37 mV) on ``VSS``, with ideal
 supplies at the 34 M9 straps of each rail. The macro has no power view, so the analysis takes
 4 mW for each of the 20 macros, 80 mW a block, and both figures are estimates. The chip's power
 plan must assume the same until the memory has a power view.
@@ -596,7 +742,7 @@ The block has 16 scan chains of ``SDFH`` flops. Chain i runs from ``scan_in[i]``
 ``scan_out[i]``. Each flop passes its inverted output to the next, so a chain of odd length
 inverts. The ``reset_sync`` flops are on no chain.
 
-.. list-table:: Scan chains, seventh layout (the flow's chain report of the clean build of commit 53b6e35)
+.. list-table:: Scan chains, eighth layout (the flow's chain report of the clean build of commit b799db4)
    :header-rows: 1
    :widths: 16 30 16 38
 
@@ -622,6 +768,6 @@ inverts. The ``reset_sync`` flops are on no chain.
      - inverted
 
 In function mode the scan outputs carry the last flop of their chain, so their values are not
-defined there. The project's scan check shifted all 16 chains of the seventh layout's netlist
+defined there. The project's scan check shifted all 16 chains of the eighth layout's netlist
 in the same whole sign-off run, and the table's flop counts are those of the flow's chain report
 of that layout.

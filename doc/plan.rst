@@ -206,9 +206,14 @@ Floorplan). Setup and hold are repaired after the tree at both corners. The tree
 come from the SLVT library, which the flow names, because the tree builder's own choice changed
 with small changes of the placement (runs/seventh_layout.rst).
 
-On the seventh layout (runs/final_signoff.rst) the registers' mean clock arrival at SS is
-230.5 ps on ``clk`` and 221.3 ps on ``fab_clk``, the skew 21.2 ps, and the worst clock pin
-22.7 ps at TT and 35.2 ps at SS.
+Every pin of both trees, buffers and clock gates as well as the clock pins, is held to 60 ps
+by the constraints' clock-path limit in both modes. The tree builder aims its leaves at 30 ps at
+the registers and builds its own nets to 48 ps by its estimate, which leaves room for the
+routed wires (runs/eighth_layout.rst).
+
+On the eighth layout (runs/final_signoff.rst) the registers' mean clock arrival at SS is
+239.9 ps on ``clk`` and 232.5 ps on ``fab_clk``, the skew 23.4 ps, the worst clock pin 23.8 ps
+at TT and 35.9 ps at SS, and the worst pin of either tree 56.5 ps at SS.
 
 Stage budget at 741 ps
 ----------------------
@@ -252,7 +257,9 @@ so the core leaves 4.5 um for each facing channel. At D = 8 the core would shrin
 2 um.
 
 The macros stand in two rows of ten, one along the south edge and one along the north edge,
-with the logic band between them (y = 86.2 to 192.4 um). The macros were first turned by 90
+with the logic band between them (y = 86.2 to 189.3 um). The north row stands 3.1 um below the
+core's north edge, which leaves the rows' 2 um halo and four full-width cell rows above it for
+the stream inputs' buffers. The macros were first turned by 90
 degrees so that the pin edge faced the band, but the router found no access to any pin of a
 turned macro, so every macro keeps its pin edge upright. A macro's clock, address and write
 enable pins lie at the top of that edge and its read data pins at the bottom. The south row
@@ -295,11 +302,13 @@ channel's rows reach their clock pins.
   note. ``fab_clk`` and ``fab_rst_n`` are on the west edge between the bus halves. Scan and test
   pins are on the south edge.
 - Each input's buffer stands in the free row nearest its pin: the through-bus inputs' at the
-  west end of the logic band, beside the corner macro, and the stream inputs' in the band's top
-  row below their pins. The port net is then only the run from the pin past the macros, and the
-  rest of the hop is driven from inside the block. A timing view holds each port net as one
-  lumped load, and with the buffers near the registers (up to 180 um from the pins) it read the
-  inputs' hold up to 10 ps better than the routed block (runs/seventh_layout.rst).
+  west end of the logic band, beside the corner macro, and the stream inputs' in the four rows
+  above the north macros, under their pins. The port net is then only the run from the pin to
+  that row, and the rest of the hop is driven from inside the block. A timing view holds each
+  port net as one lumped load, and with the stream buffers below the north row (port nets of
+  7.1 to 35.8 fF) it read their hold up to 13.7 ps better than the routed block
+  (runs/eighth_layout.rst). The west and east pins keep the places they had before the north
+  row stepped down.
 
 Power and IR drop
 -----------------

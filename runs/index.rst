@@ -201,3 +201,129 @@ fifth on, all routed clean in detailed routing).
      - 0
      - 8,268 (cells)
      - :doc:`final_signoff`
+   * - Release 1.0 views judged port by port
+     - views check failed (3,312 of 6,308 port checks optimistic)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 1: leaves at 30 ps
+     - final (GDS), slew check failed (11 tree pins over at SS, 80.8 ps)
+     - +28.1 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 2: trunk buffers every 60 um
+     - final (GDS), slew check failed (7 over, 63.5 ps)
+     - +14.2 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 3: trial 2 with the north strip
+     - final (GDS), slew check passed (59.4 ps), views check passed
+     - +33.7 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 4: trial 2 built to 48 ps
+     - final (GDS), slew check passed (49.4 ps)
+     - +16.6 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 5: trial 1 built to 48 ps
+     - final (GDS), slew check failed (2 over, 63.1 ps)
+     - +17.3 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 6: trial 4 with the north strip
+     - final (GDS), slew check passed (49.5 ps)
+     - +21.7 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 7: trial 5 with the north strip
+     - final (GDS), slew check passed (54.6 ps), sign-off slack, clocks and electrical passed
+     - +44.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 8: trial 7 built to 44 ps, and to 40 ps
+     - final (GDS), slew check passed (54.1 ps), and failed (1 over, 60.5 ps)
+     - +13.6 and +46.7 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 9: trial 7 on eight threads; clean build of e62d4a8
+     - final (GDS), same DEF and netlist as trial 7, whole sign-off PASS (lock not applicable), project checks 7 of 7, views check passed; moved the west and east pins
+     - +44.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 8,347 (cells)
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 10: trial 9 with release 1.0's pins
+     - final (GDS), slew check passed (59.0 ps)
+     - +12.9 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 11: trial 10 built to 46 ps
+     - final (GDS), slew check passed (56.5 ps), project checks and views check passed
+     - +24.7 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth layout, trial 12: trial 10 built to 50 ps
+     - final (GDS), slew check failed (2 over, 61.4 ps)
+     - +9.3 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - :doc:`eighth_layout`
+   * - Eighth routed layout, clean build of b799db4 (trial 11)
+     - final (GDS), whole sign-off PASS, project checks 7 of 7, views check passed
+     - +33.3 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 8,340 (cells)
+     - :doc:`final_signoff`

@@ -192,6 +192,11 @@ from its own random start of ``torun_ntt``'s registers, with seeds 21 to 25. The
 stream out's valid flag was removed, ``reset_unload`` and ``reset_phases`` failed there
 (``reset_phases`` at the seventh ``clk`` edge, on a word left valid from the random start).
 
+The whole sign-off of the eighth layout, ``make signoff`` on a clean checkout of commit b799db4,
+ran the same bench: ``PASS  bench        16 of 16 items passed``, ``PASS  gatesim      24 of 24
+items passed``, ``PASS  mutants      2 of 2 items passed`` (29 of 30 and 18 of 20 caught), within
+``SIGNOFF PASS torun_ntt: 28 passed`` (runs/final_signoff.rst).
+
 Not checked
 -----------
 
