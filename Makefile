@@ -24,6 +24,7 @@ placed_def:
 signoff: final
 	signoff run signoff/torun_ntt.toml -j 8 --record
 	$(MAKE) checks
+	$(MAKE) views_check
 
 # PICTURES
 # The README's layout picture, and the congestion of the last global route for runs/

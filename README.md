@@ -95,7 +95,7 @@ the netlists equal to the RTL, `make views` writes the hand-off views and `make 
 compares the timing views with the routed block by port group and port by port (`make
 views_ports` runs the port-by-port check alone). `make signoff` builds everything from
 synthesis, runs the whole sign-off with `--record` (which rewrites runs/signoff.csv) and then
-the project's checks. `make picture` and `make congestion_picture` redraw doc/layout.png and
+the project's checks and the views check. `make picture` and `make congestion_picture` redraw doc/layout.png and
 runs/congestion.png.
 
 ## Documents
