@@ -57,6 +57,13 @@ agree with the routed block within 1.11 ps in all 22 port groups, and no port of
 checks reads better in the view than in the routed block by more than 0.05 ps
 (doc/integration.rst).
 
+``make signoff`` now ends with ``make views_check``. Run again on a clean checkout of commit
+ff9cbc3, which adds only that step and the documents, it built the same final DEF byte for byte
+and gave ``SIGNOFF PASS torun_ntt: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record``, the project's checks 7 of 7 and ``VIEWS PORTS PASS: 6308 port checks, none
+optimistic by more than 0.05 ps, none negative in the view``, in 47 minutes on eight threads,
+with every recorded figure equal to this run's.
+
 Seventh layout, commit 53b6e35
 ------------------------------
 

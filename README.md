@@ -18,10 +18,10 @@ drawn.
 
 ## Targets and results
 
-**Sign-off.** `make signoff` on a clean checkout of commit b799db4 (the eighth routed layout)
-gave `SIGNOFF PASS torun_ntt: 28 passed`, and the project's own checks passed 7 of 7
-(runs/final_signoff.rst). signoff/pending is empty. The hand-off views of the same layout pass
-`make views_check`: by port group within 1.2 ps of the routed block, and port by port never
+**Sign-off.** `make signoff` on a clean checkout of commit ff9cbc3, whose layout files are those
+of b799db4 (the eighth routed layout), gave `SIGNOFF PASS torun_ntt: 28 passed`, and the
+project's own checks passed 7 of 7 (runs/final_signoff.rst). signoff/pending is empty. The same
+run ended with `make views_check`, which passed: by port group within 1.2 ps of the routed block, and port by port never
 optimistic, at every input and output, both corners, setup and hold (doc/integration.rst). The
 RTL is frozen. The changes after the freeze are in its assertion code alone, which waits for a
 reset through a qualifier with a start value of its own (runs/random_start.rst). Each figure
