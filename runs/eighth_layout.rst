@@ -70,10 +70,10 @@ Stream buffers above the north row
 In release 1.0 the nearest free row to a stream pin lay below the north macros, 84 um down, so
 the stream port nets held 7.1 to 35.8 fF (median 17.1 fF). The driver that the constraints put
 on a port took 40.4 ps into that lump (28.7 fF at ``s_axis_tdata[182]``) in the view's small
-top, against 19.3 ps into the routed wire, whose resistance hides most of the load. The wire itself then took 49 ps in the routed
-block. The error grew with the lump, from under 1 ps below 8 fF to 11 ps on average above
-28 fF. A change of the view's pin capacitance cannot mend it: with 5 fF more on that pin the
-view's hold moved by 0.24 ps and its setup by 7.7 to 8.9 ps.
+top, against 19.3 ps into the routed wire, whose resistance hides most of the load. The wire
+itself then took 49 ps in the routed block. The error grew with the lump, from under 1 ps below
+8 fF to 11 ps on average above 28 fF. A change of the view's pin capacitance cannot mend it:
+with 5 fF more on that pin the view's hold moved by 0.24 ps and its setup by 7.7 to 8.9 ps.
 
 The north row now stands 3.1 um below the core's north edge (``north_strip`` in
 flow/block_floorplan.tcl), which leaves the rows' 2 um halo and four full-width rows above it.
@@ -112,14 +112,14 @@ with the clock's latency, so the view reads the resets 128 to 201 ps better, abo
 
 The layout fixes the large errors at their cause. What is left is corrected in the view:
 flow/views_correct.py moves the arcs of every port that the written view reads within 0.1 ps of
-the routed block, or better, so that the view reads exactly 0.1 ps below it. An input's setup
-or hold constraint tables are raised. An output has an early and a late arc from its clock, and
-for each edge the late table is made later for setup and the early table earlier for hold,
-divided by the constraints' cell derate, which the top applies to the view's arcs. On the release
-1.0 layout the corrected views pass (``VIEWS PORTS PASS: 6308 port checks``), with moves of up to
-13.8 ps on the stream inputs' hold. On the eighth layout the largest moves are 1.6 ps on the stream ports, 4.4 ps on
-the through-bus inputs (``point_in_data[506]``, hold, SS), 10.0 ps on ``scan_in[8]`` (hold, SS)
-and 219 ps (SS) and 136 ps (FF) on the resets.
+the routed block, or better, so that the view reads exactly 0.1 ps below it. An input's setup or
+hold constraint tables are raised. An output has an early and a late arc from its clock, and for
+each edge the late table is made later for setup and the early table earlier for hold, divided
+by the constraints' cell derate, which the top applies to the view's arcs. On the release 1.0
+layout the corrected views pass (``VIEWS PORTS PASS: 6308 port checks``), with moves of up to
+13.8 ps on the stream inputs' hold. On the eighth layout the largest moves are 1.6 ps on the
+stream ports, 4.4 ps on the through-bus inputs (``point_in_data[506]``, hold, SS), 10.0 ps on
+``scan_in[8]`` (hold, SS) and 219 ps (SS) and 136 ps (FF) on the resets.
 
 Before and after
 ----------------
@@ -161,9 +161,9 @@ the row names the project's checks or the tree builder.
    * - Clock skew
      - 21.2 ps
      - 23.4 ps
-   * - Port-register skew at SS, ``clk`` and ``fab_clk``
-     - 7.8 and 9.1 ps
-     - 13.4 and 5.6 ps
+   * - Port-register skew, worst corner, ``clk`` and ``fab_clk``
+     - 7.8 (FF) and 9.1 ps (FF)
+     - 13.4 (SS) and 5.9 ps (FF)
    * - Clock power at TT, workload run
      - 4.28 mW
      - 4.35 mW
@@ -194,19 +194,19 @@ the row names the project's checks or the tree builder.
 
 Several figures are worse than release 1.0's by more than 2%:
 
-* The trees are later: the mean arrival by 9.4 ps (``clk``) and 11.2 ps (``fab_clk``). Built
-  to 46 ps on their own nets, they are deeper: 8 to 9 levels on ``clk`` (6 to 7 before) and 8
-  on ``fab_clk`` (7), with shorter runs between levels. Port budgets count from the mean arrival, so the later
-  tree does not eat into them. The clock skew grew by 2.2 ps and the worst ``clk`` port
-  register (``u_butterfly.x_register[189]``) stands 13.4 ps from the mean, within its limit of
-  37.05 ps. The worst clock pin at TT is 1.1 ps slower.
+* The trees are later: the mean arrival by 9.4 ps (``clk``) and 11.2 ps (``fab_clk``). Built to
+  46 ps on their own nets, they are deeper: 8 to 9 levels on ``clk`` (6 to 7 before) and 8 on
+  ``fab_clk`` (7). Port budgets count from the mean arrival, so the later tree does not eat
+  into them. The clock skew grew by 2.2 ps, and the worst ``clk`` port register
+  (``u_butterfly.x_register[189]``) stands 13.4 ps from the mean, within its limit of 37.05 ps.
+  The worst clock pin at TT is 1.1 ps slower.
 * Hold at SS fell from 23.1 to 19.7 ps. Its worst path is a scan hop between two scheduler
   copies (``u_scheduler.x_select_copy[4][1]`` from ``b_select_copy[5][1]``), which hold repair
   does not touch at SS, since it is far above the flow's 10 ps margin there. Hold at FF, the
   binding corner, rose from 8.2 to 9.2 ps.
 * The static drop grew from 1.07% to 1.28% on ``VDD``. Its worst point is now at the south mouth
-  of the middle channel (178.96, 86.67 um), where the seventh layout's ``VSS`` drop was worst. The
-  analysis was not taken further. The limit is 3%.
+  of the middle channel (178.96, 86.67 um), where the seventh layout's ``VSS`` drop was worst.
+  The analysis was not taken further. The limit is 3%.
 
 Not checked here
 ----------------

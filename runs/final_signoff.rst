@@ -218,7 +218,7 @@ Figures
      - passed
      - 9.8 and 7.4 ps
      - 7.8 and 9.1 ps (FF)
-     - 13.4 and 5.6 ps (SS)
+     - 13.4 (SS) and 5.9 ps (FF)
    * - Drop on VDD and VSS
      - 1.90% and 1.88%
      - passed
@@ -382,6 +382,15 @@ What the run did not judge
 
 Release
 -------
+
+Release 1.0.1: ``signoff run signoff/torun_ntt.toml --release -j 8`` on the clean checkout of the
+eighth layout, with the build of its ``make signoff`` (commit ff9cbc3) left in place, on commit
+ba924ee, whose runs/signoff.csv holds that run's figures: ``SIGNOFF PASS torun_ntt: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, with ``PASS  record       19 of 19
+items passed`` (setup 33.3 ps, hold 9.2 ps, power 189.79 mW, as recorded). Release 1.0.1 is
+commit ba924ee. The later commits change only the README and the records.
+
+Release 1.0:
 
 ``signoff run signoff/torun_ntt.toml --release -j 6`` ran twice on the clean checkout of the
 seventh layout, with the build of its ``make signoff`` left in place:

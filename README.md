@@ -27,6 +27,14 @@ RTL is frozen. The changes after the freeze are in its assertion code alone, whi
 reset through a qualifier with a start value of its own (runs/random_start.rst). Each figure
 below names the run behind it, and runs/index.rst lists every run.
 
+**Release 1.0.1** is commit ba924ee, whose layout files are those of b799db4:
+`signoff run signoff/torun_ntt.toml --release` on its checkout of the eighth layout gave
+`SIGNOFF PASS torun_ntt: 29 passed`, the record check included with every figure equal to
+runs/signoff.csv (runs/final_signoff.rst, section Release). Its figures are those of the table
+below. It holds every clock-tree pin to 60 ps, hands off timing views that are never optimistic
+at a port, runs the random-start resets in sign-off's bench, and measures every copied register
+on the final netlist.
+
 **Release 1.0** was commit c6593d5, whose layout files are those of 53b6e35:
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the seventh layout gave
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
@@ -35,7 +43,7 @@ below names the run behind it, and runs/index.rst lists every run.
 |---|---|---|---|
 | Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +33.3 ps (function), +631.6 ps (shift) | sign-off, eighth layout |
 | Hold at SS and FF, 8 ps uncertainty | no violation | +9.2 ps (FF), +19.7 ps (SS) | sign-off, eighth layout |
-| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 13.4 ps (clk), 5.6 ps (fab_clk) | sign-off, eighth layout |
+| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 13.4 ps (clk), 5.9 ps (fab_clk) | sign-off, eighth layout |
 | Clock-pin slew | at most 60 ps | 23.8 ps at TT (sign-off); 35.9 / 25.7 / 21.2 ps at SS / TT / FF, registers and macros, both modes (project check) | eighth layout |
 | Clock-tree slew (every tree pin) | at most 60 ps (the constraints' clock-path limit) | 56.5 / 50.1 / 47.8 ps at SS / TT / FF, both modes | project check, eighth layout |
 | Static IR drop | within 3% per rail | 1.28% VDD, 1.20% VSS | sign-off, eighth layout |
