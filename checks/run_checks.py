@@ -22,6 +22,7 @@ CHECKS = {
     "butterfly_latency": [PYTHON, "checks/butterfly_latency.py"],
     "slvt_share": openroad("slvt_share.tcl"),
     "clock_slew": [PYTHON, "checks/clock_slew.py"],
+    "spare_cells": openroad("spare_cells.tcl"),
 }
 
 # Banner and progress lines of the layout tool, left out of the summary but kept in the log

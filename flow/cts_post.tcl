@@ -119,6 +119,53 @@ puts [format "clock tree: %d macro leaf buffers; registers at %.0f ps, macros at
     $index [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
     [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 
+# LONG TREE WIRES
+# The spare clock gates of the north strip stand 37 um apart in the rows above the north macros,
+# and the tree builder joined them by wires of up to 100 um between buffers, which came out at
+# 68 ps once routed. A tree net whose load lies more than 60 um from its driver gets a buffer
+# halfway to those loads.
+set tree_reach [expr {60 * $dbu}]
+set split_buffer BUFx12f_ASAP7_75t_SL
+set splits 0
+foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [::center [[$driver getInst] getBBox]] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [::center [[$iterm getInst] getBBox]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $tree_reach} {
+            lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $split_buffer -load_pins $far -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split
+    incr splits
+}
+if {$splits} {
+    detailed_placement
+}
+puts "clock tree: $splits long tree nets split"
+
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again before repair.
