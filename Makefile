@@ -1,6 +1,10 @@
 PYTHON ?= python3
 export PYTHON
 
+# The patched copy of release 1.2 (section RELEASE 1.2)
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+
 include tools/tools.mk
 include tools/sim.mk
 -include checks/checks.mk
@@ -35,3 +39,24 @@ picture: final_picture
 congestion_picture: congestion_grid
 	$(PYTHON_EXE) flow/picture.py congestion $(FLOW_REPORTS)/congestion_grid.txt $(FLOW_RESULTS)/6_final.def \
 	    runs/congestion.png $(PICTURE_LEFS)
+
+# RELEASE 1.2
+# The change to the RTL, the model, the vectors and the benches is a patch, applied to a copy,
+# so that release 1.1's files stay as they are and make still rebuilds its layout. The layout of
+# release 1.2 is a metal-only change on release 1.1's routed database.
+ECO_PATCH = eco/job_tag.patch
+ECO_SOURCES = design.json $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
+
+$(ECO_SRC)/design.json $(ECO_DIR)/design.json &: $(ECO_PATCH) $(ECO_SOURCES) eco/design_json.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r design.json rtl model tb tests $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/tests/__pycache__ $(ECO_SRC)/model/__pycache__
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) eco/design_json.py $(ECO_SRC) > $(ECO_DIR)/design.json
+
+.PHONY: eco_src eco_test
+eco_src: $(ECO_SRC)/design.json
+
+eco_test: eco_src
+	cd $(ECO_SRC) && $(PYTHON) tests/run_tests.py
