@@ -52,7 +52,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum
 FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/block_floorplan.tcl flow/dont_use.tcl \
     flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl flow/pin_order.txt flow/pins.tcl \
     flow/scan_swap.tcl flow/tapcell.tcl
-PLACE_INPUTS = flow/place_post.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl
 
@@ -259,3 +259,57 @@ views_check: views $(addprefix $(VIEWS_WORK)/,$(VIEW_CHECK_REPORTS)) views_ports
 	python3 checks/views_compare.py --tolerance $(VIEW_TOLERANCE) \
 	    $(foreach corner,ss ff,--corner $(corner) $(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_func_$(corner).txt \
 	    nocredit_func_$(corner).txt))
+
+# JOB TAG ECO
+# The changed RTL of the patched copy is synthesized with the same script; the ECO's equivalence
+# proofs compare the patched layout with it.
+ECO_SYNTH_DIR = $(CURDIR)/build/eco/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/torun_ntt.v
+$(ECO_NETLIST): $(ECO_SRC)/design.json constraints/func.sdc tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && NUM_CORES=$(FLOW_CORES) $(SYNTHESIS) $(CURDIR)/tools/synth.tcl torun_ntt $(ECO_SYNTH_DIR) \
+	    $(CURDIR)/constraints/func.sdc > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+.PHONY: eco_synth eco_plan eco_layout eco_final eco_equivalence
+eco_synth: $(ECO_NETLIST)
+
+# The plan is written again from release 1.1's routed database and must equal the committed one,
+# so a rebuilt base that moved a spare or renamed a net stops the ECO.
+ECO_VARIANT = tag
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/torun_ntt/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/torun_ntt/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/torun_ntt/$(ECO_VARIANT)
+ECO_PLAN = eco/job_tag.eco
+ECO_THREADS ?= $(FLOW_CORES)
+
+eco_plan: final
+	mkdir -p build/eco
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PLAN_OUT=build/eco/job_tag.eco $(LAYOUT) -exit flow/eco_tag_plan.tcl \
+	    > build/eco/plan.log 2>&1 || (tail -20 build/eco/plan.log; exit 1)
+	@diff -u $(ECO_PLAN) build/eco/job_tag.eco > build/eco/plan.diff || \
+	    (head -40 build/eco/plan.diff; echo "ECO PLAN FAIL: $(ECO_PLAN) differs from the plan of the rebuilt base"; exit 1)
+	@echo "ECO PLAN PASS: $(ECO_PLAN) is the plan of release 1.1's routed database"
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PLAN) flow/eco_apply.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PLAN=$(ECO_PLAN) ECO_RESULT=$@.new ECO_REPORTS=$(ECO_REPORTS) \
+	    $(LAYOUT) -threads $(ECO_THREADS) -exit flow/eco_apply.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || \
+	    (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+# The flow's own final report and GDS merge, on the ECO's database as a variant of the flow
+eco_layout: eco_plan $(ECO_RESULTS)/6_1_fill.odb
+
+eco_final: eco_layout $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(PYTHON_EXE) flow/picture.py layout $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/final.png $(PICTURE_LEFS)
+
+# The patched layout against the changed RTL
+eco_equivalence: $(ECO_NETLIST)
+	@$(EQUIV_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_NETLIST) FLOW_RESULTS=$(ECO_RESULTS) \
+	    EQUIV_DESIGN=$(ECO_DIR)/design.json tclsh tools/equivalence/prove.tcl eco || \
+	    (echo "EQUIVALENCE FAIL: the ECO layout netlist"; exit 1)

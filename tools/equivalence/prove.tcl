@@ -1,6 +1,6 @@
 lassign $argv kind
-if {$kind ni {synth layout}} {
-    puts stderr "usage: tclsh tools/equivalence/prove.tcl synth|layout"
+if {$kind ni {synth layout eco}} {
+    puts stderr "usage: tclsh tools/equivalence/prove.tcl synth|layout|eco"
     exit 2
 }
 set top torun_ntt
@@ -56,14 +56,15 @@ foreach name {SYNTH_DIR SYNTH_NETLIST FLOW_RESULTS EQUIV_WORK EQUIV_THREADS SYNT
 set threads $::env(EQUIV_THREADS)
 
 # RTL FILE LIST
-need_file design.json "the design description"
-set design [read_text design.json]
+set design_file [expr {[info exists ::env(EQUIV_DESIGN)] ? $::env(EQUIV_DESIGN) : "design.json"}]
+need_file $design_file "the design description"
+set design [read_text $design_file]
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_block]} {
-    fail "design.json has no file list"
+    fail "$design_file has no file list"
 }
 set rtl_files [regexp -all -inline -- {[^",\s]+} $file_block]
 if {[llength $rtl_files] == 0} {
-    fail "the file list of design.json is empty"
+    fail "the file list of $design_file is empty"
 }
 foreach path $rtl_files {
     need_file $path "RTL file"
@@ -103,15 +104,22 @@ if {$kind eq "synth"} {
     if {$stage eq ""} {
         fail "no layout database (3_place, 4_cts, 5_route or 6_final) in $::env(FLOW_RESULTS)"
     }
-    set flow_netlist $::env(FLOW_RESULTS)/1_2_yosys.v
-    need_file $flow_netlist "the netlist that the layout started from"
-    if {[read_text $flow_netlist] ne [read_text $::env(SYNTH_NETLIST)]} {
-        fail "the layout started from another netlist than $::env(SYNTH_NETLIST): rerun the layout flow"
+    # The ECO's layout starts from release 1.1's routed database, not from a netlist of its own.
+    if {$kind eq "eco"} {
+        if {$stage ne "6_final"} {
+            fail "the ECO has no final database in $::env(FLOW_RESULTS)"
+        }
+    } else {
+        set flow_netlist $::env(FLOW_RESULTS)/1_2_yosys.v
+        need_file $flow_netlist "the netlist that the layout started from"
+        if {[read_text $flow_netlist] ne [read_text $::env(SYNTH_NETLIST)]} {
+            fail "the layout started from another netlist than $::env(SYNTH_NETLIST): rerun the layout flow"
+        }
+        if {$stage_time < [file mtime $flow_netlist]} {
+            fail "$stage.odb is older than the netlist that the layout started from"
+        }
     }
-    if {$stage_time < [file mtime $flow_netlist]} {
-        fail "$stage.odb is older than the netlist that the layout started from"
-    }
-    puts "EQUIVALENCE layout: $stage ($::env(FLOW_RESULTS)/$stage.odb, [clock format $stage_time -format {%Y-%m-%d %H:%M:%S}])"
+    puts "EQUIVALENCE $kind: $stage ($::env(FLOW_RESULTS)/$stage.odb, [clock format $stage_time -format {%Y-%m-%d %H:%M:%S}])"
 
     set netlist $work/$stage.v
     set env(LAYOUT_STAGE) $::env(FLOW_RESULTS)/$stage
@@ -158,7 +166,7 @@ foreach library $libraries {
 }
 
 set remove {}
-if {$kind eq "layout"} {
+if {$kind in {layout eco}} {
     set remove {--remove-port scan_out}
 }
 lassign [run_tool $work/reference.log $::env(SYNTHESIS) ref --top $top --threads $threads {*}$library_options \
