@@ -24,11 +24,22 @@ vectors:
 placed_def:
 	@echo $(FLOW_RESULTS)/3_place.def
 
-.PHONY: signoff
-signoff: final
+# Release 1.1's layout and release 1.2's metal-only change on it, each with the whole sign-off
+# (--record rewrites its rows of runs/signoff.csv), the project's checks and the views check.
+# Release 1.2's checks read its routed database; the broadcast-load check reads the RTL's copy
+# registers from rtl/, which the job tag leaves as they are.
+.PHONY: signoff signoff_base signoff_tag
+signoff: signoff_base signoff_tag
+
+signoff_base: final
 	signoff run signoff/torun_ntt.toml -j 8 --record
 	$(MAKE) checks
 	$(MAKE) views_check
+
+signoff_tag: eco_final eco_synth
+	signoff run signoff/torun_ntt_tag.toml -j 8 --record
+	$(MAKE) checks FLOW_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CURDIR)/build/checks_tag
+	$(MAKE) views_check VIEW_LAYOUT=$(ECO_RESULTS)/6_final VIEWS_DIR=$(CURDIR)/build/eco/views
 
 # PICTURES
 # The README's layout picture, and the congestion of the last global route for runs/

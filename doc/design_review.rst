@@ -259,3 +259,65 @@ against the requirements alone, and these cases came out of it.
      - low
      - No change in the design. The sign-off clocks check applies its own ASAP7 window.
      - Sign-off clocks check, as case 10.
+
+Spare cells and the job tag
+---------------------------
+
+The plan of releases 1.1 and 1.2 (spare cells in the base layers, then the job tag as a
+metal-only ECO on them) was reviewed by reading. Each finding below came with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The tag written into the RTL in place puts the tag into release 1.1's base layers, and
+       1.1's bench, vectors and model then fail on the header bits 23:16 of every H word.
+     - high
+     - The RTL, model, vector and bench changes are a patch in ``eco/`` that make applies to a
+       copy (``build/eco/src``); ``rtl/``, ``model/``, ``tests/cases/`` and ``tb/`` stay as release
+       1.1 has them, and ``make signoff`` builds and signs off both releases.
+     - Release 1.1's and 1.2's whole sign-off runs (runs/job_tag.rst), ``make test`` and
+       ``make eco_test``.
+   * - 26
+     - Spare flops with tied clocks and no chain place fail the scan and clock checks, and an ECO
+       that later clocks one changes the chains.
+     - high
+     - Each cluster's flops sit behind a spare clock gate of the block's kind (functional enable
+       tied off, test enable on ``scan_en``) and are stitched into the chains with every other
+       flop.
+     - Scan shift check (16 of 16 chains, with the spares) and clock slew check on release 1.1,
+       ``checks/spare_cells.tcl`` (every spare flop on a chain and behind its cluster's gate).
+   * - 27
+     - An ``except`` entry in the frozen table could pass a base-layer change as metal-only.
+     - high
+     - Release 1.2's frozen table keeps base layers, pins, outline and ports with no ``except``,
+       and its goals bar any cell added, removed, moved or resized.
+     - Sign-off frozen check of release 1.2 and its figures (runs/job_tag.rst).
+   * - 28
+     - The tag in the output register: an H header cannot be overtaken by a new JOB header (the
+       stream in stays closed until H has left), but a REFUSED word waiting in the output
+       register can, and a tag read at the port would change under it.
+     - medium
+     - The REFUSED word takes the tag when it enters the output register, and the port stays
+       closed from the refusal until then.
+     - Bench case ``tag_held`` in the ``compute_wait`` run, and ``stream_out_tb`` (a REFUSED
+       word keeps its tag while the status input changes).
+   * - 29
+     - Release 1.2's mutant draw differs from release 1.1's, since the draw follows the patched
+       RTL, so answers given for 1.1's survivors do not cover 1.2's.
+     - low
+     - Both draws are answered.
+     - runs/mutants.rst.
+   * - 30
+     - Spare flops whose gate is held off keep their power-up state for good, and sign-off's
+       equivalence check then left 12 of them undecided.
+     - medium
+     - The spare gate is the block's kind: its enable is the core reset, so the spare flops clear
+       in reset and hold in function mode.
+     - Sign-off equivalence on release 1.1 (runs/job_tag.rst).

@@ -114,3 +114,61 @@ Latency and throughput
 - A 64-point job takes 23,938 cycles in the testbench's workload run (the sign-off bench of the
   same run), against a bound of 29,552.
 - The SLVT share is 31.0% of the logic cells (16,329 of 52,721), against 32%.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 on the base layers hold 46 spare clusters of 20 cells each, placed as the plan's
+cluster map shows (doc/plan.rst, Spare cells): the band in three rows of ten, the strip above the
+north macros in a row of ten, and three in each half of the middle channel. Release 1.2 used 52
+of the 920 spares for the job tag. The spares left after release 1.2 are these.
+
+.. list-table:: Spares by kind (release 1.2)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Used by the job tag
+     - Left
+   * - Clock gate
+     - 46
+     - 2
+     - 44
+   * - Scan flop
+     - 184
+     - 8
+     - 176
+   * - AO22, AO21
+     - 92, 184
+     - see below
+     - see below
+   * - NAND2, NOR2
+     - 92, 92
+     - see below
+     - see below
+   * - XOR2, inverter, buffer
+     - 92, 92, 46
+     - see below
+     - see below
+
+``make checks`` (check ``spare_cells``) prints the used and left count of every kind on the
+layout that it reads; runs/job_tag.rst gives them for release 1.2.
+
+A further metal-only change follows release 1.2's procedure:
+
+1. Change the RTL, the model, the vectors and the benches in a copy and write the difference as a
+   patch in ``eco/``; make applies it to a copy of the repository's sources (``make eco_src``,
+   ``make eco_test``).
+2. Synthesize the changed RTL (``make eco_synth``), and find the registers whose next state
+   changed against the frozen netlist.
+3. Write the change as connections to spares: a script that finds the anchor registers by name
+   and the nearest free spares, and writes a readable plan (``flow/eco_tag_plan.tcl`` and
+   ``eco/job_tag.eco`` for the job tag). Only connections may change: a spare flop is used
+   through its D and its gate's enable (or a tie-high on the enable and a select in front of D),
+   and a gate through its inputs and output.
+4. Apply the plan on the frozen routed database and route the touched nets again
+   (``flow/eco_apply.tcl``, ``make eco_final``), and sign it off with its own configuration,
+   whose frozen table keeps base layers, pins, outline and ports with no ``except``.
+
+Register polarity matters: a spare flop should hold the value that the changed RTL's register
+holds (not its complement), or the equivalence proof does not pair them.

@@ -216,9 +216,13 @@ packet starts with a header word, and only header words have bit 255 set.
    * - 255
      - Header mark
      - Always 1
-   * - 254:16
+   * - 254:24
      - Reserved
      - Always 0
+   * - 23:16
+     - TAG
+     - JOB and H headers and REFUSED status words only, the job's tag (see Job tag). 0 in every
+       other header. Reserved before release 1.2
    * - 15:12
      - CAUSE TYPE
      - Status packets only, TYPE of the packet that caused the status. 0 on the stream in
@@ -290,7 +294,7 @@ packet starts with a header word, and only header words have bit 255 set.
      - H
      - of the job
      - exactly n
-     - Word i is H(x_i), i in natural order. CODE and CAUSE TYPE are 0
+     - Word i is H(x_i), i in natural order. TAG is the job's, CODE and CAUSE TYPE are 0
    * - 9
      - STATUS
      - see below
@@ -306,8 +310,8 @@ packet starts with a header word, and only header words have bit 255 set.
      - Meaning
    * - 1
      - BAD_HEADER
-     - Unknown TYPE, a reserved bit set (bits 254:8 on the stream in), or LOG_N out of range
-       for the TYPE
+     - Unknown TYPE, a reserved bit set (on the stream in, bits 254:24 and 15:8 of every
+       header and bits 23:16 of every header but JOB), or LOG_N out of range for the TYPE
    * - 2
      - BAD_LENGTH
      - A packet shorter or longer than its type allows
@@ -319,13 +323,13 @@ packet starts with a header word, and only header words have bit 255 set.
      - A data packet arrived with no job armed
    * - 5
      - REFUSED
-     - The start checks of a job failed. CAUSE TYPE is JOB
+     - The start checks of a job failed. CAUSE TYPE is JOB, and TAG is the refused job's
 
 The LOG_N field of a status word repeats the LOG_N field of the header of the packet that caused
 it, as received, so a BAD_HEADER status shows an out-of-range value. A REFUSED status carries the
-LOG_N of the job. Table words and Z are Montgomery-form elements like the data, and the block
-takes their values as loaded, so a host that loads other values gets the job defined below on
-those values. The reference model prints Z for every domain size (``--constants``).
+LOG_N and the TAG of the job. Table words and Z are Montgomery-form elements like the data, and
+the block takes their values as loaded, so a host that loads other values gets the job defined
+below on those values. The reference model prints Z for every domain size (``--constants``).
 
 .. list-table:: Z for each domain size (Montgomery form)
    :header-rows: 1
@@ -343,6 +347,20 @@ those values. The reference model prints Z for every domain size (``--constants`
      - ``081a730fb8beed610410cc5a851bc2952b1d78b5736bf45fc5a64088060280c5``
    * - 10
      - ``1765efd0ae6a6aa90ecca38ef2d1278dd6a9fdce16cc011a33296e249666f8ad``
+
+Job tag
+~~~~~~~
+
+From release 1.2 on, the host can match each H packet and each refusal to the job that it sent.
+Until then bits 23:16 are reserved in every header, inbound and outbound.
+
+- Bits 23:16 of a JOB header carry TAG, which may take any value. The block does not interpret it.
+- TAG is taken with LOG_N at a good JOB header and stays with the armed job (Job state).
+- The H header of the job carries its TAG in bits 23:16.
+- A REFUSED status carries the refused job's TAG in bits 23:16. This holds also when the next JOB
+  header, with another tag, is taken while the REFUSED word waits in the output register.
+- Every other status has 0 in bits 23:16, a status caused by a JOB packet included.
+- In every other inbound header bits 23:16 stay reserved, and a set bit there gives BAD_HEADER.
 
 Stream handshake
 ----------------
@@ -521,7 +539,7 @@ Job state
      - Set by
      - Cleared by
      - After core reset
-   * - Job armed, with LOG_N and Z
+   * - Job armed, with LOG_N, TAG and Z
      - good JOB packet
      - any header of TYPE JOB, job start, refusal
      - not armed
@@ -581,6 +599,10 @@ below cover every pair that can meet on a bank, a table or a port.
      - They never interleave. Outbound packets leave in the order of the inbound words that
        caused them, so a status still waiting in the output register when a job starts leaves
        ahead of the H packet
+   * - JOB header while a REFUSED word waits in the output register
+     - The header is taken, since one waiting status does not close the stream in. The REFUSED
+       word leaves with the refused job's TAG, and the H packet of the new job, if it starts,
+       follows it with the new TAG
    * - Statuses under back-pressure on the stream out
      - One status waits in the output register while the stream in goes on. A second one closes
        the stream in until the first has been taken. No status is lost or reordered
@@ -861,3 +883,17 @@ stream, so the testbench may add idle cycles and back-pressure freely.
      - Words with bit 255 clear while a header is expected, and good COSET headers for other
        sizes inside a discarded rest, in Z and inside DATA_A, before a 64-point job that must run
      - BAD_HEADER, two BAD_WORD, H
+   * - tags
+     - TAG 0x00 and 0xFF on two jobs back to back, a job armed again under a new TAG, a refused
+       job, JOB headers with a TAG whose packets fail (no Z, LOG_N 5, bit 24, bit 15, a bad Z,
+       a third word), then a job with TAG 0x5A
+     - Three H, REFUSED, BAD_LENGTH, three BAD_HEADER, BAD_WORD, BAD_LENGTH, NO_JOB, H
+   * - tag_reserved
+     - Each of bits 23:16 alone in DATA_A, DATA_B, DATA_C, TWIDDLE_FWD, TWIDDLE_INV and COSET
+       headers while a job is armed, then its data, which the invalid tables refuse
+     - 48 BAD_HEADER, REFUSED
+   * - tag_held
+     - A refused job (C of 63 words) and a job with another TAG behind it. The testbench holds
+       the REFUSED word in the output register while the second job's header is taken and the
+       job computes (run ``compute_wait``)
+     - REFUSED, H

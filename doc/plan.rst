@@ -215,6 +215,105 @@ On the eighth layout (runs/final_signoff.rst) the registers' mean clock arrival 
 239.9 ps on ``clk`` and 232.5 ps on ``fab_clk``, the skew 23.4 ps, the worst clock pin 23.8 ps
 at TT and 35.9 ps at SS, and the worst pin of either tree 56.5 ps at SS.
 
+Spare cells
+-----------
+
+From release 1.1 on the base layers carry spare cells, so that a late functional change can be
+made in metal alone. The mix is sized from the changes that this block is likely to take: a
+header field or a status bit (a few register bits with a load enable and a 2:1 select), a
+decode or a length compare (NAND, NOR and XOR gates), and a hold or slew fix (a buffer). Every
+cluster holds the same 20 spares and a tie cell of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Use
+   * - Clock gate
+     - ``ICGx2_ASAP7_75t_R``
+     - 1
+     - load enable of the cluster's flops
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - register bits
+   * - AND-OR
+     - ``AO22x1``, ``AO21x1``
+     - 2, 4
+     - 2:1 select, OR and AND
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - decode, compare
+   * - XOR
+     - ``XOR2x1``
+     - 2
+     - compare, counter bit, inverter
+   * - Inverter, buffer
+     - ``INVx1``, ``BUFx4``
+     - 2, 1
+     - polarity, hold or slew fix
+   * - Ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - inputs of unused spares
+
+The spare clock gate is the block's kind with its functional enable tied off: like every clock
+gate of the block it passes the clock while the core is in reset, so its enable is the core
+reset alone (``spare_reset``, the synchronizer's output without ``test_mode``), and its test
+enable is ``scan_en``. The four flops behind it clear in reset, hold in function mode and sit on
+the scan chains like every other flop, so the scan and clock checks hold them. An ECO connects a
+flop's D and its gate's enable (or a tie-high and a select in front of D), and the flop keeps its
+chain place and its clock. The other spares have their inputs on the cluster's ties (the NAND
+gates' on the tie-high, all others on the tie-low) and are held from resizing and removal.
+
+The clusters stand at the centres of tiles of at most 37 um on a side, cut from each group of
+rows of one width: 10 by 3 in the band, 10 in the strip above the north macros that holds the
+stream input buffers under their pins, and 3 in each half of the middle channel, where they join
+the through-bus placement group. A tile's centre lies at most 26 um from any point of it, so
+every logic cell stands within 30 um of a cluster after legalization. The spares are placed
+after global placement, before the scan chains are stitched, and legalized with the rest.
+
+.. list-table:: Cluster map (centres in um, release 1.1)
+   :header-rows: 1
+
+   * - Rows
+     - Clusters
+     - x
+     - y
+   * - Middle channel, south half
+     - 0 to 2
+     - 184.9
+     - 16.7, 45.4, 74.3
+   * - Band, lower row
+     - 3 to 12
+     - 20.1 to 349.6, every 36.6
+     - 105.2
+   * - Band, middle row
+     - 13 to 22
+     - 20.2 to 349.6
+     - 138.1
+   * - Band, upper row
+     - 23 to 32
+     - 20.3 to 349.7
+     - 171.0
+   * - Middle channel, north half
+     - 33 to 35
+     - 184.9
+     - 202.0, 231.6, 260.9
+   * - North strip
+     - 36 to 45
+     - 17.9 to 349.6
+     - 276.0
+
+The 46 clusters hold 920 spares and 92 ties, 1.7% of the placed logic cells and 153 um2 of cell
+area (checks/spare_cells.tcl gives the figures of each layout, with the utilization with and
+without the spares). The strip's gates are 37 um apart in four rows above the macros, where
+the tree builder joined them by wires of up to 100 um; the clock-tree step splits every tree net
+whose load lies more than 60 um from its driver.
+
 Stage budget at 741 ps
 ----------------------
 

@@ -29,6 +29,13 @@ while {[gets $plan line] >= 0} {
         }
         set net [odb::dbNet_create $block $net_name]
     }
+    if {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && $other ne $iterm} {
+                error "eco: $net_name would have a second driver, $inst_name/$pin"
+            }
+        }
+    }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched [$old getName] $old

@@ -1,5 +1,17 @@
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
+
+# Timing at the slow corner, for the choice of where the reserved check takes its new term
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_sdc [file rootname $::env(ECO_START)].sdc
+read_spef [file rootname $::env(ECO_START)].spef
+set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 
 # REGISTERS BY RTL NAME
@@ -45,9 +57,9 @@ proc ::true_input {bit} {
 
 # TAKE
 # job_log_n loads at a good JOB header through a mux in front of each flop. The select term that
-# all four muxes share, in the product with the header bit, is the take signal.
-set take ""
-set shared {}
+# all four muxes share in the product with the header bit is the take signal, and the one that
+# they share in the other product is its complement.
+set shared [dict create take {} hold {}]
 for {set bit 0} {$bit < 4} {incr bit} {
     set mux [[::driver [[[::register "u_stream_in.job_log_n\[$bit\]"] findITerm D] getNet]] getInst]
     set data [::true_input [expr {4 + $bit}]]
@@ -57,21 +69,23 @@ for {set bit 0} {$bit < 4} {incr bit} {
             dict lappend products [string index [[$iterm getMTerm] getName] 0] [$iterm getNet]
         }
     }
-    set product ""
+    if {[dict size $products] != 2} {
+        error "job tag plan: the mux of job_log_n\[$bit\] ([[$mux getMaster] getName]) is not an AND-OR of two products"
+    }
     dict for {letter nets} $products {
-        if {$data in $nets} {
-            set product [lsearch -all -inline -not -exact $nets $data]
-        }
+        dict lappend shared [expr {$data in $nets ? "take" : "hold"}] [lsort -unique [lsearch -all -inline -not -exact $nets $data]]
     }
-    if {[llength $product] != 1} {
-        error "job tag plan: the mux of job_log_n\[$bit\] ([[$mux getMaster] getName]) has no single select beside the header bit"
+}
+foreach role {take hold} {
+    set common [lindex [dict get $shared $role] 0]
+    foreach nets [lrange [dict get $shared $role] 1 end] {
+        set common [lmap net $common { expr {$net in $nets ? $net : [continue]} }]
     }
-    lappend shared [lindex $product 0]
+    if {[llength $common] != 1} {
+        error "job tag plan: the job_log_n muxes share [llength $common] nets in their $role product, expected one"
+    }
+    set $role [lindex $common 0]
 }
-if {[llength [lsort -unique $shared]] != 1} {
-    error "job tag plan: the job_log_n muxes select on different nets"
-}
-set take [lindex $shared 0]
 
 # SPARES
 # Free spares by cluster, with each cluster's centre and ties
@@ -153,10 +167,13 @@ proc ::emit {inst pin net} {
 
 # One gate of a function, in the nearest cluster that has a free cell for it. A two-input OR and
 # an AND-OR take an AO21 or, with one input on the cluster's tie-high, an AO22.
-proc ::place_gate {function inputs output note} {
+proc ::place_gate {function inputs output note {near {}}} {
     global free ties used_by dbu eco_places
-    set kinds [dict get {and_or {ao21 ao22} or2 {ao21 ao22} and2 {ao21 ao22} nand2 nand nor2 nor inv {inv xor}} $function]
-    set point [::net_center $inputs]
+    if {[llength $near] == 0} {
+        set near $inputs
+    }
+    set kinds [dict get {and_or {ao21 ao22} or2 {ao21 ao22} and2 {ao21 ao22} mux ao22 and_or2 ao22 nand2 nand nor2 nor inv {inv xor} buf buf} $function]
+    set point [::net_center $near]
     foreach entry [::clusters_near $point] {
         lassign $entry cluster distance
         foreach kind $kinds {
@@ -179,6 +196,8 @@ proc ::place_gate {function inputs output note} {
                 nand2/nand - nor2/nor { set pins [list A $a B $b] }
                 inv/inv { set pins [list A $a] }
                 inv/xor { set pins [list A $a B $high] }
+                mux/ao22 - and_or2/ao22 { set pins [list A1 $a A2 $b B1 $c B2 [lindex $inputs 3]] }
+                buf/buf { set pins [list A $a] }
             }
             foreach {pin net} $pins {
                 ::emit $inst $pin $net
@@ -194,11 +213,13 @@ proc ::place_gate {function inputs output note} {
 }
 
 # TAG REGISTER
-# Eight flops in the two clusters nearest the header bits, each behind its cluster's gate with
-# the take signal as enable. Each flop holds the tag bit itself, as the register of the changed
-# RTL does, so that the two pair in the equivalence proof; an inverter on its QN gives the tag.
+# Eight flops in the two clusters nearest the header bits, behind their clusters' gates with the
+# take signal as enable. A select in front of each flop on take was tried first and missed setup
+# by 511 ps at SS, since take comes late in the cycle from the header's decode; the gate enable
+# takes it directly. Each flop holds the tag bit itself, as the register of the changed RTL does,
+# so that the two pair in the equivalence proof. An inverter turns
+# its QN into the tag for the H header and the REFUSED word, halfway between them.
 set tag_inputs [lmap bit {16 17 18 19 20 21 22 23} { ::qn "u_stream_in.in_data\[$bit\]" }]
-set tag_nets {}
 set flop_clusters {}
 foreach entry [::clusters_near [::net_center $tag_inputs]] {
     set cluster [lindex $entry 0]
@@ -210,17 +231,22 @@ foreach entry [::clusters_near [::net_center $tag_inputs]] {
         break
     }
 }
+set tag_nets {}
 set bit 0
 foreach entry $flop_clusters {
     lassign $entry cluster distance
     set gate [lindex [dict get $free $cluster/gate] 0]
     ::emit $gate ENA $take
-    lappend used_by [format "%-20s %-6s %5.1f um  %s" [$gate getName] enable [expr {$distance / $dbu}] "tag bits [expr {$bit}] to [expr {$bit + 3}], take at a good JOB header"]
+    lappend used_by [format "%-20s %-6s %5.1f um  %s" [$gate getName] enable [expr {$distance / $dbu}] "tag bits $bit to [expr {$bit + 3}], take at a good JOB header"]
     dict set free $cluster/gate {}
     foreach flop [dict get $free $cluster/flop] {
-        ::emit $flop D [::true_input [expr {16 + $bit}]]
-        lappend tag_nets [[$flop findITerm QN] getNet]
+        set word_bit [expr {16 + $bit}]
+        ::emit $flop D [::true_input $word_bit]
         lappend used_by [format "%-20s %-6s %5.1f um  %s" [$flop getName] flop [expr {$distance / $dbu}] "job_tag\[$bit\]"]
+        ::place_gate inv [list [[$flop findITerm QN] getNet]] eco_tag_$bit "job_tag\[$bit\], to the outputs" \
+            [list [[$flop findITerm QN] getNet] [[[::register "u_stream_out.g_entry\[0\].data\[$word_bit\]"] findITerm D] getNet] \
+                [[[::register "u_stream_out.out_word\[$word_bit\]"] findITerm D] getNet]]
+        lappend tag_nets eco_tag_$bit
         incr bit
     }
     dict set free $cluster/flop {}
@@ -228,25 +254,21 @@ foreach entry $flop_clusters {
 if {$bit != 8} {
     error "job tag plan: two clusters with four free flops were not found"
 }
-set tag_inverted $tag_nets
-set tag_nets {}
-for {set bit 0} {$bit < 8} {incr bit} {
-    ::place_gate inv [list [lindex $tag_inverted $bit]] eco_tag_$bit "job_tag\[$bit\]"
-    lappend tag_nets eco_tag_$bit
-}
-
-# JOB TYPE
-# TYPE is 1: in_data[0] set and in_data[3:1] clear
-set type_low [::place_gate nand2 [list [::true_input 0] [::qn "u_stream_in.in_data\[1\]"]] eco_type_low "job type, bits 1:0"]
-set type_high [::place_gate nand2 [list [::qn "u_stream_in.in_data\[2\]"] [::qn "u_stream_in.in_data\[3\]"]] eco_type_high "job type, bits 3:2"]
-::place_gate nor2 {eco_type_low eco_type_high} eco_type_job "job type"
 
 # RESERVED BITS
-# The reserved check ANDs the QN of every reserved bit. Each of bits 23:16 enters it through an
-# OR with the job type, so a JOB header may carry them.
+# The reserved check is a tree of AND gates over the QN of every reserved bit. Bits 23:16 leave it
+# (their pins go to a tie-high; a tree gate fed by tag bits alone keeps its inputs and its output
+# pin goes to the tie-high), and the tree's root is ANDed with "JOB, or bits 23:16 clear", which
+# is decoded beside the root. Take then waits one gate more than before (109 ps of slack at SS on
+# job_log_n in release 1.1).
+set tag_bit_nets [dict create]
 for {set index 0} {$index < 8} {incr index} {
-    set bit [expr {16 + $index}]
-    set qn [lindex $tag_inputs $index]
+    dict set tag_bit_nets [lindex $tag_inputs $index] [expr {16 + $index}]
+}
+set leaves {}
+set clear_inputs {}
+set own_gates {}
+foreach qn $tag_inputs {
     set sinks {}
     foreach iterm [$qn getITerms] {
         set inst [$iterm getInst]
@@ -255,12 +277,204 @@ for {set index 0} {$index < 8} {incr index} {
         }
         lappend sinks $iterm
     }
-    if {[llength $sinks] != 1} {
-        error "job tag plan: in_data\[$bit\] enters [llength $sinks] gates of the reserved check, expected one"
+    if {[llength $sinks] != 1 || ![string match AND* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        error "job tag plan: bit [dict get $tag_bit_nets $qn] does not enter the reserved check through one AND gate"
     }
-    ::place_gate or2 [list $qn eco_type_job] eco_reserved_$bit "reserved check, bit $bit"
-    set sink [lindex $sinks 0]
-    ::emit [$sink getInst] [[$sink getMTerm] getName] eco_reserved_$bit
+    set gate [[lindex $sinks 0] getInst]
+    set own 1
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $tag_bit_nets [$iterm getNet]]} {
+            set own 0
+        }
+    }
+    if {!$own} {
+        lappend leaves [lindex $sinks 0]
+        lappend clear_inputs $qn
+    } elseif {$gate ni $own_gates} {
+        lappend own_gates $gate
+        set output [lindex [lmap iterm [$gate getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set consumers [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $consumers] != 1} {
+            error "job tag plan: the tag bits' own gate [$gate getName] feeds [llength $consumers] pins"
+        }
+        lappend leaves [lindex $consumers 0]
+        lappend clear_inputs [$output getNet]
+        dict set tag_bit_nets [$output getNet] own
+    }
+}
+
+# The root: the first net that every leaf reaches through AND gates alone
+proc ::and_reach {iterm} {
+    set order {}
+    set frontier [list [$iterm getInst]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set net [$output getNet]
+                if {$net in $order} {
+                    continue
+                }
+                lappend order $net
+                foreach sink [$net getITerms] {
+                    if {[$sink isInputSignal] && [string match AND* [[[$sink getInst] getMaster] getName]]} {
+                        lappend next [$sink getInst]
+                    }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return $order
+}
+set reach [::and_reach [lindex $leaves 0]]
+foreach leaf [lrange $leaves 1 end] {
+    set other [::and_reach $leaf]
+    set reach [lmap net $reach { expr {$net in $other ? $net : [continue]} }]
+}
+if {[llength $reach] == 0} {
+    error "job tag plan: the leaves of bits 23:16 meet in no AND gate"
+}
+# From there the root moves on through AND gates for as long as it is their only input pin, and
+# the AND gate that drives it takes the new term on its earliest input at SS, so that the check's
+# latest input waits no longer. On release 1.1 that is an input of the check's last AND4.
+set root [lindex $reach 0]
+while {1} {
+    set sinks [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $sinks] != 1 || ![string match AND* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        break
+    }
+    set next [lmap iterm [[[lindex $sinks 0] getInst] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+    set root [lindex $next 0]
+}
+set root_gate [[::driver $root] getInst]
+if {![string match AND* [[$root_gate getMaster] getName]]} {
+    error "job tag plan: the reserved check's root gate [$root_gate getName] is no AND gate"
+}
+set choice ""
+foreach iterm [$root_gate getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set net [$iterm getNet]
+    set readers [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    if {[llength $readers] != 1} {
+        continue
+    }
+    set pin [get_pins "[string map {\\ \\\\} [$root_gate getName]]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$choice eq "" || $arrival < [lindex $choice 1]} {
+        set choice [list $net $arrival]
+    }
+}
+if {$choice eq ""} {
+    error "job tag plan: the reserved check's root gate [$root_gate getName] has no input of its own to take the new term"
+}
+set root [lindex $choice 0]
+puts [format "job tag plan: the new term enters %s at %s, which arrives at %.1f ps" [$root_gate getName] [$root getName] [lindex $choice 1]]
+set root_sinks [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set near_root [list $root]
+
+set tie_cluster [lindex [lindex [::clusters_near [::net_center $near_root]] 0] 0]
+foreach leaf $leaves {
+    ::emit [$leaf getInst] [[$leaf getMTerm] getName] [dict get $ties $tie_cluster high]
+}
+if {[llength $clear_inputs] == 5} {
+    # Four bits and one gate of the tree's own
+    set own [lindex [lmap net $clear_inputs { expr {[dict get $tag_bit_nets $net] eq "own" ? $net : [continue]} }] 0]
+    set bits [lsearch -all -inline -not -exact $clear_inputs $own]
+    ::place_gate and2 [lrange $bits 0 1] eco_tag_clear_low "tag bits clear" $near_root
+    ::place_gate and2 [lrange $bits 2 3] eco_tag_clear_high "tag bits clear" $near_root
+    ::place_gate and2 [list eco_tag_clear_high $own] eco_tag_clear_rest "tag bits clear" $near_root
+    set allowed {eco_tag_clear_low eco_tag_clear_rest}
+} elseif {[llength $clear_inputs] == 8} {
+    for {set pair 0} {$pair < 4} {incr pair} {
+        ::place_gate nand2 [lrange $clear_inputs [expr {2 * $pair}] [expr {2 * $pair + 1}]] eco_tag_set_$pair "tag bits set" $near_root
+    }
+    ::place_gate nor2 {eco_tag_set_0 eco_tag_set_1} eco_tag_clear_low "bits clear" $near_root
+    ::place_gate nor2 {eco_tag_set_2 eco_tag_set_3} eco_tag_clear_rest "bits clear" $near_root
+    set allowed {eco_tag_clear_low eco_tag_clear_rest}
+} else {
+    error "job tag plan: bits 23:16 reach the reserved check as [llength $clear_inputs] inputs, a case that the plan does not decode"
+}
+::place_gate nand2 [list [::qn "u_stream_in.in_data\[1\]"] [::qn "u_stream_in.in_data\[2\]"]] eco_type_high "job type, bits 2:1 clear" $near_root
+::place_gate nor2 [list eco_type_high [::qn "u_stream_in.in_data\[0\]"]] eco_type_part "job type, bit 0 set" $near_root
+::place_gate and_or2 [concat $allowed [list eco_type_part [::qn "u_stream_in.in_data\[3\]"]]] eco_tag_allowed "JOB, or bits 23:16 clear" $near_root
+::place_gate and2 [list $root eco_tag_allowed] eco_reserved_clear "reserved check root ([$root getName])" $near_root
+foreach sink $root_sinks {
+    ::emit [$sink getInst] [[$sink getMTerm] getName] eco_reserved_clear
+}
+
+# REFUSED STATUS
+# Each output register bit loads through a select whose data input is the status word behind an
+# empty FIFO and the FIFO's head otherwise, and whose select follows m_axis_tready. Bits 23:16 of
+# the status word are 0 but for REFUSED, so the tag is ORed into the data input when the FIFO is
+# empty and the code is 5 (REFUSED), ahead of the select: ORed in after it, the port input
+# m_axis_tready missed setup by 174 ps at SS.
+::place_gate nor2 [list [::qn "u_stream_in.status_code\[0\]"] [::qn "u_stream_in.status_code\[2\]"]] eco_code_set "REFUSED code, bits 0 and 2"
+::place_gate nand2 [list [::qn "u_stream_in.status_code\[1\]"] [::qn "u_stream_in.status_code\[3\]"]] eco_code_clear "REFUSED code, bits 1 and 3"
+::place_gate nor2 [list eco_code_clear [::qn u_stream_out.fifo_empty]] eco_empty_clear "REFUSED behind an empty FIFO"
+::place_gate and2 {eco_code_set eco_empty_clear} eco_refused_select "REFUSED behind an empty FIFO"
+::place_gate buf {eco_refused_select} eco_refused_word "REFUSED behind an empty FIFO"
+set word_muxes {}
+for {set index 0} {$index < 8} {incr index} {
+    set bit [expr {16 + $index}]
+    set flop [::register "u_stream_out.out_word\[$bit\]"]
+    set mux [[::driver [[$flop findITerm D] getNet]] getInst]
+    set stored [[$flop findITerm QN] getNet]
+    set feedback [list $stored]
+    foreach iterm [$stored getITerms] {
+        if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            lappend feedback [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set products [dict create]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend products [string index [[$iterm getMTerm] getName] 0] $iterm
+        }
+    }
+    set data_pins {}
+    dict for {letter pins} $products {
+        if {[llength [lmap pin $pins { expr {[$pin getNet] in $feedback ? $pin : [continue]} }]] == 0} {
+            lappend data_pins $pins
+        }
+    }
+    if {[llength $data_pins] != 1} {
+        error "job tag plan: the select of out_word\[$bit\] ([[$mux getMaster] getName]) has no single product without the register's own value"
+    }
+    lappend word_muxes [list $index $mux [lindex $data_pins 0]]
+}
+# A net in the data products of several bits is a select; the other one is the bit's data.
+set seen [dict create]
+foreach entry $word_muxes {
+    foreach net [lsort -unique [lmap pin [lindex $entry 2] { $pin getNet }]] {
+        dict incr seen $net
+    }
+}
+foreach entry $word_muxes {
+    lassign $entry index mux pins
+    set bit [expr {16 + $index}]
+    set data_pins [lmap pin $pins { expr {[dict get $seen [$pin getNet]] == 1 ? $pin : [continue]} }]
+    if {[llength [lsort -unique [lmap pin $data_pins { $pin getNet }]]] != 1} {
+        error "job tag plan: no single data net in the select of out_word\[$bit\]"
+    }
+    set data [[lindex $data_pins 0] getNet]
+    if {[regexp {^(OAI|AOI)} [[$mux getMaster] getName]]} {
+        # An inverting select takes the data inverted: the tag clears it instead
+        ::place_gate nand2 [list eco_refused_word [lindex $tag_nets $index]] eco_status_tag_$bit "REFUSED word, bit $bit" [list $data]
+        ::place_gate and2 [list $data eco_status_tag_$bit] eco_status_$bit "REFUSED word, bit $bit"
+    } elseif {[regexp {^(AO|OA)} [[$mux getMaster] getName]]} {
+        ::place_gate and_or [list eco_refused_word [lindex $tag_nets $index] $data] eco_status_$bit "REFUSED word, bit $bit"
+    } else {
+        error "job tag plan: out_word\[$bit\] loads through a [[$mux getMaster] getName], which the plan does not take"
+    }
+    foreach pin $data_pins {
+        ::emit [$pin getInst] [[$pin getMTerm] getName] eco_status_$bit
+    }
 }
 
 # H HEADER
@@ -301,28 +515,13 @@ for {set index 0} {$index < 8} {incr index} {
     if {$header eq ""} {
         error "job tag plan: no header select found at bit $bit of the H word"
     }
-    ::place_gate and_or [list $header [lindex $tag_nets $index] $entry_net] eco_header_$bit "H header, bit $bit"
+    if {$index == 0} {
+        ::place_gate buf [list $header] eco_header_select "H header select"
+    }
+    ::place_gate and_or [list eco_header_select [lindex $tag_nets $index] $entry_net] eco_header_$bit "H header, bit $bit"
     for {set entry 0} {$entry < 4} {incr entry} {
         ::emit [::register "u_stream_out.g_entry\[$entry\].data\[$bit\]"] D eco_header_$bit
     }
-}
-
-# REFUSED STATUS
-# A status enters the output register when take_status holds, and bits 23:16 of its word are 0
-# but for REFUSED. Select: status_valid, fifo_empty, not h_active, not out_valid and CODE 5.
-::place_gate nor2 [list [::qn u_stream_in.status_valid] [::qn u_stream_out.fifo_empty]] eco_status_ready "status select"
-::place_gate nor2 [list [::qn "u_stream_in.status_code\[0\]"] [::qn "u_stream_in.status_code\[2\]"]] eco_code_set "REFUSED code, bits 0 and 2"
-::place_gate nand2 [list [::qn u_stream_out.h_active] [::qn u_stream_out.out_valid]] eco_output_busy "status select"
-::place_gate nand2 [list [::qn "u_stream_in.status_code\[1\]"] [::qn "u_stream_in.status_code\[3\]"]] eco_code_clear "REFUSED code, bits 1 and 3"
-::place_gate nand2 {eco_status_ready eco_code_set} eco_select_low "status select"
-::place_gate nor2 {eco_output_busy eco_code_clear} eco_select_high "status select"
-::place_gate inv {eco_select_low} eco_select_set "status select"
-::place_gate and2 {eco_select_set eco_select_high} eco_refused_taken "REFUSED word taken"
-for {set index 0} {$index < 8} {incr index} {
-    set bit [expr {16 + $index}]
-    set word_net [[[::register "u_stream_out.out_word\[$bit\]"] findITerm D] getNet]
-    ::place_gate and_or [list eco_refused_taken [lindex $tag_nets $index] $word_net] eco_status_$bit "REFUSED word, bit $bit"
-    ::emit [::register "u_stream_out.out_word\[$bit\]"] D eco_status_$bit
 }
 
 # WRITE
