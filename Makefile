@@ -19,6 +19,15 @@ vectors:
 	$(PYTHON) tests/cases/make_cases.py
 	$(PYTHON) tests/mont_mul/gen_vectors.py
 
+# PROOFS
+# A task that a proof file marks to fail must find its counterexample, so sby's exit code
+# covers both kinds.
+.PHONY: proofs
+proofs:
+	$(PYTHON) tests/proofs/mutants.py
+	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/stream_in_lengths stream_in_lengths.sby
+	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/add_gating add_gating.sby
+
 # SIGN-OFF
 .PHONY: placed_def
 placed_def:
