@@ -161,6 +161,13 @@ clock drives both clock ports. While ``test_mode`` is 1 both synchronized resets
 released, so the scan chains see no reset. Shift mode has no function at the streams and is not
 described further here.
 
+Clock gating is the one rule of this note that the ports do not show. Every register group
+with an enable takes its clock through a gate that opens only in the cycles in which the group
+loads, and in every cycle of its domain's reset. The sum and difference registers of the
+butterfly unit take one clock in a slot of 256/D cycles, in the cycle after the slot's add. A
+proof on the pass scheduler holds the design to this rule, because the testbench cannot
+(TORUN-NTT implementation plan, section DFT and clock gating).
+
 Field elements
 --------------
 

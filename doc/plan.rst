@@ -191,6 +191,14 @@ Clock gates are ICG cells behind ``clock_gate``, with the test enable tied to ``
 every register group with an enable: operand and digit registers, bank read registers, stream
 buffers and the through-bus data stages.
 
+A gate opens only in the cycles in which its group loads, and in every cycle of a reset. The
+sum and difference registers of the butterfly unit take one clock a slot, in the cycle after
+the slot's add event, so ``add_run`` is high in at most one of any 256/D consecutive cycles.
+Their words are used one or two cycles after the add, before either add operand is loaded
+again, so a gate held open here would change the power and nothing at the ports. The
+testbench sees only the ports and cannot check this rule. ``make proofs`` proves both facts on
+the pass scheduler for every input sequence after a reset (Mutant runs, section Fourth run).
+
 Clock trees
 -----------
 
