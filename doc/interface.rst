@@ -165,7 +165,7 @@ Clock gating is the one rule of this note that the ports do not show. Every regi
 with an enable takes its clock through a gate that opens only in the cycles in which the group
 loads, and in every cycle of its domain's reset. The sum and difference registers of the
 butterfly unit take one clock in a slot of 256/D cycles, in the cycle after the slot's add. A
-proof on the pass scheduler holds the design to this rule, because the testbench cannot
+proof on the pass scheduler holds the add stage to this rule, because the testbench cannot
 (TORUN-NTT implementation plan, section DFT and clock gating).
 
 Field elements
