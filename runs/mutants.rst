@@ -2,8 +2,9 @@ Mutant runs
 ===========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
-the bars are 26 of 30 and 14 of 20 caught. All three runs below passed the bars. Every survivor was
-read against the RTL, and each one that a port can show got a new bench case.
+the bars are 26 of 30 and 14 of 20 caught. All four runs below passed the bars. Every survivor
+was read against the RTL. Each one that a port can show got a new bench case, and the three of
+the fourth run, which no port shows, got proofs.
 
 First run
 ---------
@@ -146,3 +147,116 @@ Both sign-off runs shared the machine with other work, so their wall times vary 
 change. Timed alone on one simulator build, the ``stalls`` run went from 1.1 s to 1.3 s, so the
 new case adds about a quarter of a second to the bench. Note that the twelve runs already took
 more than the bench's 20 s figure in the sign-off of the sixth routed layout.
+
+Fourth run
+----------
+
+The release run of 1.0.1 (commit ba924ee, eighth layout) caught 29 of 30 and 18 of 20 and left
+survivors 29, 102 and 106 again. Sign-off tries to prove each survivor equal to the design, but
+on the whole block its proof stops at its 20 s CPU limit with no verdict (the three proof logs
+are empty), so the three stay survivors. We answered each one with a proof of our own in
+``make proofs`` (tests/proofs), because none of them can be shown at a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Answer
+   * - 29
+     - a C header leaves bank C's length as it was, instead of clearing it
+     - Proof ``length_header``: stream_in against a copy in which every header clear of a length
+       writes any value. Proved for all inputs, so no output of the block can differ.
+   * - 106
+     - in reset, bank C's length takes the value of its packet-end write instead of 0
+     - Proof ``length_reset``: the same miter with any value written by the reset of every
+       length. Proved.
+   * - 102
+     - the add clock enable ``add_run`` held at 1 out of reset
+     - Proof ``add_gating`` on the pass scheduler: the add stage takes at most one clock in any
+       16 cycles (256/D, the rule now in the plan and the interface note), and every use of a
+       sum or difference finds both add operands unchanged since its add. The first fails with
+       the mutant. The second, with the reading below, shows that the mutant changes no port.
+
+The stream_in miter holds two copies from one arbitrary start state and feeds them the same
+inputs, resets included, for any sequence. It asserts that the outputs are equal, and with them
+two invariants that make the proof go through by induction: every register but the lengths is
+equal, and a length differs only while its bank is not loaded and no start check reads it. The
+changed copies are written from rtl/stream_in.sv by tests/proofs/mutants.py, so the proofs
+follow the RTL. Each one writes a free input in place of the value, per bank and per cycle, so
+it covers the drawn mutant and the earlier ones (26 and 106 of the second run) as cases.
+Both proofs run on smtbmc with Z3 by k-induction at depth 3, with multiclock on so that the
+clock gates are modelled, and take 9 s and 15 s.
+
+The scheduler proof runs on abc pdr in 4 s. It models the butterfly registers from the
+scheduler's outputs alone. A use is a bank write whose source is the sum or difference, or an x
+load from the difference. The bank array and the butterfly unit feed these two words nowhere
+else, which we read in the RTL but did not prove.
+
+Every proof file also holds a changed copy that must fail, and ``make proofs`` fails if it
+passes or if any proof is not proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Change
+     - Result
+   * - ``length_counted``
+     - bank C's length written one more than the words counted
+     - fails at step 1 (``lengths_unread``). The same change in a scratch copy of the RTL fails
+       all 12 bench runs, where the bench expects a job that the RTL refuses.
+   * - ``add_held``
+     - mutant 102
+     - fails at step 3 (``once_a_slot``)
+   * - ``add_stuck``
+     - ``add_run`` held at 0, so every sum and difference is stale
+     - fails at step 9 (``steady_operands``)
+
+The two scheduler changes run on smtbmc with Yices, which is much faster than Z3 here. The
+scheduler has no sum wider than 11 bits, and a false pass there would fail the task anyway.
+
+We also applied mutants 29, 102 and 106 by hand in scratch copies of the RTL and ran the 12
+bench runs in the simulator, with the tests and seeds of design.json. All 36 passed, as the
+proofs predict, and the real RTL passed the same 12 runs. A first choice of failing change for the miter, bank C marked
+loaded out of reset, also passed all 12 runs: a data packet is taken only after a JOB header,
+which clears the loaded flags. The reset value of the loaded flags is therefore not seen at the
+ports either. This is a finding of those runs and is not proved.
+
+The bench has no check for mutant 102. It sees only the ports, sign-off's design rules keep it
+out of the design's hierarchy, and the netlists that gatesim simulates keep no internal names,
+so a check of the add enable cannot be written there. The rule is held by the scheduler proof
+instead.
+
+The sign-off run ``--only lock,design,bench,mutants`` with ``make proofs`` in place, on the RTL
+and bench of release 1.0.1, which this work does not change, gave ``SIGNOFF PARTIAL`` with lock,
+design, bench and mutants passed:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 342 s
+            note: survivor 29 (all): rtl/stream_in.sv:386: the value after 'if (rst) begin' stuck at 0, ...
+            note: survivor 102 (control): rtl/pass_scheduler.sv:396: u_scheduler.add_run_next stuck at 1 ...
+            note: survivor 106 (control): rtl/stream_in.sv:386: bit 0 of a constant inverted in 'if (rst) begin', ...
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release run of 1.0.1
+     - With ``make proofs``
+   * - Caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Caught, control logic
+     - 18 of 20
+     - 18 of 20
+   * - Proved equivalent by sign-off
+     - 0
+     - 0
+   * - Survivors answered by a proof of our own
+     - none
+     - 29, 102, 106
+
+Sign-off does not read our proofs, so it still lists the three as survivors. ``make proofs`` is
+not part of ``make test`` or of CI.
