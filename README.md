@@ -76,15 +76,16 @@ Known limits of these figures:
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
-- Three mutants survive sign-off's mutant check, in logic that no port shows
-  (runs/mutants.rst).
+- Three mutants survive sign-off's mutant check, in logic that no port shows. `make proofs`
+  proves that two of them change no output and holds the third, a clock enable, to the gating
+  rule, but sign-off does not read these proofs (runs/mutants.rst).
 
 ## Using it
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis,
 layout, simulation and equivalence tools that tools/README.rst names, with
 OpenROAD-flow-scripts and its ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout's Python module,
-Verilator and Python 3.
+Verilator, Python 3, and SymbiYosys with Yosys's slang frontend, Z3 and Yices.
 
 The test command is
 
@@ -92,7 +93,9 @@ The test command is
 
 It runs the reference model's self-test, checks that the committed vectors are current, and
 runs the unit benches of the multiplier (D = 16 and D = 8), the stream units, the through-bus
-and the wrappers, and the five reset runs of the top-level testbench from a random start. The top-level testbench runs in sign-off:
+and the wrappers, and the five reset runs of the top-level testbench from a random start.
+`make proofs` runs the formal proofs in tests/proofs (about half a minute), each beside a
+changed copy of the RTL on which it must fail. The top-level testbench runs in sign-off:
 
     signoff run signoff/torun_ntt.toml --only lock,design,bench
 
