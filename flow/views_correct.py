@@ -53,8 +53,8 @@ def cell_derates(path):
     return found
 
 
-def shifts(model, routed, guard):
-    """The amount by which each port's check must lose slack, for the ports that need it."""
+def shifts(model, routed, guard, pessimism):
+    """The amount by which each port's check must lose slack (or gain it, where negative)."""
     if set(model) != set(routed):
         fail("the two port reports name different ports")
     wanted = {}
@@ -64,7 +64,9 @@ def shifts(model, routed, guard):
         if model[key] is None or routed[key] is None:
             fail(f"{key[0]} {key[1]} is timed on one side only")
         difference = model[key] - routed[key]
-        if difference > -guard:
+        # Optimistic ports, and ports that the view reads worse by more than the pessimism
+        # limit, are both brought to the guard below the routed block.
+        if difference > -guard or difference < -pessimism:
             wanted[key] = difference + guard
     return wanted
 
@@ -210,6 +212,7 @@ def earliest_first(lines, shapes, tables):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--guard", type=float, required=True)
+    parser.add_argument("--pessimism", type=float, required=True)
     parser.add_argument("--constraints", required=True)
     parser.add_argument("raw")
     parser.add_argument("model")
@@ -218,7 +221,7 @@ def main():
     arguments = parser.parse_args()
 
     derate = cell_derates(arguments.constraints)
-    wanted = shifts(read_ports(arguments.model), read_ports(arguments.routed), arguments.guard)
+    wanted = shifts(read_ports(arguments.model), read_ports(arguments.routed), arguments.guard, arguments.pessimism)
     try:
         lines = open(arguments.raw).read().split("\n")
     except OSError as error:
@@ -258,13 +261,13 @@ def main():
                 else:
                     add(lines, tables[0], -amount / derate["early"])
         moved[check] += 1
-        if amount > largest[check][0]:
+        if abs(amount) > abs(largest[check][0]):
             largest[check] = (amount, port)
 
     open(arguments.out, "w").write("\n".join(lines))
     for check in ("setup", "hold"):
         print(f"views correction: {moved[check]} ports moved on {check}, the most by {largest[check][0]:.2f} ps "
-              f"({largest[check][1] or 'none'}), guard {arguments.guard} ps")
+              f"({largest[check][1] or 'none'}), guard {arguments.guard} ps, pessimism limit {arguments.pessimism} ps")
 
 
 if __name__ == "__main__":
