@@ -172,11 +172,13 @@ $(VIEWS_WORK)/raw_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) flow/write_views.tcl
 	$(call VIEW_SESSION,flow/write_views.tcl,VIEW_CORNER=ff VIEW_SDC=$(VIEW_SDC) VIEW_LIBERTY=$@,$(VIEWS_WORK)/ff.log)
 
 # Each port's arcs are moved where the written view reads the port better than the routed block,
-# so that the view is never optimistic at a port.
+# so that the view is never optimistic at a port, and where it reads the port worse by more than
+# VIEW_PESSIMISM ps.
 VIEW_GUARD = 0.1
+VIEW_PESSIMISM = 3
 $(VIEWS_DIR)/torun_ntt_%.lib: $(VIEWS_WORK)/raw_%.lib $(VIEWS_WORK)/ports_raw_%.txt $(VIEWS_WORK)/ports_routed_func_%.txt \
     flow/views_correct.py constraints/func.sdc
-	python3 flow/views_correct.py --guard $(VIEW_GUARD) --constraints constraints/func.sdc $< $(VIEWS_WORK)/ports_raw_$*.txt \
+	python3 flow/views_correct.py --guard $(VIEW_GUARD) --pessimism $(VIEW_PESSIMISM) --constraints constraints/func.sdc $< $(VIEWS_WORK)/ports_raw_$*.txt \
 	    $(VIEWS_WORK)/ports_routed_func_$*.txt $@ > $(VIEWS_WORK)/correct_$*.log 2>&1 || (cat $(VIEWS_WORK)/correct_$*.log; exit 1)
 	cat $(VIEWS_WORK)/correct_$*.log
 
