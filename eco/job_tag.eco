@@ -4,22 +4,14 @@
 #
 # used spare_26_gate        enable  14.7 um  tag bits 0 to 3, take at a good JOB header
 # used spare_26_flop_0      flop    14.7 um  job_tag[0]
-# used spare_27_inv_0       inv     15.9 um  job_tag[0], to the outputs
 # used spare_26_flop_1      flop    14.7 um  job_tag[1]
-# used spare_27_inv_1       inv     16.9 um  job_tag[1], to the outputs
 # used spare_26_flop_2      flop    14.7 um  job_tag[2]
-# used spare_27_xor_0       inv     15.9 um  job_tag[2], to the outputs
 # used spare_26_flop_3      flop    14.7 um  job_tag[3]
-# used spare_27_xor_1       inv     16.2 um  job_tag[3], to the outputs
 # used spare_27_gate        enable  25.5 um  tag bits 4 to 7, take at a good JOB header
 # used spare_27_flop_0      flop    25.5 um  job_tag[4]
-# used spare_28_inv_0       inv     20.9 um  job_tag[4], to the outputs
 # used spare_27_flop_1      flop    25.5 um  job_tag[5]
-# used spare_28_inv_1       inv     10.2 um  job_tag[5], to the outputs
 # used spare_27_flop_2      flop    25.5 um  job_tag[6]
-# used spare_28_xor_0       inv     10.9 um  job_tag[6], to the outputs
 # used spare_27_flop_3      flop    25.5 um  job_tag[7]
-# used spare_28_xor_1       inv     11.0 um  job_tag[7], to the outputs
 # used spare_27_ao21_0      and2    10.3 um  tag bits clear
 # used spare_27_ao21_1      and2    10.3 um  tag bits clear
 # used spare_27_ao21_2      and2    10.3 um  tag bits clear
@@ -32,57 +24,45 @@
 # used spare_33_nor_0       nor2    20.2 um  REFUSED behind an empty FIFO
 # used spare_33_ao21_0      and2    17.5 um  REFUSED behind an empty FIFO
 # used spare_33_buf         buf      1.4 um  REFUSED behind an empty FIFO
-# used spare_33_ao21_1      and_or  16.6 um  REFUSED word, bit 16
-# used spare_33_ao21_2      and_or  16.8 um  REFUSED word, bit 17
-# used spare_33_ao21_3      and_or  17.0 um  REFUSED word, bit 18
+# used spare_33_ao21_1      and_or  15.0 um  REFUSED word, bit 16
+# used spare_33_ao21_2      and_or  15.7 um  REFUSED word, bit 17
+# used spare_33_ao21_3      and_or  15.8 um  REFUSED word, bit 18
 # used spare_28_nand_0      nand2   15.7 um  REFUSED word, bit 19
 # used spare_28_ao21_0      and2    10.5 um  REFUSED word, bit 19
-# used spare_28_ao21_1      and_or  15.6 um  REFUSED word, bit 20
+# used spare_33_ao22_0      and_or  17.1 um  REFUSED word, bit 20
 # used spare_28_nand_1      nand2   12.7 um  REFUSED word, bit 21
-# used spare_28_ao21_2      and2     8.4 um  REFUSED word, bit 21
+# used spare_28_ao21_1      and2     8.4 um  REFUSED word, bit 21
 # used spare_33_nand_0      nand2   29.4 um  REFUSED word, bit 22
-# used spare_33_ao22_0      and2    19.4 um  REFUSED word, bit 22
+# used spare_33_ao22_1      and2    19.4 um  REFUSED word, bit 22
 # used spare_33_nand_1      nand2   28.2 um  REFUSED word, bit 23
-# used spare_33_ao22_1      and2    18.7 um  REFUSED word, bit 23
+# used spare_28_ao21_2      and2    20.0 um  REFUSED word, bit 23
 # used spare_27_buf         buf      8.3 um  H header select
-# used spare_28_ao21_3      and_or  16.4 um  H header, bit 16
-# used spare_28_ao22_0      and_or  17.1 um  H header, bit 17
-# used spare_28_ao22_1      and_or  16.9 um  H header, bit 18
-# used spare_27_ao22_1      and_or  21.4 um  H header, bit 19
-# used spare_18_ao21_0      and_or  41.4 um  H header, bit 20
-# used spare_29_ao21_0      and_or  39.6 um  H header, bit 21
-# used spare_29_ao21_1      and_or  38.5 um  H header, bit 22
-# used spare_29_ao21_2      and_or  39.4 um  H header, bit 23
+# used spare_28_ao21_3      and_or  14.3 um  H header, bit 16
+# used spare_28_ao22_0      and_or  15.2 um  H header, bit 17
+# used spare_28_ao22_1      and_or  14.4 um  H header, bit 18
+# used spare_27_ao22_1      and_or  24.7 um  H header, bit 19
+# used spare_18_ao21_0      and_or  43.1 um  H header, bit 20
+# used spare_29_ao21_0      and_or  40.7 um  H header, bit 21
+# used spare_29_ao21_1      and_or  39.4 um  H header, bit 22
+# used spare_29_ao21_2      and_or  40.5 um  H header, bit 23
+# used spare_27_inv_0       inv     15.9 um  job_tag[0], to the outputs
+# used spare_27_inv_1       inv     16.9 um  job_tag[1], to the outputs
+# used spare_27_xor_0       inv     15.9 um  job_tag[2], to the outputs
+# used spare_27_xor_1       inv     16.2 um  job_tag[3], to the outputs
+# used spare_28_inv_0       inv     20.9 um  job_tag[4], to the outputs
+# used spare_28_inv_1       inv     10.2 um  job_tag[5], to the outputs
+# used spare_28_xor_0       inv     10.9 um  job_tag[6], to the outputs
+# used spare_28_xor_1       inv     11.0 um  job_tag[7], to the outputs
 connect spare_26_gate        ENA  _020884_
 connect spare_26_flop_0      D    _028684_
-connect spare_27_inv_0       A    spare_26_flop_0_QN
-connect spare_27_inv_0       Y    eco_tag_0
 connect spare_26_flop_1      D    _028685_
-connect spare_27_inv_1       A    spare_26_flop_1_QN
-connect spare_27_inv_1       Y    eco_tag_1
 connect spare_26_flop_2      D    _028686_
-connect spare_27_xor_0       A    spare_26_flop_2_QN
-connect spare_27_xor_0       B    spare_27_high
-connect spare_27_xor_0       Y    eco_tag_2
 connect spare_26_flop_3      D    _028687_
-connect spare_27_xor_1       A    spare_26_flop_3_QN
-connect spare_27_xor_1       B    spare_27_high
-connect spare_27_xor_1       Y    eco_tag_3
 connect spare_27_gate        ENA  _020884_
 connect spare_27_flop_0      D    _028688_
-connect spare_28_inv_0       A    spare_27_flop_0_QN
-connect spare_28_inv_0       Y    eco_tag_4
 connect spare_27_flop_1      D    _028689_
-connect spare_28_inv_1       A    spare_27_flop_1_QN
-connect spare_28_inv_1       Y    eco_tag_5
 connect spare_27_flop_2      D    _028690_
-connect spare_28_xor_0       A    spare_27_flop_2_QN
-connect spare_28_xor_0       B    spare_28_high
-connect spare_28_xor_0       Y    eco_tag_6
 connect spare_27_flop_3      D    _028691_
-connect spare_28_xor_1       A    spare_27_flop_3_QN
-connect spare_28_xor_1       B    spare_28_high
-connect spare_28_xor_1       Y    eco_tag_7
 connect _055348_             B    spare_27_high
 connect _055348_             C    spare_27_high
 connect _055348_             D    spare_27_high
@@ -156,37 +136,37 @@ connect spare_28_ao21_0      A2   eco_status_tag_19
 connect spare_28_ao21_0      B    spare_28_low
 connect spare_28_ao21_0      Y    eco_status_19
 connect _052701_             A2   eco_status_19
-connect spare_28_ao21_1      A1   eco_refused_word
-connect spare_28_ao21_1      A2   eco_tag_4
-connect spare_28_ao21_1      B    _016502_
-connect spare_28_ao21_1      Y    eco_status_20
+connect spare_33_ao22_0      A1   eco_refused_word
+connect spare_33_ao22_0      A2   eco_tag_4
+connect spare_33_ao22_0      B1   _016502_
+connect spare_33_ao22_0      B2   spare_33_high
+connect spare_33_ao22_0      Y    eco_status_20
 connect _052705_             A2   eco_status_20
 connect _052705_             A3   eco_status_20
 connect spare_28_nand_1      A    eco_refused_word
 connect spare_28_nand_1      B    eco_tag_5
 connect spare_28_nand_1      Y    eco_status_tag_21
-connect spare_28_ao21_2      A1   _016505_
-connect spare_28_ao21_2      A2   eco_status_tag_21
-connect spare_28_ao21_2      B    spare_28_low
-connect spare_28_ao21_2      Y    eco_status_21
+connect spare_28_ao21_1      A1   _016505_
+connect spare_28_ao21_1      A2   eco_status_tag_21
+connect spare_28_ao21_1      B    spare_28_low
+connect spare_28_ao21_1      Y    eco_status_21
 connect _052708_             A2   eco_status_21
 connect spare_33_nand_0      A    eco_refused_word
 connect spare_33_nand_0      B    eco_tag_6
 connect spare_33_nand_0      Y    eco_status_tag_22
-connect spare_33_ao22_0      A1   _016508_
-connect spare_33_ao22_0      A2   eco_status_tag_22
-connect spare_33_ao22_0      B1   spare_33_low
-connect spare_33_ao22_0      B2   spare_33_low
-connect spare_33_ao22_0      Y    eco_status_22
+connect spare_33_ao22_1      A1   _016508_
+connect spare_33_ao22_1      A2   eco_status_tag_22
+connect spare_33_ao22_1      B1   spare_33_low
+connect spare_33_ao22_1      B2   spare_33_low
+connect spare_33_ao22_1      Y    eco_status_22
 connect _052716_             A2   eco_status_22
 connect spare_33_nand_1      A    eco_refused_word
 connect spare_33_nand_1      B    eco_tag_7
 connect spare_33_nand_1      Y    eco_status_tag_23
-connect spare_33_ao22_1      A1   _016516_
-connect spare_33_ao22_1      A2   eco_status_tag_23
-connect spare_33_ao22_1      B1   spare_33_low
-connect spare_33_ao22_1      B2   spare_33_low
-connect spare_33_ao22_1      Y    eco_status_23
+connect spare_28_ao21_2      A1   _016516_
+connect spare_28_ao21_2      A2   eco_status_tag_23
+connect spare_28_ao21_2      B    spare_28_low
+connect spare_28_ao21_2      Y    eco_status_23
 connect _052719_             A2   eco_status_23
 connect spare_27_buf         A    u_scheduler.out_header_copy\[0\]
 connect spare_27_buf         Y    eco_header_select
@@ -257,3 +237,23 @@ connect u_stream_out.g_entry\[0\].data\[23\]$_DFF_P_ D    eco_header_23
 connect u_stream_out.g_entry\[1\].data\[23\]$_DFF_P_ D    eco_header_23
 connect u_stream_out.g_entry\[2\].data\[23\]$_DFF_P_ D    eco_header_23
 connect u_stream_out.g_entry\[3\].data\[23\]$_DFF_P_ D    eco_header_23
+connect spare_27_inv_0       A    spare_26_flop_0_QN
+connect spare_27_inv_0       Y    eco_tag_0
+connect spare_27_inv_1       A    spare_26_flop_1_QN
+connect spare_27_inv_1       Y    eco_tag_1
+connect spare_27_xor_0       A    spare_26_flop_2_QN
+connect spare_27_xor_0       B    spare_27_high
+connect spare_27_xor_0       Y    eco_tag_2
+connect spare_27_xor_1       A    spare_26_flop_3_QN
+connect spare_27_xor_1       B    spare_27_high
+connect spare_27_xor_1       Y    eco_tag_3
+connect spare_28_inv_0       A    spare_27_flop_0_QN
+connect spare_28_inv_0       Y    eco_tag_4
+connect spare_28_inv_1       A    spare_27_flop_1_QN
+connect spare_28_inv_1       Y    eco_tag_5
+connect spare_28_xor_0       A    spare_27_flop_2_QN
+connect spare_28_xor_0       B    spare_28_high
+connect spare_28_xor_0       Y    eco_tag_6
+connect spare_28_xor_1       A    spare_27_flop_3_QN
+connect spare_28_xor_1       B    spare_28_high
+connect spare_28_xor_1       Y    eco_tag_7

@@ -218,7 +218,7 @@ proc ::place_gate {function inputs output note {near {}}} {
 # by 511 ps at SS, since take comes late in the cycle from the header's decode; the gate enable
 # takes it directly. Each flop holds the tag bit itself, as the register of the changed RTL does,
 # so that the two pair in the equivalence proof. An inverter turns
-# its QN into the tag for the H header and the REFUSED word, halfway between them.
+# its QN into the tag for the H header and the REFUSED word (section Tag to the outputs).
 set tag_inputs [lmap bit {16 17 18 19 20 21 22 23} { ::qn "u_stream_in.in_data\[$bit\]" }]
 set flop_clusters {}
 foreach entry [::clusters_near [::net_center $tag_inputs]] {
@@ -232,6 +232,7 @@ foreach entry [::clusters_near [::net_center $tag_inputs]] {
     }
 }
 set tag_nets {}
+set tag_stored {}
 set bit 0
 foreach entry $flop_clusters {
     lassign $entry cluster distance
@@ -243,9 +244,7 @@ foreach entry $flop_clusters {
         set word_bit [expr {16 + $bit}]
         ::emit $flop D [::true_input $word_bit]
         lappend used_by [format "%-20s %-6s %5.1f um  %s" [$flop getName] flop [expr {$distance / $dbu}] "job_tag\[$bit\]"]
-        ::place_gate inv [list [[$flop findITerm QN] getNet]] eco_tag_$bit "job_tag\[$bit\], to the outputs" \
-            [list [[$flop findITerm QN] getNet] [[[::register "u_stream_out.g_entry\[0\].data\[$word_bit\]"] findITerm D] getNet] \
-                [[[::register "u_stream_out.out_word\[$word_bit\]"] findITerm D] getNet]]
+        lappend tag_stored [[$flop findITerm QN] getNet]
         lappend tag_nets eco_tag_$bit
         incr bit
     }
@@ -522,6 +521,15 @@ for {set index 0} {$index < 8} {incr index} {
     for {set entry 0} {$entry < 4} {incr entry} {
         ::emit [::register "u_stream_out.g_entry\[$entry\].data\[$bit\]"] D eco_header_$bit
     }
+}
+
+# TAG TO THE OUTPUTS
+# Each tag bit's inverter stands halfway between its flop and the output registers.
+for {set bit 0} {$bit < 8} {incr bit} {
+    set word_bit [expr {16 + $bit}]
+    set near [list [lindex $tag_stored $bit] [[[::register "u_stream_out.g_entry\[0\].data\[$word_bit\]"] findITerm D] getNet] \
+        [[[::register "u_stream_out.out_word\[$word_bit\]"] findITerm D] getNet]]
+    ::place_gate inv [list [lindex $tag_stored $bit]] eco_tag_$bit "job_tag\[$bit\], to the outputs" $near
 }
 
 # WRITE
