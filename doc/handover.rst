@@ -120,8 +120,9 @@ Spare cells and metal-only changes
 
 From release 1.1 on the base layers hold 46 spare clusters of 20 cells each, placed as the plan's
 cluster map shows (doc/plan.rst, Spare cells): the band in three rows of ten, the strip above the
-north macros in a row of ten, and three in each half of the middle channel. Release 1.2 used 52
-of the 920 spares for the job tag. The spares left after release 1.2 are these.
+north macros in a row of ten, and three in each half of the middle channel. Release 1.2 used 51
+of the 920 spares for the job tag, in clusters 18, 26 to 29 and 33 around the stream units
+(cluster 27 is used up). The spares left after release 1.2 are these.
 
 .. list-table:: Spares by kind (release 1.2)
    :header-rows: 1
@@ -138,18 +139,34 @@ of the 920 spares for the job tag. The spares left after release 1.2 are these.
      - 184
      - 8
      - 176
-   * - AO22, AO21
-     - 92, 184
-     - see below
-     - see below
-   * - NAND2, NOR2
-     - 92, 92
-     - see below
-     - see below
-   * - XOR2, inverter, buffer
-     - 92, 92, 46
-     - see below
-     - see below
+   * - AO22
+     - 92
+     - 6
+     - 86
+   * - AO21
+     - 184
+     - 16
+     - 168
+   * - NAND2
+     - 92
+     - 6
+     - 86
+   * - NOR2
+     - 92
+     - 3
+     - 89
+   * - XOR2 (4 used as inverters)
+     - 92
+     - 4
+     - 88
+   * - Inverter
+     - 92
+     - 4
+     - 88
+   * - Buffer
+     - 46
+     - 2
+     - 44
 
 ``make checks`` (check ``spare_cells``) prints the used and left count of every kind on the
 layout that it reads; runs/job_tag.rst gives them for release 1.2.

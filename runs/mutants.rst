@@ -260,3 +260,28 @@ design, bench and mutants passed:
 
 Sign-off does not read our proofs, so it still lists the three as survivors. ``make proofs`` is
 not part of ``make test`` or of CI.
+
+Release 1.2's draw
+------------------
+
+The draw follows the patched RTL of the job tag, so release 1.2 has a draw of its own. The run
+``signoff run signoff/torun_ntt_tag.toml --only design,bench,coverage,mutants`` on the patched
+copy (bench with the tag cases) caught 30 of 30 over all modules and 19 of 20 in control logic.
+One mutant survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Answer
+   * - 102
+     - the add clock enable stuck at 1 in reset (``pass_scheduler.sv``, unchanged by the patch)
+     - The scheduler proofs of ``make proofs`` (the gating rule fails on this mutant, and the
+       steady-operand proof shows that no port sees it), as for release 1.1's mutant 102. The
+       scheduler is the same file in both releases.
+
+The stream_in proofs of ``make proofs`` read release 1.1's ``stream_in``; the tag changes the
+header check and adds the tag register but not the data lengths, and the two length mutants
+(29 and 106 of release 1.1's draw) are not in release 1.2's draw. The proofs were not rerun on
+the patched ``stream_in``.
