@@ -283,7 +283,8 @@ proc ::clock_of {iterm} {
     }
     return ""
 }
-# The next element of a chain on a net, behind the buffers and inverters that repair added
+# The next element of a chain on a net, behind the buffers and inverters that repair added (clock
+# inverters too: repair put one behind the lockup latch)
 proc ::next_on_chain {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -295,7 +296,7 @@ proc ::next_on_chain {net} {
         set pin [[$iterm getMTerm] getName]
         if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
             lappend found $iterm
-        } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
             set out [[$inst findITerm Y] getNet]
             if {$out eq "NULL"} {
                 continue
@@ -327,7 +328,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         set inst [[lindex $next 0] getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set ended [[lindex [[[$inst findITerm Y] getNet] getBTerms] 0] getName]
             break
         }
