@@ -221,7 +221,10 @@ routed wires (runs/eighth_layout.rst).
 
 On the eighth layout (runs/final_signoff.rst) the registers' mean clock arrival at SS is
 239.9 ps on ``clk`` and 232.5 ps on ``fab_clk``, the skew 23.4 ps, the worst clock pin 23.8 ps
-at TT and 35.9 ps at SS, and the worst pin of either tree 56.5 ps at SS.
+at TT and 35.9 ps at SS, and the worst pin of either tree 56.5 ps at SS. With the spare clusters
+of release 1.1 (runs/job_tag.rst) the trees reach 46 more clock gates and every tree net longer
+than 60 um is split: the mean arrival on ``clk`` is 280.3 ps, the skew 74.5 ps, the worst clock
+pin 23.7 ps at TT and 39.0 ps at SS, and the worst tree pin 50.4 ps at SS.
 
 Spare cells
 -----------

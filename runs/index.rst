@@ -327,3 +327,48 @@ fifth on, all routed clean in detailed routing).
      - 0
      - 8,340 (cells)
      - :doc:`final_signoff`
+   * - Release 1.1 trial: spares with gates held off, channel spares outside their region
+     - final (GDS), equivalence ERROR (12 spare flops undecided), spare check failed (481 cells beyond 30 um)
+     - met (sign-off slack check, value not recorded)
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - :doc:`job_tag`
+   * - Release 1.1 trial: reset-gated spares in the channel group
+     - final (GDS), clock slew check failed (68.0 ps, tree pin in the north strip)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - :doc:`job_tag`
+   * - Release 1.1, clean build of 3ef4cbe
+     - final (GDS), whole sign-off PASS (28), project checks 8 of 8, views check passed; --release PASS (29)
+     - +21.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 8,482.7 (cells, 153.0 of them spares and ties)
+     - :doc:`job_tag`
+   * - Release 1.2 plans 1 to 10 (metal-only job tag on release 1.1)
+     - ECO routed (0 router violations), sign-off slack, electrical and equivalence
+     - -734.9 to -41.1 (sign-off)
+     - not recorded
+     - +8.2 (sign-off)
+     - n/a
+     - 0
+     - as release 1.1
+     - :doc:`job_tag`
+   * - Release 1.2, clean build of 3ef4cbe (plan 11)
+     - ECO routed, whole sign-off OPEN (27 passed; slack and electrical open), project checks 8 of 8, views check passed
+     - -44.3 (sign-off)
+     - -188.8 (7 endpoints)
+     - +8.2 (sign-off)
+     - n/a
+     - 0
+     - as release 1.1
+     - :doc:`job_tag`

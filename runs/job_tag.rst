@@ -123,3 +123,99 @@ The project's own equivalence proof of the ECO netlist (``make eco_equivalence``
 an answer (exit 2) both with and without the reset named, the second time after its 900 s budget;
 it proves release 1.1's layout netlist in 46 s. Sign-off's equivalence check proves the ECO
 netlist equal to the resynthesized changed RTL.
+
+Sign-off of both releases
+-------------------------
+
+``make signoff`` on a clean checkout of 3ef4cbe (empty build folder, the lock beside it) built
+release 1.1 from synthesis and release 1.2 on its routed database, and ran each one's whole
+sign-off, the project's checks and the views check. It took 113 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS torun_ntt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN torun_ntt-tag (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed (base_layers, pins, outline, ports: 0 changes)
+   PASS  goals        7 of 7 items passed (cells added, removed, moved, resized: 0)
+   OPEN  slack        setup/func/SS: -0.044292 ns, u_stream_in.in_data[3]$_DFF_P_/QN to spare_27_gate/ENA
+   OPEN  electrical   slew/func/SS: 2 pins over; worst spare_33_nand_1/B 0.3331 ns (at most 0.32)
+
+Both releases' project checks passed 8 of 8 and both views checks passed (6,308 port checks,
+none optimistic; 22 groups within 5 ps). runs/signoff.csv holds both configurations' figures
+from this run's ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Release 1.2
+   * - Setup at SS, function
+     - +33.3 ps
+     - +21.8 ps
+     - -44.3 ps
+   * - Hold at FF / SS
+     - +9.2 / +19.7 ps
+     - +8.2 / +23.1 ps
+     - +8.2 / +23.1 ps
+   * - Mean clock arrival on clk at SS
+     - 239.9 ps
+     - 280.3 ps
+     - 280.3 ps
+   * - Clock skew
+     - 23.4 ps
+     - 74.5 ps
+     - 74.3 ps
+   * - Port-register skew (limit 37 ps)
+     - 13.4 ps
+     - 32.1 ps
+     - 31.9 ps
+   * - Worst tree pin at SS
+     - 56.5 ps
+     - 50.4 ps
+     - 50.4 ps
+   * - Clock power
+     - 4.35 mW
+     - 4.99 mW
+     - 4.99 mW
+   * - Power at TT
+     - 189.8 mW
+     - 190.3 mW
+     - 190.3 mW
+   * - Cell area (spares and ties included)
+     - 8,340 um2
+     - 8,483 um2
+     - 8,483 um2
+   * - Synthesized cells
+     - 41,823
+     - 41,823
+     - 42,726
+   * - Mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+     - 30 of 30 / 19 of 20
+   * - Nets rerouted by the ECO
+     - n/a
+     - n/a
+     - 138
+
+Release 1.1's clock figures moved beyond 2% of release 1.0.1's: the tree reaches 46 more clock
+gates, the strip's gates sit in rows above the north macros, and the split of long tree nets put
+a buffer on the trunk right after the root (``clock_split86842``), so every register's clock
+came later and the spare branches spread the arrivals. The port registers stay within the 37 ps
+window, and setup lost 11.5 ps, within 2% of the period. The release run of release 1.1 is in
+the section below. Release 1.2 was not given a release run, since its open items bar it.
+
+Release run
+-----------
+
+``signoff run signoff/torun_ntt.toml --release`` on the same checkout and build, with the
+runs/signoff.csv that the ``--record`` run wrote, gave:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 59 minutes beside other work on the machine.
