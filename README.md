@@ -9,76 +9,95 @@ own 1 GHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the eighth routed layout: the SRAM macros in two rows (A, B and C banks,
+The picture shows release 1.2's routed layout: the SRAM macros in two rows (A, B and C banks,
 forward twiddles TF, inverse twiddles TI and the coset table K), the hatched keep-outs of the
 facing channels, the through-bus flops of both stages in the middle channels, the stream input
-buffers in the rows above the north macros and the through-bus input buffers at the west end of
-the band, standard-cell density in grey, and the clock trees above their leaves. No metal is
-drawn.
+buffers in the rows above the north macros, standard-cell density in grey, and the clock trees
+above their leaves, which reach the 46 spare clusters on a grid of 37 um (their clock gates are
+the dark marks spaced evenly over the band and the strip). No metal is drawn.
 
 ## Targets and results
 
-**Sign-off.** `make signoff` on a clean checkout of commit ff9cbc3, whose layout files are those
-of b799db4 (the eighth routed layout), gave `SIGNOFF PASS torun_ntt: 28 passed`, and the
-project's own checks passed 7 of 7 (runs/final_signoff.rst). signoff/pending is empty. The same
-run ended with `make views_check`, which passed: by port group within 1.2 ps of the routed block, and port by port never
-optimistic, at every input and output, both corners, setup and hold (doc/integration.rst). The
-RTL is frozen. The changes after the freeze are in its assertion code alone, which waits for a
-reset through a qualifier with a start value of its own (runs/random_start.rst). Each figure
-below names the run behind it, and runs/index.rst lists every run.
+**Release 1.2** adds the job tag (doc/interface.rst, Job tag) as a metal-only change on release
+1.1's base layers: the RTL, model, vector and bench changes are the patch eco/job_tag.patch, and
+eco/job_tag.eco lists the 51 spares used and the 204 connections made. Release 1.2 is commit
+8fb3ab5 too, whose layout files are those of 3ef4cbe, and it is **not signed off**.
+Its whole sign-off run in `make signoff` on a clean checkout of 3ef4cbe gave `SIGNOFF OPEN torun_ntt-tag: 27 passed; open: slack, electrical`, the project's checks 8 of 8 and the views check passed. The
+frozen check (base layers, pins, outline, ports, no except) passed with no cell added, removed,
+moved or resized, and equivalence with the resynthesized changed RTL passed. Setup misses by
+44.3 ps at SS where the tag flops' spare clock gates take the take signal, and two tag pins
+have 333 ps of slew against 320; both stand in signoff/pending as metal-only misses with their
+cause (runs/job_tag.rst). The tag cases pass on the RTL and on sign-off's netlist simulations.
+
+**Release 1.1** adds 920 spare cells in 46 clusters to the base layers, with the RTL unchanged
+(doc/plan.rst, Spare cells). `make signoff` on a clean checkout of 3ef4cbe gave `SIGNOFF PASS
+torun_ntt: 28 passed`, the project's checks 8 of 8 and the views check passed
+(runs/job_tag.rst). Release 1.1 is commit 8fb3ab5, whose layout files are those of 3ef4cbe:
+`signoff run signoff/torun_ntt.toml --release` on that build gave `SIGNOFF PASS torun_ntt: 29
+passed`, the record check included with every figure equal to runs/signoff.csv.
 
 **Release 1.0.1** is commit ba924ee, whose layout files are those of b799db4:
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the eighth layout gave
-`SIGNOFF PASS torun_ntt: 29 passed`, the record check included with every figure equal to
-runs/signoff.csv (runs/final_signoff.rst, section Release). Its figures are those of the table
-below. It holds every clock-tree pin to 60 ps, hands off timing views that are never optimistic
-at a port, runs the random-start resets in sign-off's bench, and measures every copied register
-on the final netlist.
+`SIGNOFF PASS torun_ntt: 29 passed`, the record check included (runs/final_signoff.rst).
 
 **Release 1.0** was commit c6593d5, whose layout files are those of 53b6e35:
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the seventh layout gave
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +33.3 ps (function), +631.6 ps (shift) | sign-off, eighth layout |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +9.2 ps (FF), +19.7 ps (SS) | sign-off, eighth layout |
-| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 13.4 ps (clk), 5.9 ps (fab_clk) | sign-off, eighth layout |
-| Clock-pin slew | at most 60 ps | 23.8 ps at TT (sign-off); 35.9 / 25.7 / 21.2 ps at SS / TT / FF, registers and macros, both modes (project check) | eighth layout |
-| Clock-tree slew (every tree pin) | at most 60 ps (the constraints' clock-path limit) | 56.5 / 50.1 / 47.8 ps at SS / TT / FF, both modes | project check, eighth layout |
-| Static IR drop | within 3% per rail | 1.28% VDD, 1.20% VSS | sign-off, eighth layout |
-| 64-point job | at most 29,552 cycles | 23,938 cycles | testbench workload run, sign-off bench |
-| Butterfly latency | at most 60 cycles | 26 cycles | project check, eighth layout |
-| Stage balance | within 50 ps | 19.6 ps spread | project check, eighth layout |
-| Loads per broadcast register | at most 48 | at most 23 on a copy's own net (every copied register, final netlist) | project check, eighth layout |
-| SLVT share | at most 32% | 31.0% | project check, eighth layout |
-| Scan | 16 chains within 10% | 16 chains of 586 to 587, all shift | project check, eighth layout |
-| Outline | 4:3, 62% starting utilization | 371.456 x 278.592 um (4:3), 61.3% of the synthesized area | floorplan check, eighth layout |
-| Routing, DRC, LVS, equivalence | clean | passed | sign-off, eighth layout |
-| Port buffers | a buffer at every switching port | passed | sign-off, eighth layout |
-| Hand-off timing views | never optimistic at a port | 0 of 6,308 port checks optimistic; pessimism at most 3.1 ps but at `scan_in[8]` (9.7 ps) | views check, eighth layout |
-| Power at TT (workload) | none given | 189.8 mW (SRAM share an estimate) | sign-off, eighth layout |
-| Cells | about 80,000 placed (estimate) | 41,823 synthesized, 52,721 logic cells placed | sign-off and project check, eighth layout |
+Each figure below names its run; "1.2" and "1.1" are the two releases in the clean
+`make signoff` above, and runs/index.rst lists every run.
+
+| Target | Specification | Release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | -44.3 ps (function, open), +627.1 ps (shift) | +21.8 ps (function), +627.2 ps (shift) | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +8.2 ps (FF), +23.1 ps (SS) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
+| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 31.9 ps | 32.1 ps | sign-off |
+| Clock-pin slew | at most 60 ps | 23.7 ps at TT; 39.0 ps at SS | 23.7 ps at TT (sign-off); 39.0 ps at SS (project check) | sign-off, project check |
+| Clock-tree slew (every tree pin) | at most 60 ps | 50.4 / 39.9 / 37.4 ps at SS / TT / FF | 50.4 / 39.9 / 37.4 ps at SS / TT / FF | project check |
+| Static IR drop | within 3% per rail | 1.27% | 1.27% | sign-off |
+| 64-point job | at most 29,552 cycles | 23,938 cycles | 23,938 cycles | sign-off bench |
+| Butterfly latency | at most 60 cycles | 26 cycles | 26 cycles | project check |
+| Stage balance | within 50 ps | 19.7 ps spread | 18.9 ps spread | project check |
+| Loads per broadcast register | at most 48 | at most 26 on a copy's own net | at most 26 on a copy's own net | project check |
+| SLVT share | at most 32% | 29.4% | 29.4% (spares counted) | project check |
+| Scan | 16 chains within 10% | 16 chains of 598 to 599, all shift | 16 chains of 598 to 599, all shift | project check |
+| Spare cells | at least 1%, every logic cell within 30 um of a cluster | 869 left of 920 | 920, 1.74% of placed logic cells, 24.8 um at most | project check |
+| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0 | n/a | sign-off frozen check |
+| Routing, DRC, LVS, equivalence | clean | passed (equivalence with the resynthesized changed RTL); slew 333 ps at two tag pins against 320 (open) | passed | sign-off |
+| Hand-off timing views | never optimistic at a port | 0 of 6,308 port checks optimistic | 0 of 6,308 port checks optimistic | views check |
+| Power at TT (workload) | none given | 190.3 mW | 190.3 mW (SRAM share an estimate) | sign-off |
+| Cells | about 80,000 placed (estimate) | 42,726 synthesized (changed RTL), 53,805 placed | 41,823 synthesized, 53,805 placed | sign-off |
+
+Figures of release 1.1 that moved by more than 2% from release 1.0.1 have their cause in
+runs/job_tag.rst: the clock trees reach 46 more clock gates, and the strip's gates and long
+trunk wires get split buffers, so the mean clock arrival rose from 239.9 to 280.3 ps, the skew
+from 23.4 to 74.5 ps, the port-register skew from 13.4 to 32.1 ps (limit 37 ps) and the clock
+power from 4.35 to 4.99 mW. Setup fell from +33.3 to +21.8 ps, within 2% of the period.
 
 Known limits of these figures:
 
+- Release 1.2 misses setup by 44.3 ps and the slew limit at two pins in metal alone
+  (signoff/pending, runs/job_tag.rst). The project's own equivalence proof of its netlist ends
+  without an answer; sign-off's equivalence check proves it.
+- Release 1.2 has no release run: its open items bar it.
 - Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
   an estimate.
-- Sign-off's DRC ran its deck on 213 of the die's 1,064 windows, and does not judge the markers
-  in the 16 rules that stock blocks also break.
+- Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
+  in the rules that stock blocks also break.
 - The timing views are corrected port by port against the routed block, at the port environment
   of the constraints (a `BUFx4` driver, 4 fF and 10 fF loads). A chip that drives the ports
-  otherwise sees the writer's own error again, at most 4.4 ps on the stream and through-bus
-  ports of this layout (doc/integration.rst).
+  otherwise sees the writer's own error again (doc/integration.rst).
 - The broadcast-load limit is held on each copy's own output net. Behind their buffers the
   scheduler's select copies reach 48 sinks and the multiplier's first-step copy 64
   (doc/handover.rst).
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
-- Three mutants survive sign-off's mutant check, in logic that no port shows. `make proofs`
-  proves that two of them change no output and holds the third, a clock enable, to the gating
-  rule, but sign-off does not read these proofs (runs/mutants.rst).
+- Release 1.1's draw leaves three mutants and release 1.2's one, in logic that no port shows.
+  `make proofs` proves that the two length mutants change no output and holds the clock enable
+  to the gating rule, but sign-off does not read these proofs (runs/mutants.rst).
+- The project's checks of release 1.2 read its routed database; the broadcast-load check takes
+  the copy registers from rtl/, which the job tag leaves as they are.
 
 ## Using it
 
@@ -106,8 +125,17 @@ the netlists equal to the RTL, `make views` writes the hand-off views and `make 
 compares the timing views with the routed block by port group and port by port (`make
 views_ports` runs the port-by-port check alone). `make signoff` builds everything from
 synthesis, runs the whole sign-off with `--record` (which rewrites runs/signoff.csv) and then
-the project's checks and the views check. `make picture` and `make congestion_picture` redraw doc/layout.png and
+the project's checks and the views check, first for release 1.1 and then for release 1.2.
+Release 1.2's own steps are `make eco_src` and `make eco_test` (the patched copy in build/eco/src
+and its tests), `make eco_synth`, `make eco_final` (the plan check, the metal-only change on
+release 1.1's routed database, its final report and GDS) and `make eco_equivalence`; its
+sign-off configuration is signoff/torun_ntt_tag.toml. `make picture` and `make congestion_picture` redraw doc/layout.png and
 runs/congestion.png.
+
+CI (.ci/run) runs the tests, the function checks and the layout of release 1.1 through the GDS
+with its early, layout and slack checks and its equivalence proof, and then release 1.2's
+tests, bench, metal-only change and its frozen, equivalence and slack checks. It leaves release
+1.2's coverage, mutants, routing, decks, drop, views and the project's checks to `make signoff`.
 
 ## Documents
 
