@@ -313,5 +313,5 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # The patched layout against the changed RTL
 eco_equivalence: $(ECO_NETLIST)
 	@$(EQUIV_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_NETLIST) FLOW_RESULTS=$(ECO_RESULTS) \
-	    EQUIV_DESIGN=$(ECO_DIR)/design.json tclsh tools/equivalence/prove.tcl eco || \
+	    EQUIV_DESIGN=$(ECO_DIR)/design.json ECO_PLAN=$(ECO_PLAN) tclsh tools/equivalence/prove.tcl eco || \
 	    (echo "EQUIVALENCE FAIL: the ECO layout netlist"; exit 1)

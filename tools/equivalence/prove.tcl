@@ -147,6 +147,34 @@ if {$kind eq "synth"} {
     if {[regsub -line {^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)} $text {\1wire\2} text] != 1} {
         fail "the scan_out declaration was not found in $netlist"
     }
+
+    # The ECO's spare flops take the names of the registers that they hold in the changed RTL's
+    # netlist, from the plan's list of used spares, so that eqcheck pairs them by name.
+    if {$kind eq "eco"} {
+        if {![info exists ::env(ECO_PLAN)]} {
+            fail "make variable ECO_PLAN is not set"
+        }
+        need_file $::env(ECO_PLAN) "the ECO plan"
+        set synthesized [read_text $::env(SYNTH_NETLIST)]
+        set renamed 0
+        foreach line [split [read_text $::env(ECO_PLAN)] \n] {
+            if {![regexp {^# used (spare_\d+_flop_\d+)\s+flop\s+\S+ um\s+(\S+)$} $line -> spare register]} {
+                continue
+            }
+            set quoted [string map {[ \\[ ] \\] . \\. $ \\$} $register]
+            if {![regexp "\\\\($quoted\\$\\S+) " $synthesized -> name]} {
+                fail "the changed RTL's netlist has no register $register for $spare"
+            }
+            if {[regsub -all "(\\s)$spare \\(" $text "\\1\\\\$name (" text] != 1} {
+                fail "the spare flop $spare was not found once in $netlist"
+            }
+            incr renamed
+        }
+        if {$renamed == 0} {
+            fail "the ECO plan $::env(ECO_PLAN) lists no spare flop"
+        }
+        puts "EQUIVALENCE $kind: $renamed spare flops named as the registers that they hold"
+    }
     write_text $work/in/net.v $text
 }
 
