@@ -120,9 +120,9 @@ Spare cells and metal-only changes
 
 From release 1.1 on the base layers hold 46 spare clusters of 20 cells each, placed as the plan's
 cluster map shows (doc/plan.rst, Spare cells): the band in three rows of ten, the strip above the
-north macros in a row of ten, and three in each half of the middle channel. Release 1.2 used 51
+north macros in a row of ten, and three in each half of the middle channel. Release 1.2 used 53
 of the 920 spares for the job tag, in clusters 18, 26 to 29 and 33 around the stream units
-(cluster 27 is used up). The spares left after release 1.2 are these.
+(cluster 27 has two left). The spares left after release 1.2 are these.
 
 .. list-table:: Spares by kind (release 1.2)
    :header-rows: 1
@@ -141,32 +141,32 @@ of the 920 spares for the job tag, in clusters 18, 26 to 29 and 33 around the st
      - 176
    * - AO22
      - 92
-     - 6
-     - 86
+     - 9
+     - 83
    * - AO21
      - 184
-     - 16
-     - 168
+     - 12
+     - 172
    * - NAND2
      - 92
-     - 6
-     - 86
+     - 7
+     - 85
    * - NOR2
      - 92
-     - 3
-     - 89
-   * - XOR2 (4 used as inverters)
-     - 92
      - 4
      - 88
+   * - XOR2 (1 used as an inverter)
+     - 92
+     - 1
+     - 91
    * - Inverter
      - 92
-     - 4
-     - 88
+     - 7
+     - 85
    * - Buffer
      - 46
-     - 2
-     - 44
+     - 3
+     - 43
 
 ``make checks`` (check ``spare_cells``) prints the used and left count of every kind on the
 layout that it reads; runs/job_tag.rst gives them for release 1.2.
@@ -188,4 +188,10 @@ A further metal-only change follows release 1.2's procedure:
    whose frozen table keeps base layers, pins, outline and ports with no ``except``.
 
 Register polarity matters: a spare flop should hold the value that the changed RTL's register
-holds (not its complement), or the equivalence proof does not pair them.
+holds (not its complement), or the equivalence proof does not pair them. The plan's list of used spares names,
+for each spare flop, the register of the changed RTL's netlist that it holds
+(``u_stream_in.job_tag[i]``); the project's own equivalence proof gives the flops those names in
+its copy of the netlist, and without them it found no relation between the registers. A gate
+enable is checked a clock-tree level ahead of its flops, with a setup time that grows with the
+enable's slew (87 ps at 158 ps of slew at SS): give a late enable a copy of its logic of its own
+rather than a load on the shared net.

@@ -372,3 +372,39 @@ fifth on, all routed clean in detailed routing).
      - 0
      - as release 1.1
      - :doc:`job_tag`
+   * - Release 1.2 plans 12 to 22 (second round)
+     - ECO routed (0 router violations), sign-off slack, electrical and equivalence
+     - -250.4 to +11.0 (sign-off)
+     - not recorded
+     - +8.2 (sign-off)
+     - n/a
+     - 0
+     - as release 1.1
+     - :doc:`job_tag`
+   * - Release 1.2 plan 23 (committed)
+     - ECO routed (0 router violations), sign-off slack, electrical and equivalence passed
+     - +14.1 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - n/a
+     - 0
+     - as release 1.1
+     - :doc:`job_tag`
+   * - Release 1.1, clean build of 3da036f
+     - final (GDS), whole sign-off PASS (28), project checks 8 of 8, views check passed
+     - +21.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 8,482.7 (cells, 153.0 of them spares and ties)
+     - :doc:`job_tag`
+   * - Release 1.2, clean build of 3da036f (plan 23)
+     - ECO routed, whole sign-off PASS (29), project checks 8 of 8, views check passed; --release PASS (30)
+     - +14.1 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - n/a
+     - 0
+     - as release 1.1
+     - :doc:`job_tag`

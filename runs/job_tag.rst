@@ -43,10 +43,12 @@ first connected netlist once the tag flops held the tag itself: with each flop h
 complement, sign-off found no partner for them ("8 registers of the synthesised netlist have no
 partner: u_stream_in.job_tag[0], ...") and 40 registers differed.
 
-Timing took eleven plans. Each was applied, routed (0 router violations, about 30 s) and judged
+Timing took 23 plans in two rounds. Each was applied, routed (0 router violations, about 30 s) and judged
 with ``--only slack,electrical,equiv``. The worst path ran through the header decode into take in
 every plan, because take is the latest control signal of the stream in (109 ps of slack at SS on
 ``job_log_n`` in release 1.1), and the tag must be decoded from the same header word.
+
+The first round, of release 1.2 as first committed (3ef4cbe):
 
 .. list-table::
    :header-rows: 1
@@ -98,34 +100,120 @@ every plan, because take is the latest control signal of the stream in (109 ps o
      - -98.2, ``spare_27_gate/ENA``
      - 0
    * - 11
-     - plan 8 with the tag inverters halfway to the outputs (committed)
+     - plan 8 with the tag inverters halfway to the outputs (committed in 3ef4cbe)
      - -44.3, ``spare_27_gate/ENA``
      - 2 (333 ps)
 
-The committed plan's critical path, at SS:
+Plan 11's sign-off report also held misses that its pending row did not name, since the row
+was written from the check's worst path: ``out_word[23]`` from ``status_code[1]`` at -27.9 ps and
+``job_log_n[0]`` at -24.8 ps at SS, both behind take's loads and the REFUSED decode's spread.
+
+The second round read each plan's worst paths in sign-off's setup report and in the layout tool's
+timing of the routed plan (every endpoint within 30 ps), and moved one cause a plan:
+
+- Take's inverter drove the four job_log_n selects and the two tag gates (189 ps of slew). The
+  gates take a copy of take: a NOR2 of the root's inverted term and a NAND2 of "a header is
+  parsed" with the JOB type bits 2:0 of the term's own decode. The root holds only for a known
+  type, of which bit 3 clear is part, so the copy equals take; sign-off's and the project's
+  equivalence proofs pass on it. An OR of take's two early terms in its place loaded the type
+  decode's OR4 on the check's critical path, and the root came 15 ps later.
+- The new term entered the root's earliest input through an AND gate, 68 ps later in the layout
+  tool's timing, and made the root later for every register behind it (the status registers at
+  -12.4 ps in plan 14). It now enters the pin of the tree's AND5 that bit 23 leaves
+  (``_055346_/E``, 146 ps of slack in the layout tool's timing of release 1.1), with no gate of
+  its own, and its decode ANDs four tag bits before the tree's own gate of the other four.
+- The H header's AO21 after the entries' AND gate stood behind the select's inverter chain and a
+  buffer of 35 loads; where it stood 34 um from the entries, bit 21 missed by 14 ps. Each H bit is
+  now an AO22 of x AND NOT header OR header AND tag, with both polarities of the select buffered
+  from the header register, and takes the clusters nearest the entries before the REFUSED gates.
+- Each REFUSED NAND2 stands in the cluster of its AND gate, and each tag inverter is paired with
+  its flop and its two loads, cheapest pair first, with an XOR2 as inverter only where it stands
+  20 um nearer than an inverter cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Change
+     - Worst setup at SS (ps)
+     - Slew pins over 320 ps
+   * - 12
+     - gate enables from a NOR2 of take's latest term and an OR of its early terms, one for each
+       gate; tag inverters are inverter cells
+     - -96.8, ``spare_27_gate/ENA`` (its NOR2 32 um from the root)
+     - 0
+   * - 13
+     - one NOR2 for both gates
+     - -51.6, ``spare_27_flop_3`` to ``out_word[23]`` (bits 6 and 7's inverters 42 um out)
+     - 0
+   * - 14
+     - as 13 with XOR2s as inverters again
+     - -33.6, ``status_code[1]`` to ``out_word[23]`` (REFUSED decode over three clusters)
+     - 0
+   * - 15
+     - copy from the NAND2 of "header parsed" and the JOB type bits, through a buffer; REFUSED
+       decode beside the output register
+     - -34.6, ``out_header_copy[0]`` to ``g_entry[2].data[20]`` (the H select lost its buffer)
+     - 0
+   * - 16
+     - as 15 without the buffer
+     - +3.4, the same at 8 routing threads as at 4
+     - 0
+   * - 17
+     - as 15 with XOR2s as inverters
+     - -46.9
+     - 1 (320.01 ps)
+   * - 18
+     - as 16 with the term on the pin that bit 23 leaves
+     - -13.8, ``out_header_copy[0]`` to ``g_entry[2].data[21]``
+     - 0
+   * - 19
+     - as 18 with each H gate nearest its entries
+     - +11.0
+     - 2 (321.6 ps, an XOR2 driving bit 22)
+   * - 20
+     - as 19 with the H gates placed before the REFUSED gates
+     - -250.4, ``status_code[0]`` to ``out_word[22]`` (REFUSED gates 36 to 44 um out)
+     - 0
+   * - 21
+     - H bits as AO22s on both select polarities; tag inverters paired with their loads
+     - +4.2
+     - 10 (406.5 ps, inverters in cluster 26 driving clusters 28 and 33)
+   * - 22
+     - as 21 with the H gates placed before the REFUSED gates
+     - +9.6, ``status_code[1]`` to ``out_word[19]`` (its NAND2 and AND gate in two clusters)
+     - 0
+   * - 23
+     - as 22 with each REFUSED NAND2 beside its AND gate (committed)
+     - +14.1, ``in_data[22]`` to ``spare_27_gate/ENA``
+     - 0 (297.0 ps at worst)
+
+Two further plans were written and not routed. Hold stayed +8.2 ps at FF in every plan, at
+release 1.1's own worst path.
+
+The committed plan's critical path, at SS (sign-off's report of plan 23):
 
 .. code-block:: text
 
-   u_stream_in.in_data[3]$_DFF_P_/QN (SDFHx2)       0.4009
-   _055321_ to _055333_ (reserved check)            0.6283
-   spare_27_ao21_3/Y (new term)                     0.6807
-   _055406_/Y (AND4x2, the check's root)            0.7335
-   _057082_/Y (take, 6 loads, 189 ps slew)          0.9091
-   spare_27_gate/ENA                                0.9127   required 0.8684 (enable setup 90 ps)
-
-The gate's enable is checked at the gate, a tree level ahead of the flops, with an enable setup
-of 71 to 90 ps against a flop's 25 ps (by the slew of take). The select in front of the flops (plans 2 and 3) costs a
-select and a spread load on take. No spare stands nearer: clusters 26 and 27 are the nearest to
-the header register and to the check's root. The miss stands in signoff/pending as a metal-only
-miss with its best committed figure, and release 1.2 is not signed off.
+   u_stream_in.in_data[22]$_DFF_P_/QN (SDFHx2)      0.4555
+   _055345_/Y (the tree's own gate of tag bits)     0.5372
+   spare_27_ao22_0/Y ("JOB, or bits 23:16 clear")   0.5934
+   _055346_/Y, _055350_/Y (reserved check)          0.6776
+   _055406_/Y (AND4x2, the check's root)            0.7215
+   _056042_/Y (the root inverted)                   0.7639
+   spare_27_nor_1/Y (take's copy, 158 ps slew)      0.8559
+   spare_27_gate/ENA                                0.8573   required 0.8714 (enable setup 87 ps)
 
 The project's own equivalence proof of the ECO netlist (``make eco_equivalence``) ended without
-an answer (exit 2) both with and without the reset named, the second time after its 900 s budget;
-it proves release 1.1's layout netlist in 46 s. Sign-off's equivalence check proves the ECO
-netlist equal to the resynthesized changed RTL.
+an answer (exit 2) on plan 11, both with and without the reset named, the second time after its
+900 s budget: the used spare flops keep their spare names, and the proof found no relation
+between them and the changed RTL's tag register. Its copy of the netlist now gives each used
+spare flop the name of the register that the plan says it holds, and the proof passed in 21 s on
+plan 23; with two tag flops' names swapped in a copy of the plan it ends without an answer and
+fails. Sign-off's equivalence check proves the ECO netlist in every plan.
 
-Sign-off of both releases
--------------------------
+Sign-off of both releases, plan 11 (3ef4cbe)
+--------------------------------------------
 
 ``make signoff`` on a clean checkout of 3ef4cbe (empty build folder, the lock beside it) built
 release 1.1 from synthesis and release 1.2 on its routed database, and ran each one's whole
@@ -207,8 +295,8 @@ came later and the spare branches spread the arrivals. The port registers stay w
 window, and setup lost 11.5 ps, within 2% of the period. The release run of release 1.1 is in
 the section below. Release 1.2 was not given a release run, since its open items bar it.
 
-Release run
------------
+Release run of release 1.1
+--------------------------
 
 ``signoff run signoff/torun_ntt.toml --release`` on the same checkout and build, with the
 runs/signoff.csv that the ``--record`` run wrote, gave:
@@ -219,3 +307,104 @@ runs/signoff.csv that the ``--record`` run wrote, gave:
    SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 It took 59 minutes beside other work on the machine.
+
+Sign-off of both releases, plan 23 (3da036f)
+--------------------------------------------
+
+``make signoff`` on a clean checkout of 3da036f (empty build folder, the lock beside it) built
+release 1.1 from synthesis and release 1.2 on its routed database with plan 23, and ran each
+one's whole sign-off, the project's checks and the views check. It took 119 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS torun_ntt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_ntt-tag: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   figures: ... setup_slack_ns=0.014135 ...
+
+Both releases' project checks passed 8 of 8 (release 1.2's spare check: 2 gates, 8 flops, 9
+AO22, 12 AO21, 7 NAND2, 4 NOR2, 1 XOR2, 7 inverters and 3 buffers used, the rest left as
+doc/handover.rst gives), and both views checks passed (6,308 port checks, none optimistic; 22
+groups within 5 ps). Release 1.1's figures in runs/signoff.csv are those of the first clean run;
+release 1.2's rows are this run's ``--record``.
+
+The frozen check kept base layers, pins, outline and ports with 0 changes each and no
+``except``; it counted 0 cells added, removed, moved or resized, and 149 nets rerouted, against
+the goals of 0 for each of the four cell counts.
+
+The used spares stand 0.3 to 45.4 um from the centre of the pins that they connect (median
+14.7 um), as eco/job_tag.eco lists for each; the farthest is bit 23's H header AO22 in cluster
+18, whose path has the select's own buffers. The ECO moved 207 pins and routed the 112 nets that
+they touch again, with 0 router violations; the frozen check's 149 rerouted nets include the
+neighbours whose wires the router moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2, plan 11
+     - Release 1.2, plan 23
+   * - Setup at SS, function
+     - +21.8 ps
+     - -44.3 ps
+     - +14.1 ps
+   * - Hold at FF / SS
+     - +8.2 / +23.1 ps
+     - +8.2 / +23.1 ps
+     - +8.2 / +23.1 ps
+   * - Slew, worst pin at SS
+     - within 320 ps
+     - 333.1 ps (2 pins over)
+     - 297.0 ps
+   * - Setup at SS, shift
+     - +627.2 ps
+     - +627.1 ps
+     - +627.2 ps
+   * - Mean clock arrival on clk at SS
+     - 280.3 ps
+     - 280.3 ps
+     - 280.4 ps
+   * - Clock skew / port-register skew
+     - 74.5 / 32.1 ps
+     - 74.3 / 31.9 ps
+     - 74.3 / 31.6 ps
+   * - Clock power / power at TT
+     - 4.99 / 190.3 mW
+     - 4.99 / 190.3 mW
+     - 4.99 / 190.3 mW
+   * - Stage spread (project check)
+     - 18.9 ps
+     - 19.7 ps
+     - 18.8 ps
+   * - Mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+   * - Nets rerouted (frozen check)
+     - n/a
+     - 138
+     - 149
+
+Setup fell from release 1.1's +21.8 ps to +14.1 ps, 1.0% of the period, on the path given
+above (plan 23); release 1.2's other figures are within 2% of release 1.1's, and its worst hold
+path is release 1.1's own.
+
+Release run of release 1.2
+--------------------------
+
+``signoff run signoff/torun_ntt_tag.toml --release`` on the same checkout and build, with the
+runs/signoff.csv that the ``--record`` run wrote, gave:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS torun_ntt-tag: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 49 minutes. Release 1.1 was not given a second release run: its files are those of
+its release run above.
+

@@ -28,8 +28,8 @@ torun_ntt-tag,hold_slack_ns,0.008187
 torun_ntt-tag,job64_cycles_over_bound,-5614
 torun_ntt-tag,max_delays_ns,1.741
 torun_ntt-tag,period_ns,0.741
-torun_ntt-tag,power_mw,190.339
-torun_ntt-tag,setup_slack_ns,-0.044292
+torun_ntt-tag,power_mw,190.34
+torun_ntt-tag,setup_slack_ns,0.014135
 torun_ntt-tag,synth_cells,42726
 torun_ntt-tag,timed_endpoints,50056
-torun_ntt-tag,wire_length_um,1.68784e+06
+torun_ntt-tag,wire_length_um,1.68791e+06
