@@ -20,21 +20,24 @@ the dark marks spaced evenly over the band and the strip). No metal is drawn.
 
 **Release 1.2** adds the job tag (doc/interface.rst, Job tag) as a metal-only change on release
 1.1's base layers: the RTL, model, vector and bench changes are the patch eco/job_tag.patch, and
-eco/job_tag.eco lists the 51 spares used and the 204 connections made. Release 1.2 is commit
-8fb3ab5 too, whose layout files are those of 3ef4cbe, and it is **not signed off**.
-Its whole sign-off run in `make signoff` on a clean checkout of 3ef4cbe gave `SIGNOFF OPEN torun_ntt-tag: 27 passed; open: slack, electrical`, the project's checks 8 of 8 and the views check passed. The
-frozen check (base layers, pins, outline, ports, no except) passed with no cell added, removed,
-moved or resized, and equivalence with the resynthesized changed RTL passed. Setup misses by
-44.3 ps at SS where the tag flops' spare clock gates take the take signal, and two tag pins
-have 333 ps of slew against 320; both stand in signoff/pending as metal-only misses with their
-cause (runs/job_tag.rst). The tag cases pass on the RTL and on sign-off's netlist simulations.
+eco/job_tag.eco lists the 53 spares used and the 207 connections made. Release 1.2 is commit
+fd0f71b, whose layout files are those of 3da036f. `make signoff` on a clean checkout of
+3da036f (empty build folder, the lock beside it) gave `SIGNOFF PASS torun_ntt-tag: 29 passed`,
+the project's checks 8 of 8 and the views check passed; the frozen check (base layers, pins,
+outline, ports, no except) passed with no cell added, removed, moved or resized, and equivalence
+with the resynthesized changed RTL passed. `signoff run signoff/torun_ntt_tag.toml --release` on
+that build gave `SIGNOFF PASS torun_ntt-tag: 30 passed`, the record check included with every
+figure equal to runs/signoff.csv (runs/job_tag.rst). The tag cases pass on the RTL
+and on sign-off's netlist simulations.
 
 **Release 1.1** adds 920 spare cells in 46 clusters to the base layers, with the RTL unchanged
 (doc/plan.rst, Spare cells). `make signoff` on a clean checkout of 3ef4cbe gave `SIGNOFF PASS
 torun_ntt: 28 passed`, the project's checks 8 of 8 and the views check passed
 (runs/job_tag.rst). Release 1.1 is commit 8fb3ab5, whose layout files are those of 3ef4cbe:
 `signoff run signoff/torun_ntt.toml --release` on that build gave `SIGNOFF PASS torun_ntt: 29
-passed`, the record check included with every figure equal to runs/signoff.csv.
+passed`, the record check included with every figure equal to runs/signoff.csv. The clean
+`make signoff` of 3da036f rebuilt release 1.1 to the same final DEF, with the same verdict and
+the same recorded figures.
 
 **Release 1.0.1** is commit ba924ee, whose layout files are those of b799db4:
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the eighth layout gave
@@ -45,25 +48,25 @@ passed`, the record check included with every figure equal to runs/signoff.csv.
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
 
 Each figure below names its run; "1.2" and "1.1" are the two releases in the clean
-`make signoff` above, and runs/index.rst lists every run.
+`make signoff` of 3da036f, and runs/index.rst lists every run.
 
 | Target | Specification | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | -44.3 ps (function, open), +627.1 ps (shift) | +21.8 ps (function), +627.2 ps (shift) | sign-off |
+| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +14.1 ps (function), +627.2 ps (shift) | +21.8 ps (function), +627.2 ps (shift) | sign-off |
 | Hold at SS and FF, 8 ps uncertainty | no violation | +8.2 ps (FF), +23.1 ps (SS) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
-| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 31.9 ps | 32.1 ps | sign-off |
+| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 31.6 ps | 32.1 ps | sign-off |
 | Clock-pin slew | at most 60 ps | 23.7 ps at TT; 39.0 ps at SS | 23.7 ps at TT (sign-off); 39.0 ps at SS (project check) | sign-off, project check |
 | Clock-tree slew (every tree pin) | at most 60 ps | 50.4 / 39.9 / 37.4 ps at SS / TT / FF | 50.4 / 39.9 / 37.4 ps at SS / TT / FF | project check |
 | Static IR drop | within 3% per rail | 1.27% | 1.27% | sign-off |
 | 64-point job | at most 29,552 cycles | 23,938 cycles | 23,938 cycles | sign-off bench |
 | Butterfly latency | at most 60 cycles | 26 cycles | 26 cycles | project check |
-| Stage balance | within 50 ps | 19.7 ps spread | 18.9 ps spread | project check |
+| Stage balance | within 50 ps | 18.8 ps spread | 18.9 ps spread | project check |
 | Loads per broadcast register | at most 48 | at most 26 on a copy's own net | at most 26 on a copy's own net | project check |
 | SLVT share | at most 32% | 29.4% | 29.4% (spares counted) | project check |
 | Scan | 16 chains within 10% | 16 chains of 598 to 599, all shift | 16 chains of 598 to 599, all shift | project check |
-| Spare cells | at least 1%, every logic cell within 30 um of a cluster | 869 left of 920 | 920, 1.74% of placed logic cells, 24.8 um at most | project check |
+| Spare cells | at least 1%, every logic cell within 30 um of a cluster | 867 left of 920 | 920, 1.74% of placed logic cells, 24.8 um at most | project check |
 | Metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0 | n/a | sign-off frozen check |
-| Routing, DRC, LVS, equivalence | clean | passed (equivalence with the resynthesized changed RTL); slew 333 ps at two tag pins against 320 (open) | passed | sign-off |
+| Routing, DRC, LVS, equivalence | clean | passed (equivalence with the resynthesized changed RTL) | passed | sign-off |
 | Hand-off timing views | never optimistic at a port | 0 of 6,308 port checks optimistic | 0 of 6,308 port checks optimistic | views check |
 | Power at TT (workload) | none given | 190.3 mW | 190.3 mW (SRAM share an estimate) | sign-off |
 | Cells | about 80,000 placed (estimate) | 42,726 synthesized (changed RTL), 53,805 placed | 41,823 synthesized, 53,805 placed | sign-off |
@@ -76,10 +79,13 @@ power from 4.35 to 4.99 mW. Setup fell from +33.3 to +21.8 ps, within 2% of the 
 
 Known limits of these figures:
 
-- Release 1.2 misses setup by 44.3 ps and the slew limit at two pins in metal alone
-  (signoff/pending, runs/job_tag.rst). The project's own equivalence proof of its netlist ends
-  without an answer; sign-off's equivalence check proves it.
-- Release 1.2 has no release run: its open items bar it.
+- Release 1.2's worst setup path is 14.1 ps from the limit at SS, through the tag gates' enable,
+  which is checked a clock-tree level ahead of the tag flops; 44 spare clock gates and 176 spare
+  flops are left for a further change (doc/handover.rst).
+- The project's own equivalence proof of release 1.2's netlist pairs the used spare flops with
+  the changed RTL's registers by the names that the plan gives them (tools/README.rst).
+- Release 1.1's release run is that of commit 8fb3ab5 (layout files of 3ef4cbe); the clean run of
+  3da036f rebuilt the same final DEF and was not followed by a second release run of it.
 - Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
   an estimate.
 - Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
