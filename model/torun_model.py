@@ -27,6 +27,8 @@ TWIDDLE_WORDS = MAX_POINTS // 2
 # PACKET FIELDS
 HEADER_BIT = 1 << 255
 MARK_BITS = (1 << 255) | (1 << 254)
+TAG_SHIFT = 16
+TAG_MASK = 0xFF
 
 TYPE_JOB = 1
 TYPE_DATA_A = 2
@@ -241,9 +243,9 @@ def quotient(values_a, values_b, values_c, log_n):
 
 # PACKETS
 
-def header_word(packet_type, log_n=0, code=0, cause_type=0):
+def header_word(packet_type, log_n=0, code=0, cause_type=0, tag=0):
     fields = (cause_type & 0xF) << 12 | (code & 0xF) << 8 | (log_n & 0xF) << 4 | (packet_type & 0xF)
-    return HEADER_BIT | fields
+    return HEADER_BIT | (tag & TAG_MASK) << TAG_SHIFT | fields
 
 
 def decode_header(word):
@@ -252,7 +254,8 @@ def decode_header(word):
         "log_n": (word >> 4) & 0xF,
         "code": (word >> 8) & 0xF,
         "cause_type": (word >> 12) & 0xF,
-        "reserved": (word & ~HEADER_BIT & WORD_MASK) >> 16,
+        "tag": (word >> TAG_SHIFT) & TAG_MASK,
+        "reserved": (word & ~HEADER_BIT & WORD_MASK) >> 24,
     }
 
 
@@ -261,8 +264,8 @@ def packet(header, body):
     return [(index == len(words) - 1, word) for index, word in enumerate(words)]
 
 
-def job_packet(log_n, z=None):
-    return packet(header_word(TYPE_JOB, log_n), [vanishing_inverse(log_n) if z is None else z])
+def job_packet(log_n, z=None, tag=0):
+    return packet(header_word(TYPE_JOB, log_n, tag=tag), [vanishing_inverse(log_n) if z is None else z])
 
 
 def data_packet(packet_type, values):
@@ -278,12 +281,12 @@ def coset_packet(log_n):
     return packet(header_word(TYPE_COSET, log_n), coset_table(log_n))
 
 
-def status_word(code, cause_type, log_n):
-    return header_word(TYPE_STATUS, log_n, code, cause_type)
+def status_word(code, cause_type, log_n, tag=0):
+    return header_word(TYPE_STATUS, log_n, code, cause_type, tag)
 
 
-def h_packet(log_n, values):
-    return packet(header_word(TYPE_H, log_n), values)
+def h_packet(log_n, values, tag=0):
+    return packet(header_word(TYPE_H, log_n, tag=tag), values)
 
 
 def split_packets(words):
@@ -309,9 +312,12 @@ def describe_outbound(words):
         fields = decode_header(body[0])
         if fields["type"] == TYPE_STATUS:
             name = STATUS_NAMES.get(fields["code"], str(fields["code"]))
-            lines.append(f"STATUS {name} cause {fields['cause_type']} log_n {fields['log_n']}")
+            text = f"STATUS {name} cause {fields['cause_type']} log_n {fields['log_n']}"
         else:
-            lines.append(f"type {fields['type']} log_n {fields['log_n']} words {len(body) - 1} {state}")
+            text = f"type {fields['type']} log_n {fields['log_n']} words {len(body) - 1} {state}"
+        if fields["tag"]:
+            text += f" tag {fields['tag']:02x}"
+        lines.append(text)
     return lines
 
 
@@ -339,17 +345,19 @@ class Block:
         self.state = EXPECT_HEADER
         self.packet_type = 0
         self.packet_log_n = 0
+        self.packet_tag = 0
         self.count = 0
         self.armed = False
         self.job_log_n = 0
+        self.job_tag = 0
         self.job_z = None
         self.loaded = {packet_type: False for packet_type in DATA_TYPES}
         self.length = {packet_type: 0 for packet_type in DATA_TYPES}
         self.table_valid = {packet_type: False for packet_type in TABLE_TYPES}
         self.coset_log_n = None
 
-    def _status(self, code, cause_type, log_n):
-        self.outbound.append((True, status_word(code, cause_type, log_n)))
+    def _status(self, code, cause_type, log_n, tag=0):
+        self.outbound.append((True, status_word(code, cause_type, log_n, tag)))
 
     def _clear_data(self):
         for packet_type in DATA_TYPES:
@@ -364,6 +372,11 @@ class Block:
             return False
         if fields["reserved"] or fields["code"] or fields["cause_type"]:
             return False
+
+        # Bits 23:16 are the TAG of a JOB header and stay reserved in every other type.
+        if fields["tag"] and fields["type"] != TYPE_JOB:
+            return False
+
         if fields["type"] in (TYPE_JOB, TYPE_COSET):
             return MIN_LOG_N <= fields["log_n"] <= MAX_LOG_N
         return fields["log_n"] == 0
@@ -373,6 +386,7 @@ class Block:
         packet_type = fields["type"]
         self.packet_type = packet_type
         self.packet_log_n = fields["log_n"]
+        self.packet_tag = fields["tag"]
         self.count = 0
 
         # The TYPE field clears its target even when the rest of the header is malformed. Clearing
@@ -423,6 +437,7 @@ class Block:
                 return
             self.armed = True
             self.job_log_n = self.packet_log_n
+            self.job_tag = self.packet_tag
             self.job_z = word
             self.state = EXPECT_HEADER
             return
@@ -470,16 +485,17 @@ class Block:
                  and self.table_valid[TYPE_COSET]
                  and self.coset_log_n == self.job_log_n)
         log_n = self.job_log_n
+        tag = self.job_tag
         self.armed = False
         self._clear_data()
         if not ready:
-            self._status(STATUS_REFUSED, TYPE_JOB, log_n)
+            self._status(STATUS_REFUSED, TYPE_JOB, log_n, tag)
             return
 
         values = compute_job(self.banks[TYPE_DATA_A], self.banks[TYPE_DATA_B], self.banks[TYPE_DATA_C],
                              self.job_z, self.tables[TYPE_TWIDDLE_FWD], self.tables[TYPE_TWIDDLE_INV],
                              self.tables[TYPE_COSET], log_n)
-        self.outbound.extend(h_packet(log_n, values))
+        self.outbound.extend(h_packet(log_n, values, tag))
 
     def accept(self, tlast, word):
         """One inbound handshake; returns the outbound words it caused."""
@@ -698,7 +714,11 @@ def self_test():
 
     # PARSER
     check("header encode and decode", decode_header(status_word(STATUS_REFUSED, TYPE_JOB, 6))
-          == {"type": TYPE_STATUS, "log_n": 6, "code": STATUS_REFUSED, "cause_type": TYPE_JOB, "reserved": 0})
+          == {"type": TYPE_STATUS, "log_n": 6, "code": STATUS_REFUSED, "cause_type": TYPE_JOB, "tag": 0,
+              "reserved": 0})
+    check("header tag in bits 23:16", header_word(TYPE_H, 7, tag=0xA5) == HEADER_BIT | 0xA5 << 16 | 7 << 4 | TYPE_H
+          and decode_header(header_word(TYPE_JOB, 6, tag=0xFF) | 1 << 24)
+          == {"type": TYPE_JOB, "log_n": 6, "code": 0, "cause_type": 0, "tag": 0xFF, "reserved": 1})
     values_a = random_elements(generator, points)
     values_b = random_elements(generator, points)
     values_c = random_elements(generator, points)
@@ -719,6 +739,46 @@ def self_test():
     short[-1] = (True, short[-1][1])
     check("parser: short twiddle packet",
           describe_outbound(run_stream(short)) == ["STATUS BAD_LENGTH cause 5 log_n 0"])
+
+    # JOB TAG
+    data = (data_packet(TYPE_DATA_A, values_a) + data_packet(TYPE_DATA_B, values_b)
+            + data_packet(TYPE_DATA_C, values_c))
+    values_h = quotient(values_a, values_b, values_c, log_n)
+    tagged = tables + job_packet(log_n, tag=0x00) + data + job_packet(log_n, tag=0xFF) + data
+    check("tag: each H header carries the TAG of its own job",
+          run_stream(tagged) == h_packet(log_n, values_h, 0x00) + h_packet(log_n, values_h, 0xFF))
+    rearmed = (tables + job_packet(log_n, tag=0x3C) + data_packet(TYPE_DATA_A, values_a)
+               + job_packet(log_n, tag=0xC3) + data)
+    check("tag: a job armed again takes the new TAG", run_stream(rearmed) == h_packet(log_n, values_h, 0xC3))
+    refused = (tables + job_packet(log_n, tag=0xA5) + data_packet(TYPE_DATA_A, values_a)
+               + data_packet(TYPE_DATA_B, values_b[:40]) + data_packet(TYPE_DATA_C, values_c))
+    check("tag: REFUSED carries the TAG of the refused job",
+          run_stream(refused) == [(True, status_word(STATUS_REFUSED, TYPE_JOB, log_n, 0xA5))])
+
+    z = vanishing_inverse(log_n)
+    others = ([(True, header_word(TYPE_JOB, log_n, tag=0x7E))]
+              + packet(header_word(TYPE_JOB, 5, tag=0x7E), [z])
+              + packet(header_word(TYPE_JOB, log_n, tag=0x7E) | 1 << 24, [z])
+              + packet(header_word(TYPE_JOB, log_n, tag=0x7E) | 1 << 8, [z])
+              + packet(header_word(TYPE_JOB, log_n, tag=0x7E), [z | 1 << 254])
+              + data_packet(TYPE_DATA_A, values_a))
+    check("tag: every other status has 0 in bits 23:16",
+          describe_outbound(run_stream(others))
+          == ["STATUS BAD_LENGTH cause 1 log_n 6", "STATUS BAD_HEADER cause 1 log_n 5", "STATUS BAD_HEADER cause 1 log_n 6",
+              "STATUS BAD_HEADER cause 1 log_n 6", "STATUS BAD_WORD cause 1 log_n 6", "STATUS NO_JOB cause 2 log_n 0"])
+
+    # Every bit of 23:16 alone on every other inbound type, with a job armed, then a refusal
+    # because the table headers left the tables invalid.
+    reserved = tables + job_packet(log_n, tag=0x81)
+    expected = []
+    for packet_type in DATA_TYPES + TABLE_TYPES:
+        header_log_n = log_n if packet_type == TYPE_COSET else 0
+        for bit in range(TAG_SHIFT, TAG_SHIFT + 8):
+            reserved += packet(header_word(packet_type, header_log_n) | 1 << bit, values_a[:2])
+            expected.append((True, status_word(STATUS_BAD_HEADER, packet_type, header_log_n)))
+    reserved += data
+    expected.append((True, status_word(STATUS_REFUSED, TYPE_JOB, log_n, 0x81)))
+    check("tag: bits 23:16 of any other inbound header give BAD_HEADER", run_stream(reserved) == expected)
 
     failed = [name for name, good in results if not good]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")

@@ -15,6 +15,7 @@ module butterfly
   input  logic [255:0] job_z,
   input  logic [255:0] product,
   input  logic [3:0]   job_log_n,
+  input  logic [7:0]   job_tag,
 
   // controls
   input  logic         x_load,
@@ -202,11 +203,11 @@ module butterfly
   assign diff = diff_register;
 
   // OUTPUT WORD
-  // The H header is TYPE_H with the job's LOG_N and bit 255 set, and the x
+  // The H header is TYPE_H with the job's LOG_N and TAG and bit 255 set, and the x
   // register carries the data words read from A.
   logic [255:0] header_word;
 
-  assign header_word = {1'b1, 247'd0, job_log_n, TYPE_H};
+  assign header_word = {1'b1, 231'd0, job_tag, 8'd0, job_log_n, TYPE_H};
 
   for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_out_group
     localparam int LOW = copy * SELECT_COLUMNS;

@@ -15,6 +15,7 @@ module stream_in
   output logic [255:0] load_data,
   output logic         job_start,      // pulse
   output logic [3:0]   job_log_n,      // held from the job header on
+  output logic [7:0]   job_tag,        // held from the job header on
   output logic [255:0] job_z,          // held from arming on
   input  logic         job_done,
   output logic         status_valid,
@@ -92,6 +93,7 @@ module stream_in
   // WORD DECODE
   logic [3:0]  header_type;
   logic [3:0]  header_log_n;
+  logic [7:0]  header_tag;
   logic        is_header;
   logic        bad_word;
   logic        reserved_clear;
@@ -113,9 +115,12 @@ module stream_in
 
   assign header_type    = in_data[3:0];
   assign header_log_n   = in_data[7:4];
+  assign header_tag     = in_data[23:16];
   assign is_header      = in_data[255];
   assign bad_word       = in_data[255] | in_data[254];
-  assign reserved_clear = ~|in_data[254:8];
+
+  // Bits 23:16 are the TAG of a JOB header and reserved in every other header.
+  assign reserved_clear = ~|in_data[254:24] & ~|in_data[15:8] & (type_job | ~|in_data[23:16]);
 
   assign type_job       = (header_type == TYPE_JOB);
   assign type_data      = (header_type == TYPE_DATA_A) | (header_type == TYPE_DATA_B) | (header_type == TYPE_DATA_C);
@@ -328,10 +333,11 @@ module stream_in
     end
   end
 
-  // Header LOG_N is taken at every good job header, Z at the job's second word.
+  // Header LOG_N and TAG are taken at every good job header, Z at the job's second word.
   always_ff @(posedge clk) begin
     if (take_log_n) begin
       job_log_n <= header_log_n;
+      job_tag   <= header_tag;
     end
   end
 
@@ -484,7 +490,12 @@ module stream_in
     end
   end
 
-  assign status_word = {1'b1, 239'd0, status_cause, status_code, status_log_n, TYPE_STATUS};
+  // A REFUSED word carries the refused job's TAG. The port stays closed from the refusal until
+  // the word has entered the output register, so no new JOB header can change the tag before.
+  logic [7:0] status_tag;
+
+  assign status_tag  = (status_code == STATUS_REFUSED) ? job_tag : 8'd0;
+  assign status_word = {1'b1, 231'd0, status_tag, status_cause, status_code, status_log_n, TYPE_STATUS};
 
   // READY
   // After a word with tlast, ready drops until that word is parsed, and after the last

@@ -49,6 +49,7 @@ module torun_ntt
   logic [255:0] load_data;
   logic         job_start;
   logic [3:0]   job_log_n;
+  logic [7:0]   job_tag;
   logic [255:0] job_z;
   logic         job_done;
   logic         status_valid;
@@ -69,6 +70,7 @@ module torun_ntt
     .load_data     (load_data),
     .job_start     (job_start),
     .job_log_n     (job_log_n),
+    .job_tag       (job_tag),
     .job_z         (job_z),
     .job_done      (job_done),
     .status_valid  (status_valid),
@@ -207,6 +209,7 @@ module torun_ntt
     .job_z        (job_z),
     .product      (product),
     .job_log_n    (job_log_n),
+    .job_tag      (job_tag),
     .x_load       (x_load),
     .x_select     (x_select),
     .y_load       (y_load),

@@ -79,6 +79,7 @@ module torun_ntt_tb;
 
   // RUN SETTINGS
   string       test_name;
+  string       case_dir;     // folder of the vector files, tests/cases/ unless +cases= names another
   int          seed;
   int          max_errors;
   int          verbose;
@@ -171,10 +172,11 @@ module torun_ntt_tb;
   endfunction
 
   // PACKET WORDS
-  function automatic logic [255:0] header_word(int packet_type, int log_n, int code = 0, int cause = 0);
+  function automatic logic [255:0] header_word(int packet_type, int log_n, int code = 0, int cause = 0, int tag = 0);
     logic [255:0] word;
     word = '0;
     word[255] = 1'b1;
+    word[23:16] = 8'(tag);
     word[3:0] = 4'(packet_type);
     word[7:4] = 4'(log_n);
     word[11:8] = 4'(code);
@@ -271,8 +273,10 @@ module torun_ntt_tb;
   int             parse_type;
   int             parse_log_n;
   int             parse_count;
+  int             parse_tag;
   bit             job_armed;
   int             job_log_n;
+  int             job_tag;
   bit [2:0]       bank_loaded;
   int             bank_length [3];
   bit [2:0]       table_valid;            // forward, inverse, coset
@@ -282,6 +286,7 @@ module torun_ntt_tb;
   int unsigned    job_header_cycle;
   int unsigned    started_cycles [$];
   int             started_log_n [$];
+  int             started_tag [$];
   int unsigned    jobs_started;
   int unsigned    jobs_refused;
   int unsigned    job64_worst;
@@ -313,10 +318,11 @@ module torun_ntt_tb;
     compute_window = 1'b0;
     started_cycles.delete();
     started_log_n.delete();
+    started_tag.delete();
   endfunction
 
-  function automatic void parser_status(logic [3:0] code, int cause, int log_n);
-    predicted_status.push_back(header_word(int'(TYPE_STATUS), log_n, int'(code), cause));
+  function automatic void parser_status(logic [3:0] code, int cause, int log_n, int tag = 0);
+    predicted_status.push_back(header_word(int'(TYPE_STATUS), log_n, int'(code), cause, tag));
   endfunction
 
   function automatic void parser_end_packet(logic last);
@@ -337,7 +343,7 @@ module torun_ntt_tb;
     job_armed = 1'b0;
     parser_clear_data();
     if (!ready) begin
-      parser_status(STATUS_REFUSED, JOB, job_log_n);
+      parser_status(STATUS_REFUSED, JOB, job_log_n, job_tag);
       jobs_refused++;
       return;
     end
@@ -345,6 +351,7 @@ module torun_ntt_tb;
     compute_window = 1'b1;
     started_cycles.push_back(job_header_cycle);
     started_log_n.push_back(job_log_n);
+    started_tag.push_back(job_tag);
     note($sformatf("job %0d starts, LOG_N %0d", jobs_started, job_log_n));
   endfunction
 
@@ -356,6 +363,7 @@ module torun_ntt_tb;
     log_n = int'(word[7:4]);
     parse_type = packet_type;
     parse_log_n = log_n;
+    parse_tag = int'(word[23:16]);
     parse_count = 0;
 
     // the TYPE field clears its target even in a malformed header
@@ -370,7 +378,9 @@ module torun_ntt_tb;
       table_valid[packet_type - TWIDDLE] = 1'b0;
     end
 
-    good = packet_type >= JOB && packet_type <= COSET && word[254:8] == '0;
+    // bits 23:16 are the TAG of a JOB header and reserved in every other one
+    good = packet_type >= JOB && packet_type <= COSET && word[254:24] == '0 && word[15:8] == '0;
+    good = good && (packet_type == JOB || word[23:16] == '0);
     if (packet_type == JOB || packet_type == COSET) begin
       good = good && log_n >= MIN_LOG_N && log_n <= MAX_LOG_N;
     end else begin
@@ -419,6 +429,7 @@ module torun_ntt_tb;
       end
       job_armed = 1'b1;
       job_log_n = parse_log_n;
+      job_tag = parse_tag;
       parse_state = PARSE_HEADER;
       return;
     end
@@ -473,8 +484,8 @@ module torun_ntt_tb;
   // OUTBOUND WORD CHECK
   function automatic string word_name(logic [255:0] word);
     if (word[255]) begin
-      return $sformatf("header type %0d log_n %0d code %0d cause %0d%s", word[3:0], word[7:4], word[11:8],
-                       word[15:12], word[254:16] != '0 ? " (reserved bits set)" : "");
+      return $sformatf("header type %0d log_n %0d code %0d cause %0d tag %h%s", word[3:0], word[7:4], word[11:8],
+                       word[15:12], word[23:16], word[254:24] != '0 ? " (reserved bits set)" : "");
     end
     return $sformatf("%h", word);
   endfunction
@@ -509,6 +520,18 @@ module torun_ntt_tb;
     end
     if (out_packet_type == TYPE_H && out_packet_words > 1) begin
       h_words_taken++;
+    end
+
+    // H header TAG
+    if (out_packet_type == TYPE_H && out_packet_words == 1) begin
+      if (started_tag.size() == 0) begin
+        fail("H header with no job started");
+      end else begin
+        if (int'(word[23:16]) != started_tag[0]) begin
+          fail($sformatf("H header tag %h, the job was armed with tag %h", word[23:16], 8'(started_tag[0])));
+        end
+        void'(started_tag.pop_front());
+      end
     end
 
     if (expected_queue.size() == 0) begin
@@ -946,7 +969,7 @@ module torun_ntt_tb;
     int in_count;
     int out_count;
     string base;
-    base = {"tests/cases/", name};
+    base = {case_dir, name};
     note($sformatf("case %s", name));
 
     load_file({base, ".out.hex"}, out_count);
@@ -987,7 +1010,7 @@ module torun_ntt_tb;
 
   task automatic load_packets(string name);
     int count;
-    load_file({"tests/cases/", name, ".in.hex"}, count);
+    load_file({case_dir, name, ".in.hex"}, count);
     packet_start.delete();
     for (int i = 0; i < count; i++) begin
       packet_words[i] = file_words[i];
@@ -1021,7 +1044,7 @@ module torun_ntt_tb;
     int in_count;
     int out_count;
     string base;
-    base = {"tests/cases/", name};
+    base = {case_dir, name};
     load_file({base, ".out.hex"}, out_count);
     expected_case = name;
     for (int i = 0; i < out_count; i++) begin
@@ -1048,7 +1071,7 @@ module torun_ntt_tb;
   // Queues the expected outbound words of a case behind those already due.
   task automatic expect_case(string name);
     int out_count;
-    load_file({"tests/cases/", name, ".out.hex"}, out_count);
+    load_file({case_dir, name, ".out.hex"}, out_count);
     expected_case = name;
     for (int i = 0; i < out_count; i++) begin
       expect_word(file_words[i][255:0], file_words[i][256], i + 2);
@@ -1095,6 +1118,62 @@ module torun_ntt_tb;
       fail($sformatf("testbench: scenario not reached: %s", what));
     end
   endfunction
+
+  // JOB TAG
+  // Each case starts from a core reset.
+  task automatic play_tag_case(string name);
+    wait_source_empty();
+    wait_outbound_done();
+    core_reset_idle();
+    play_case(name, MODE_HOLD);
+  endtask
+
+  // TAG 0x00 and 0xFF back to back, a job armed again, a refused job, and failed JOB packets
+  task automatic tag_jobs();
+    int unsigned jobs;
+    int unsigned refusals;
+    jobs = h_packets_done;
+    refusals = jobs_refused;
+    play_tag_case("tags");
+    require(h_packets_done == jobs + 4 && jobs_refused == refusals + 1, "four tagged H packets and one tagged refusal");
+  endtask
+
+  // each of bits 23:16 alone on the six inbound types other than JOB
+  task automatic tag_reserved_bits();
+    int unsigned statuses;
+    statuses = status_words_taken;
+    play_tag_case("tag_reserved");
+    require(status_words_taken == statuses + 49, "48 BAD_HEADER words and the refusal");
+  endtask
+
+  // The REFUSED word waits in the output register with the stream out stalled, while the next
+  // JOB header, with another TAG, is taken and that job loads and computes. The word must leave
+  // with the refused job's TAG, ahead of the new job's H.
+  task automatic tag_held_refusal();
+    int unsigned statuses;
+    int unsigned refusals;
+    int unsigned jobs;
+    wait_source_empty();
+    wait_outbound_done();
+    @(negedge clk);
+    sink_hold_low = 1'b1;
+    core_reset_idle();
+    statuses = status_words_taken;
+    refusals = jobs_refused;
+    jobs = h_packets_done;
+    start_case("tag_held");
+
+    wait (jobs_refused == refusals + 1);
+    wait (compute_window);
+    repeat (random_between(20, 2000)) @(posedge clk);
+    require(compute_window && m_axis_tvalid === 1'b1 && m_axis_tdata[11:8] == STATUS_REFUSED
+            && status_words_taken == statuses,
+            "a REFUSED word waiting in the output register while the next job computes");
+    @(negedge clk);
+    sink_hold_low = 1'b0;
+    finish_case("tag_held");
+    require(status_words_taken == statuses + 1 && h_packets_done == jobs + 1, "the REFUSED word, then the H packet");
+  endtask
 
   // RUNS
   task automatic run_workload();
@@ -1162,6 +1241,7 @@ module torun_ntt_tb;
     sink_ready_percent = 80;
     fab_density = 20;
     play_cases('{"bad_header", "bad_length", "bad_word", "no_job", "stray_words"});
+    tag_reserved_bits();
   endtask
 
   task automatic run_refusals();
@@ -1190,6 +1270,7 @@ module torun_ntt_tb;
     if (jobs_started != h_packets_done) begin
       fail("testbench: the parser rules started a job on data loaded before the JOB header");
     end
+    tag_jobs();
   endtask
 
   // A status word waits on the stalled stream out while the next job loads and computes.
@@ -1232,6 +1313,7 @@ module torun_ntt_tb;
     fab_density = 40;
     play_cases('{"during_compute", "reload"});
     status_across_job();
+    tag_held_refusal();
   endtask
 
   // Core reset inside packets, with the source going on across the reset.
@@ -1484,6 +1566,8 @@ module torun_ntt_tb;
     job_header_cycle = 0;
     coset_log_n = '0;
     job_log_n = '0;
+    job_tag = 0;
+    parse_tag = 0;
     parse_type = '0;
     parse_log_n = '0;
     parser_reset();
@@ -1522,6 +1606,9 @@ module torun_ntt_tb;
     pipe_data[1] = '0;
 
     // plusargs
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases/";
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

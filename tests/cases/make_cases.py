@@ -40,8 +40,8 @@ class Case:
         self.words(model.twiddle_packets())
         self.words(model.coset_packet(log_n))
 
-    def job(self, log_n):
-        self.words(model.job_packet(log_n))
+    def job(self, log_n, tag=0):
+        self.words(model.job_packet(log_n, tag=tag))
 
     def values(self, count):
         return model.random_elements(self.random, count)
@@ -49,23 +49,23 @@ class Case:
     def data(self, packet_type, values):
         self.words(model.data_packet(packet_type, values))
 
-    def full_job(self, log_n):
+    def full_job(self, log_n, tag=0):
         points = 1 << log_n
         values = [self.values(points) for _ in range(3)]
-        self.job(log_n)
+        self.job(log_n, tag)
         for packet_type, bank in zip(model.DATA_TYPES, values):
             self.data(packet_type, bank)
         return values
 
     # EXPECTED OUTCOMES
-    def expect_h(self, log_n, values):
+    def expect_h(self, log_n, values, tag=0):
         result = model.quotient(*values, log_n)
         if result != model.direct_quotient_by_sums(*values, log_n):
             raise RuntimeError(f"{self.name}: transform result differs from direct evaluation")
-        self.expected.extend(model.h_packet(log_n, result))
+        self.expected.extend(model.h_packet(log_n, result, tag))
 
-    def expect_status(self, code, cause_type, log_n=0):
-        self.expected.append((True, model.status_word(code, cause_type, log_n)))
+    def expect_status(self, code, cause_type, log_n=0, tag=0):
+        self.expected.append((True, model.status_word(code, cause_type, log_n, tag)))
 
 
 def header(packet_type, log_n=0, extra=0):
@@ -543,6 +543,85 @@ def case_stray_words():
     return case
 
 
+# JOB TAG
+
+def case_tags():
+    case = Case("tags")
+    case.tables(6)
+
+    # TAG 0x00, then 0xFF on the job sent right behind it
+    case.expect_h(6, case.full_job(6, 0x00), 0x00)
+    case.expect_h(6, case.full_job(6, 0xFF), 0xFF)
+
+    # a job armed again takes the TAG of its new JOB header
+    values = [case.values(64) for _ in range(3)]
+    case.job(6, 0x3C)
+    case.data(model.TYPE_DATA_A, case.values(64))
+    case.job(6, 0xC3)
+    for packet_type, bank in zip(model.DATA_TYPES, values):
+        case.data(packet_type, bank)
+    case.expect_h(6, values, 0xC3)
+
+    # a refused job, B short
+    case.job(6, 0xA5)
+    case.data(model.TYPE_DATA_A, case.values(64))
+    case.data(model.TYPE_DATA_B, case.values(40))
+    case.data(model.TYPE_DATA_C, case.values(64))
+    case.expect_status(model.STATUS_REFUSED, model.TYPE_JOB, 6, 0xA5)
+
+    # JOB headers with a TAG whose packets fail, each status with 0 in bits 23:16
+    z = model.vanishing_inverse(6)
+    job_header = header(model.TYPE_JOB, 6, 0x7E << 16)
+    case.word(True, job_header)
+    case.expect_status(model.STATUS_BAD_LENGTH, model.TYPE_JOB, 6)
+    case.packet(header(model.TYPE_JOB, 5, 0x7E << 16), [z])
+    case.expect_status(model.STATUS_BAD_HEADER, model.TYPE_JOB, 5)
+    case.packet(job_header | 1 << 24, [z])
+    case.expect_status(model.STATUS_BAD_HEADER, model.TYPE_JOB, 6)
+    case.packet(job_header | 1 << 15, [z])
+    case.expect_status(model.STATUS_BAD_HEADER, model.TYPE_JOB, 6)
+    case.packet(job_header, [z | 1 << 254])
+    case.expect_status(model.STATUS_BAD_WORD, model.TYPE_JOB, 6)
+    case.packet(job_header, [z, z])
+    case.expect_status(model.STATUS_BAD_LENGTH, model.TYPE_JOB, 6)
+    case.data(model.TYPE_DATA_A, case.values(4))
+    case.expect_status(model.STATUS_NO_JOB, model.TYPE_DATA_A)
+
+    case.expect_h(6, case.full_job(6, 0x5A), 0x5A)
+    return case
+
+
+def case_tag_reserved():
+    case = Case("tag_reserved")
+    case.tables(6)
+    case.job(6, 0x81)
+
+    # each bit of 23:16 alone, on every inbound type but JOB
+    for packet_type in model.DATA_TYPES + model.TABLE_TYPES:
+        log_n = 6 if packet_type == model.TYPE_COSET else 0
+        for bit in range(16, 24):
+            case.packet(header(packet_type, log_n, 1 << bit), case.values(2))
+            case.expect_status(model.STATUS_BAD_HEADER, packet_type, log_n)
+
+    # the malformed table headers left every table invalid, so the armed job is refused
+    for packet_type in model.DATA_TYPES:
+        case.data(packet_type, case.values(64))
+    case.expect_status(model.STATUS_REFUSED, model.TYPE_JOB, 6, 0x81)
+    return case
+
+
+def case_tag_held():
+    case = Case("tag_held")
+    case.tables(6)
+    case.job(6, 0x96)
+    case.data(model.TYPE_DATA_A, case.values(64))
+    case.data(model.TYPE_DATA_B, case.values(64))
+    case.data(model.TYPE_DATA_C, case.values(63))
+    case.expect_status(model.STATUS_REFUSED, model.TYPE_JOB, 6, 0x96)
+    case.expect_h(6, case.full_job(6, 0x69), 0x69)
+    return case
+
+
 CASES = [
     case_job64,
     case_job128,
@@ -562,6 +641,9 @@ CASES = [
     case_edge_values,
     case_stray_words,
     case_near_modulus,
+    case_tags,
+    case_tag_reserved,
+    case_tag_held,
 ]
 
 

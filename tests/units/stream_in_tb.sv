@@ -16,6 +16,7 @@ module stream_in_tb;
   logic [255:0] load_data;
   logic         job_start;
   logic [3:0]   job_log_n;
+  logic [7:0]   job_tag;
   logic [255:0] job_z;
   logic         job_done;
   logic         status_valid;
@@ -36,6 +37,7 @@ module stream_in_tb;
     .load_data     (load_data),
     .job_start     (job_start),
     .job_log_n     (job_log_n),
+    .job_tag       (job_tag),
     .job_z         (job_z),
     .job_done      (job_done),
     .status_valid  (status_valid),
@@ -174,7 +176,8 @@ module stream_in_tb;
     repeat (8) @(negedge clk);
   endtask
 
-  task automatic expect_status(input logic [3:0] code, input logic [3:0] cause, input string what);
+  task automatic expect_status(input logic [3:0] code, input logic [3:0] cause, input string what,
+                               input logic [7:0] tag = 8'h00);
     logic [255:0] word;
     repeat (20) @(negedge clk);
     if (status_queue.size() == 0) begin
@@ -182,7 +185,7 @@ module stream_in_tb;
     end else begin
       word = status_queue.pop_front();
       // LOG_N of a status repeats the causing header and is checked by the top-level bench
-      check({word[255:8], word[3:0]} == {1'b1, 239'd0, cause, code, TYPE_STATUS},
+      check({word[255:8], word[3:0]} == {1'b1, 231'd0, tag, cause, code, TYPE_STATUS},
             $sformatf("%s: status %h", what, word));
     end
     check(status_queue.size() == 0, {what, ": extra status"});
@@ -411,6 +414,53 @@ module stream_in_tb;
     check(start_count == 3, "job after reset used cleared tables");
     load_tables(4'd6);
     run_job(4'd6, "job after reset");
+
+    // JOB TAG
+    // A REFUSED word carries the TAG of the refused job, taken with LOG_N at its header.
+    send_word(header(TYPE_JOB, 4'd6) | (256'h96 << 16), 1'b0);
+    send_word(Z_WORD, 1'b1);
+    settle();
+    check(job_tag == 8'h96, "tag taken at the job header");
+    send_data(TYPE_DATA_A, 64);
+    send_data(TYPE_DATA_B, 40);
+    send_data(TYPE_DATA_C, 64);
+    expect_status(STATUS_REFUSED, TYPE_JOB, "refused job's tag", 8'h96);
+
+    // the next job's header changes the tag after the REFUSED word has been taken
+    send_word(header(TYPE_JOB, 4'd6) | (256'h69 << 16), 1'b0);
+    send_word(Z_WORD, 1'b1);
+    settle();
+    check(job_tag == 8'h69, "tag of the next job");
+
+    // a malformed JOB header leaves the tag, and its status has 0 in bits 23:16
+    send_word(header(TYPE_JOB, 4'd15) | (256'h5a << 16), 1'b1);
+    expect_status(STATUS_BAD_HEADER, TYPE_JOB, "job header with log_n 15 and a tag");
+    send_word(header(TYPE_JOB, 4'd6) | (256'hff << 16) | (256'd1 << 24), 1'b1);
+    expect_status(STATUS_BAD_HEADER, TYPE_JOB, "job header with a tag and bit 24");
+    check(job_tag == 8'h69, "tag after malformed job headers");
+
+    // each bit of 23:16 is reserved in every other inbound header
+    for (int kind = int'(TYPE_DATA_A); kind <= int'(TYPE_COSET); kind++) begin
+      for (int bit_index = 16; bit_index < 24; bit_index++) begin
+        send_word(header(4'(kind), (kind == int'(TYPE_COSET)) ? 4'd6 : 4'd0) | (256'd1 << bit_index), 1'b1);
+        expect_status(STATUS_BAD_HEADER, 4'(kind), $sformatf("type %0d with bit %0d", kind, bit_index));
+      end
+    end
+
+    // a job armed again takes the new tag
+    load_tables(4'd6);
+    send_word(header(TYPE_JOB, 4'd6) | (256'h3c << 16), 1'b0);
+    send_word(Z_WORD, 1'b1);
+    send_data(TYPE_DATA_A, 64);
+    send_word(header(TYPE_JOB, 4'd6) | (256'hc3 << 16), 1'b0);
+    send_word(Z_WORD, 1'b1);
+    send_data(TYPE_DATA_A, 64);
+    send_data(TYPE_DATA_B, 64);
+    send_data(TYPE_DATA_C, 64);
+    repeat (4) @(negedge clk);
+    check(start_count == 5 && job_tag == 8'hc3, "job armed again starts with the new tag");
+    wait (busy == 1'b0);
+    expect_no_status("job armed again");
 
     if (errors == 0) begin
       $display("BENCH PASS stream_in");

@@ -81,10 +81,10 @@ module stream_out_tb;
 
   // SCHEDULER SIDE
   // H packet of count words after its header, pushed only into free entries.
-  task automatic push_h(input int count, input int seed);
+  task automatic push_h(input int count, input int seed, input logic [7:0] tag = 8'h00);
     logic [255:0] word;
     for (int i = 0; i <= count; i++) begin
-      word = (i == 0) ? {1'b1, 247'd0, 4'd6, TYPE_H} : 256'(seed * 4096 + i);
+      word = (i == 0) ? {1'b1, 231'd0, tag, 8'd0, 4'd6, TYPE_H} : 256'(seed * 4096 + i);
       while (out_free == 3'd0 || $urandom_range(0, 3) == 0) begin
         @(negedge clk);
       end
@@ -199,6 +199,32 @@ module stream_out_tb;
     ready_percent = 70;
     drain("H after reset");
     check(done_count == 4, "job_done after reset");
+
+    // JOB TAG
+    // A REFUSED word keeps its tag in the output register while the status input moves on to
+    // the next job's tag, and an H header passes its tag through.
+    ready_percent = 0;
+    repeat (2) @(negedge clk);
+    status_word  = {1'b1, 231'd0, 8'h96, 4'd1, STATUS_REFUSED, 4'd6, TYPE_STATUS};
+    status_valid = 1'b1;
+    expected.push_back({1'b1, status_word});
+    #1;
+    while (!status_taken) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    status_valid = 1'b0;
+    status_word  = {1'b1, 231'd0, 8'h69, 4'd1, STATUS_REFUSED, 4'd6, TYPE_STATUS};
+    fork
+      push_h(8, 7, 8'h69);
+    join_none
+    repeat (30) @(negedge clk);
+    check(m_axis_tvalid && m_axis_tdata[23:16] == 8'h96, "REFUSED word held with its own tag");
+    ready_percent = 60;
+    wait fork;
+    drain("REFUSED word, then a tagged H");
+    check(done_count == 5, "job_done after the tagged H");
 
     if (errors == 0) begin
       $display("BENCH PASS stream_out");
