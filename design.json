@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.741,
-      "target_ns": 0.741
+      "period_ns": 0.667,
+      "target_ns": 0.667
     },
     {
       "port": "fab_clk",

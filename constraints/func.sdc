@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk -period 741 [get_ports clk]
+create_clock -name clk -period 667 [get_ports clk]
 create_clock -name fab_clk -period 1000 [get_ports fab_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -45,7 +45,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # RESETS
 # Each raw reset feeds only the first flop of its two-flop synchronizer, so it has no clock of
 # its own. The bound keeps the reset wire within one period, and hold means nothing there.
-set_max_delay 741 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]

@@ -43,7 +43,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # Each raw reset feeds only the first flop of its two-flop synchronizer, so it has no clock of
 # its own. The bound keeps the reset wire within the function-mode period, and hold means
 # nothing there.
-set_max_delay 741 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]

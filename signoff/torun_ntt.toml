@@ -66,3 +66,19 @@ scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter through two-flop synchronizers"
+
+# 1.5 GHZ GRADE
+# The grade's own targets beside the specification's limits: the core clock at 667 ps, a
+# 64-point job within 16,200 ns, and its power and energy recorded.
+[[goal]]
+figure = "period_ns"
+max = 0.667
+
+[[goal]]
+figure = "job64_ns"
+value = "bench_job64_cycles * period_ns"
+max = 16200
+
+[[goal]]
+figure = "job64_energy_nj"
+value = "power_mw * bench_job64_cycles * period_ns / 1000"
