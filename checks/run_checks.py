@@ -22,6 +22,7 @@ CHECKS = {
     "butterfly_latency": [PYTHON, "checks/butterfly_latency.py"],
     "slvt_share": openroad("slvt_share.tcl"),
     "clock_slew": [PYTHON, "checks/clock_slew.py"],
+    "clock_skew": openroad("clock_skew.tcl"),
     "spare_cells": openroad("spare_cells.tcl"),
 }
 
