@@ -56,6 +56,8 @@ def test_list(selection):
         ("stream_in", simulator_command(f"{lists}/stream_in.f", "stream_in_tb"), "BENCH PASS", False),
         ("stream_out", simulator_command(f"{lists}/stream_out.f", "stream_out_tb"), "BENCH PASS", False),
         ("point_pipe", simulator_command(f"{lists}/point_pipe.f", "point_pipe_tb"), "BENCH PASS", False),
+        ("final_reduction", simulator_command(f"{lists}/final_reduction.f", "final_reduction_tb"), "BENCH PASS", False),
+        ("butterfly", simulator_command(f"{lists}/butterfly.f", "butterfly_tb"), "BENCH PASS", False),
         ("mont_mul_d16", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",
                                            [("DIGIT_BITS", 16)], [vectors]), "BENCH PASS", False),
         ("mont_mul_d8", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",

@@ -1,0 +1,3 @@
+rtl/torun_pkg.sv
+rtl/final_reduction.sv
+tests/units/final_reduction_tb.sv
