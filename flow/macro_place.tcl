@@ -56,7 +56,9 @@ foreach side {south north} {
 # the south row, so each row carries half of it beside the pin wires of its own macros. Both
 # register stages of a half sit in the middle channel of its row, so no hop over macros is
 # longer than five macros (166 um).
+# Stage 1's clock gates, one for each 32 bits, join the region of their bits.
 set members 0
+set gates 0
 foreach {side first last} {north 0 255 south 256 511} {
     lassign [dict get $geometry $side] low high
     foreach channel [dict get $geometry channels] {
@@ -74,11 +76,15 @@ foreach {side first last} {north 0 255 south 256 511} {
             && $bit >= $first && $bit <= $last} {
             $group addInst $inst
             incr members
+        } elseif {[regexp {u_point_pipe\.g_stage1\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> bit_group]
+            && 32 * $bit_group >= $first && 32 * $bit_group <= $last} {
+            $group addInst $inst
+            incr gates
         }
     }
 }
-if {$members != 1024} {
-    error "macro placement: $members through-bus flops found, expected 1024"
+if {$members != 1024 || $gates != 16} {
+    error "macro placement: $members through-bus flops and $gates stage 1 clock gates found, expected 1024 and 16"
 }
 
 puts [format "macro placement: %d macros, facing channels %.2f um, middle channel %.2f um, band %.2f to %.2f um" \

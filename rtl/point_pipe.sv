@@ -28,12 +28,27 @@ module point_pipe (
   end
 
   // DATA STAGES
-  // Stage 1 takes the bus in every cycle. Gating it on point_in_valid put a port input, after
-  // 180 um of wire from the west pins, on a clock gate enable whose clock runs early, and that
-  // path missed the 500 ps budget by about 100 ps. Stage 2 is clocked only when a valid point
-  // enters it, so point_out_data still changes only with a new point.
-  always_ff @(posedge fab_clk) begin
-    stage1_data <= point_in_data;
+  // Each stage is clocked only when a valid point enters it. Stage 1 has a gate for each group
+  // of 32 bits, so that every gate stands among its own flops at the leaves of the tree and its
+  // clock comes nearly as late as theirs. A single gate near the root left the enable from the
+  // west pins about 100 ps short of the 500 ps budget in release 1.0.
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS     = 512 / GROUP_BITS;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_stage1
+    logic group_clk;
+
+    clock_gate u_cg_stage1 (
+      .clk       (fab_clk),
+      .enable    (point_in_valid),
+      .scan_en   (scan_en),
+      .reset     (fab_rst),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      stage1_data[group * GROUP_BITS +: GROUP_BITS] <= point_in_data[group * GROUP_BITS +: GROUP_BITS];
+    end
   end
 
   clock_gate u_cg_stage2 (
