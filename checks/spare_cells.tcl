@@ -2,12 +2,38 @@ source [file join [file dirname [info script]] layout.tcl]
 
 # PLAN
 # Cells of each kind in every cluster, the reach from any logic cell to a cluster's centre, and
-# the least share of spares among the placed logic cells
+# the least share of spares among the placed logic cells. Clusters in the band between the macro
+# rows carry a clock gate and four flops, the others none. Every register of the stream units
+# lies within stream_reach_um of a spare flop.
 set cluster_kinds {gate 1 flop 4 ao22 2 ao21 4 nand 2 nor 2 xor 2 inv 2 buf 1 tie_high 1 tie_low 1}
+set clocked_kinds {gate flop}
 set reach_um 30.0
+set stream_reach_um 60.0
 set least_share_pct 1.0
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
+
+# The band: between the tops of the macros south of the die's middle and the bottoms of those
+# north of it
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set band_low ""
+set band_high ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 < $die_middle} {
+        if {$band_low eq "" || [$box yMax] > $band_low} {
+            set band_low [$box yMax]
+        }
+    } elseif {$band_high eq "" || [$box yMin] < $band_high} {
+        set band_high [$box yMin]
+    }
+}
+if {$band_low eq "" || $band_high eq ""} {
+    error "spare cells: no macro row south or north of the die's middle"
+}
 
 proc ::driver {net} {
     foreach iterm [$net getITerms] {
@@ -86,14 +112,19 @@ dict for {cluster members} $clusters {
             dict set ties $kind [[$inst findITerm $pin] getNet]
         }
     }
-    foreach {kind count} $cluster_kinds {
+    set count [llength $members]
+    set center_y [expr {$sum_y / $count}]
+    set clocked [expr {$center_y > $band_low && $center_y < $band_high}]
+    foreach {kind planned} $cluster_kinds {
+        if {!$clocked && $kind in $clocked_kinds} {
+            set planned 0
+        }
         set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-        if {$found != $count} {
-            lappend failures "cluster $cluster has $found cells of kind $kind, the plan has $count"
+        if {$found != $planned} {
+            lappend failures "cluster $cluster ([expr {$clocked ? "in" : "outside"}] the band) has $found cells of kind $kind, the plan has $planned"
         }
     }
-    set count [llength $members]
-    lappend centers [list $cluster [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend centers [list $cluster [expr {$sum_x / $count}] $center_y]
     set tie_nets [lmap kind {tie_high tie_low} { expr {[dict exists $ties $kind] ? [dict get $ties $kind] : "NULL"} }]
 
     # A spare is left while every input is on the cluster's ties, or for the clock gate's clock
@@ -202,6 +233,51 @@ if {$beyond > 0} {
         $beyond $reach_um $worst_cell [expr {$worst / $dbu}]]
 }
 
+# STREAM REGISTERS
+# Every register of the stream units within stream_reach_um of a spare flop
+set spare_flops {}
+dict for {cluster members} $clusters {
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind eq "flop"} {
+            lappend spare_flops [::center $inst]
+        }
+    }
+}
+set stream_registers 0
+set stream_worst 0.0
+set stream_worst_cell ""
+foreach inst $logic {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_stream_(in|out)\.} $name] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr stream_registers
+    lassign [::center $inst] x y
+    set nearest ""
+    foreach flop $spare_flops {
+        set distance [expr {hypot($x - [lindex $flop 0], $y - [lindex $flop 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq ""} {
+        lappend failures "no spare flop in $stage"
+        break
+    }
+    if {$nearest > $stream_worst} {
+        set stream_worst $nearest
+        set stream_worst_cell $name
+    }
+}
+if {$stream_registers == 0} {
+    lappend failures "no register of the stream units found in $stage"
+}
+if {$stream_worst > $stream_reach_um * $dbu} {
+    lappend failures [format "stream register %s lies %.1f um from the nearest spare flop, the plan allows %.0f um" \
+        $stream_worst_cell [expr {$stream_worst / $dbu}] $stream_reach_um]
+}
+
 # SHARE
 set logic_count [llength $logic]
 set share [expr {100.0 * $spare_count / $logic_count}]
@@ -233,6 +309,8 @@ foreach {kind count} $cluster_kinds {
     set left_count [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]
     puts [format "kind %-5s used %3d left %3d" $kind $used_count $left_count]
 }
+puts [format "stream registers: %d, farthest from a spare flop %.1f um (%s)" $stream_registers \
+    [expr {$stream_worst / $dbu}] $stream_worst_cell]
 puts [format "FIGURE spare_cells %d" $spare_count]
 puts [format "FIGURE spare_reach_um %.1f" [expr {$worst / $dbu}]]
 if {[llength $failures]} {

@@ -120,10 +120,10 @@ puts [format "clock tree: %d macro leaf buffers; registers at %.0f ps, macros at
     [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 
 # LONG TREE WIRES
-# The spare clock gates of the north strip stand 37 um apart in the rows above the north macros,
-# and the tree builder joined them by wires of up to 100 um between buffers, which came out at
-# 68 ps once routed. A tree net whose load lies more than 60 um from its driver gets a buffer
-# halfway to those loads.
+# A leaf net of the tree whose load lies more than 60 um from its driver gets a buffer halfway
+# to those loads, since such a wire came out at 68 ps of slew once routed. Trunk nets, which
+# drive other tree buffers, are left as the tree builder balanced them: a split on the trunk
+# right after the root made every register's clock later in release 1.1.
 set tree_reach [expr {60 * $dbu}]
 set split_buffer BUFx12f_ASAP7_75t_SL
 set splits 0
@@ -135,6 +135,15 @@ foreach net [$block getNets] {
         }
     }
     if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set trunk 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            set trunk 1
+        }
+    }
+    if {$trunk} {
         continue
     }
     lassign [::center [[$driver getInst] getBBox]] driver_x driver_y

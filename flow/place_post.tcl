@@ -1,6 +1,33 @@
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# UNBUFFERED INPUTS
+# The flow buffers no input under case analysis, and the spare reset gate joins test_mode's
+# port net after the flow's port buffering, so an input that still meets logic gets a buffer
+# beside its pin here. Release 1.1 left this to setup repair, which buffered test_mode by chance.
+set block [ord::get_db_block]
+set port_buffer BUFx4_ASAP7_75t_R
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk fab_clk scan_en}} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[$port getNet] getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $port_buffer -load_pins $loads \
+        -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+        -buffer_name input_[$port getName] -net_name input_[$port getName]
+    puts "port buffers: [$port getName] buffered for [llength $loads] loads"
+}
+
 # PORT BUFFERS
 # The buffers that the flow puts on the ports are held from here on. Left free, the repair
 # after the clock tree folded the input buffer of m_axis_tready into the gate behind it.

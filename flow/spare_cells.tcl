@@ -60,6 +60,32 @@ foreach area [lsort -real -index 2 [lsort -real -index 0 $sites]] {
     }
 }
 
+# THE BAND
+# Only clusters in the band between the macro rows get the clock gate and flops. A clocked
+# spare in the strip above the north macros or in a channel pulled core tree wires across the
+# north row (up to 102 um) and made release 1.1's tree 74.5 ps wide, and the channels' own
+# registers run on the fabric clock. Elsewhere a cluster holds combinational spares and ties.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set band_low ""
+set band_high ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 < $die_middle} {
+        if {$band_low eq "" || [$box yMax] > $band_low} {
+            set band_low [$box yMax]
+        }
+    } elseif {$band_high eq "" || [$box yMin] < $band_high} {
+        set band_high [$box yMin]
+    }
+}
+if {$band_low eq "" || $band_high eq ""} {
+    error "spare cells: no macro row south or north of the die's middle"
+}
+set clocked_kinds {gate flop}
+
 # CLUSTERS
 # The clock gate takes the core clock, the spare reset and scan_en, so the flops shift with
 # their chains and hold in function mode. The cells start in two rows at the site, and detailed placement
@@ -119,7 +145,10 @@ foreach target $targets {
     set prefix "spare_${cluster}"
     set low [odb::dbNet_create $block "${prefix}_low"]
     set high [odb::dbNet_create $block "${prefix}_high"]
-    set gated [odb::dbNet_create $block "${prefix}_clock"]
+    set clocked [expr {$y > $band_low && $y < $band_high}]
+    if {$clocked} {
+        set gated [odb::dbNet_create $block "${prefix}_clock"]
+    }
     set placed {}
     set group [::group_at $x $y]
 
@@ -131,6 +160,9 @@ foreach target $targets {
     lappend placed $tie 1
 
     foreach {kind master_name count} $spare_kinds {
+        if {!$clocked && $kind in $clocked_kinds} {
+            continue
+        }
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spare cells: no cell $master_name"
