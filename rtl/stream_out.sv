@@ -34,7 +34,7 @@ module stream_out (
   logic         out_is_last;
   logic         out_is_h;        // word belongs to an H packet, not a status
   logic         out_clk;
-  logic         out_load;
+  logic         out_valid_next;
 
   logic         h_active;        // from the first H push until its last word is accepted
   logic         output_free;
@@ -83,7 +83,16 @@ module stream_out (
   end
 
   // FIFO POINTERS
-  assign free_next = free_count - 3'(out_push) + 3'(pop);
+  // m_axis_tready arrives late in the cycle, so both outcomes of a pop are formed from
+  // registers and the port input only selects between them.
+  logic [2:0] free_held;
+  logic [2:0] free_popped;
+  logic       empty_next;
+
+  assign free_held   = free_count - 3'(out_push);
+  assign free_popped = free_held + 3'd1;
+  assign free_next   = pop ? free_popped : free_held;
+  assign empty_next  = pop ? (free_popped == 3'(DEPTH)) : (free_held == 3'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,7 +108,7 @@ module stream_out (
         read_pointer <= read_pointer + 2'd1;
       end
       free_count <= free_next;
-      fifo_empty <= (free_next == 3'(DEPTH));
+      fifo_empty <= empty_next;
     end
   end
 
@@ -109,7 +118,6 @@ module stream_out (
   // the 330 ps input budget about 20 ps short.
   logic out_may_load;
 
-  assign out_load     = pop | take_status;
   assign out_may_load = ~fifo_empty | status_valid;
 
   clock_gate u_cg_output (
@@ -120,31 +128,61 @@ module stream_out (
     .gated_clk (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (out_load) begin
-      if (fifo_empty) begin
-        out_word <= status_word;
-      end else begin
-        out_word <= entry_data[read_pointer];
+  // The word to load is chosen from registers. The load select has a copy for each group of
+  // 32 columns, each formed from copies of out_valid and fifo_empty, so that m_axis_tready
+  // drives eight selects rather than a tree to 256 columns.
+  localparam int LOAD_COPIES  = 8;
+  localparam int LOAD_COLUMNS = 256 / LOAD_COPIES;
+
+  logic [255:0] next_word;
+
+  (* keep *) logic [LOAD_COPIES-1:0] valid_copy;
+  (* keep *) logic [LOAD_COPIES-1:0] empty_copy;
+
+  assign next_word = fifo_empty ? status_word : entry_data[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_copy <= '0;
+      empty_copy <= '1;
+    end else begin
+      valid_copy <= {LOAD_COPIES{out_valid_next}};
+      empty_copy <= {LOAD_COPIES{empty_next}};
+    end
+  end
+
+  for (genvar copy = 0; copy < LOAD_COPIES; copy++) begin : g_load
+    logic load_ready;
+    logic load_waiting;
+    logic load;
+
+    assign load_ready   = ~empty_copy[copy] | take_status;
+    assign load_waiting = (~empty_copy[copy] & ~valid_copy[copy]) | take_status;
+    assign load         = m_axis_tready ? load_ready : load_waiting;
+
+    always_ff @(posedge out_clk) begin
+      if (load) begin
+        out_word[copy * LOAD_COLUMNS +: LOAD_COLUMNS] <= next_word[copy * LOAD_COLUMNS +: LOAD_COLUMNS];
       end
     end
   end
+
+  assign out_valid_next = pop | take_status | (out_valid & ~output_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid   <= 1'b0;
       out_is_last <= 1'b0;
       out_is_h    <= 1'b0;
-    end else if (pop) begin
-      out_valid   <= 1'b1;
-      out_is_last <= entry_last[read_pointer];
-      out_is_h    <= 1'b1;
-    end else if (take_status) begin
-      out_valid   <= 1'b1;
-      out_is_last <= 1'b1;
-      out_is_h    <= 1'b0;
-    end else if (output_free) begin
-      out_valid   <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      if (pop) begin
+        out_is_last <= entry_last[read_pointer];
+        out_is_h    <= 1'b1;
+      end else if (take_status) begin
+        out_is_last <= 1'b1;
+        out_is_h    <= 1'b0;
+      end
     end
   end
 
