@@ -77,11 +77,10 @@ export CTS_CLUSTER_DIAMETER = 20
 # differed only in where the input buffers stand (329 to 345 ps, one level deeper), so the
 # choice is made here, for the shorter tree and its smaller share of on-chip variation.
 export CTS_LIB_NAME = asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
-# With a clock-path limit in the constraints, the tree builder aims its leaves at that limit
-# (46 ps at the registers on the trial layout) instead of the libraries' pace (30 ps), and the
-# tree came out 15 ps later. The leaves are held to 30 ps here. The arguments replace the
-# stock list, so the cluster and library settings are repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -library $(CTS_LIB_NAME) -max_slew 30
+# The arguments replace the stock list, so the cluster and library settings are repeated. The
+# layout tool's own limits on the tree's slew and skew are added from the tools' make include
+# (CTS_TOOL_ARGS).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -library $(CTS_LIB_NAME) $(CTS_TOOL_ARGS)
 
 export HOLD_SLACK_MARGIN = 10
 
