@@ -21,10 +21,19 @@ $(SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 synth: $(SYNTH_NETLIST)
 
 # LAYOUT
+# laypnr's own limits on the clock tree. With a clock-path limit in the constraints, the tree
+# builder aims its leaves at that limit (46 ps at the registers on the trial layout) instead of
+# the libraries' pace (30 ps), and the tree came out 15 ps later, so -max_slew holds the leaves
+# to 30 ps. Its skew limit is 10% of the period unless given (67 ps at 667 ps), and the first
+# layouts at 667 ps came out 31.9 and 41.0 ps wide over all registers once routed, against 5% of
+# the period (33.4 ps). -max_skew 20 built the tree to 9.1 ps by its own estimate (22.9 before),
+# 34.5 ps once routed, for about 20 ps more latency.
+CTS_TOOL_ARGS = -max_slew 30 -max_skew 20
+
 # The flow takes the netlist as it stands, so make is told that the files of its own
 # synthesis step are up to date.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) "CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)" \
     OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -46,9 +55,9 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # STAGE INPUTS
-# Each stage's scripts and settings have a checksum. When one changes, the results of that
-# stage and of every later one are removed, so the flow starts again from the stage that
-# changed.
+# Each stage's scripts and settings have a checksum, the tree's tool limits included. When one
+# changes, the results of that stage and of every later one are removed, so the flow starts
+# again from the stage that changed.
 FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/block_floorplan.tcl flow/dont_use.tcl \
     flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl flow/pin_order.txt flow/pins.tcl \
     flow/scan_swap.tcl flow/tapcell.tcl
@@ -60,11 +69,12 @@ define stage_stamp
 $(STAMPS)/$(1).sum: FORCE
 	@mkdir -p $(STAMPS) $(FLOW_RESULTS)
 	@sha256sum $(2) > $$@.new
+	@echo '$(4)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; rm -f $(foreach stage,$(3),$(FLOW_RESULTS)/$(stage)_*); fi
 endef
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),2 3 4 5 6))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),3 4 5 6))
-$(eval $(call stage_stamp,cts,$(CTS_INPUTS),4 5 6))
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS),4 5 6,$(CTS_TOOL_ARGS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS),5 6))
 
 # The placed design is the one after setup repair, 3_6_place_repair_timing. It replaces
