@@ -1,6 +1,10 @@
 PYTHON ?= python3
 export PYTHON
 
+# The patched copy of a metal-only change (section METAL-ONLY CHANGE)
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+
 include tools/tools.mk
 include tools/sim.mk
 -include checks/checks.mk
@@ -63,3 +67,26 @@ picture: final_picture
 congestion_picture: congestion_grid
 	$(PYTHON_EXE) flow/picture.py congestion $(FLOW_REPORTS)/congestion_grid.txt $(FLOW_RESULTS)/6_final.def \
 	    runs/congestion.png $(PICTURE_LEFS)
+
+# METAL-ONLY CHANGE
+# A functional change on this release's routed database. The change to the RTL, the model, the
+# vectors and the benches is a patch (ECO_PATCH), applied to a copy in build/eco/src, so that the
+# base's files stay as they are and make still rebuilds its layout. The layout change is a plan
+# of connections to spare cells (ECO_PLAN), applied by the rules of the tools' make include.
+ECO_PATCH ?=
+ECO_SOURCES = design.json $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
+
+$(ECO_SRC)/design.json $(ECO_DIR)/design.json &: $(ECO_PATCH) $(ECO_SOURCES) eco/design_json.py
+	@test -n "$(ECO_PATCH)" || (echo "ECO_PATCH names no patch"; exit 1)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r design.json rtl model tb tests $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/tests/__pycache__ $(ECO_SRC)/model/__pycache__
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) eco/design_json.py $(ECO_SRC) > $(ECO_DIR)/design.json
+
+.PHONY: eco_src eco_test
+eco_src: $(ECO_SRC)/design.json
+
+eco_test: eco_src
+	cd $(ECO_SRC) && $(PYTHON) tests/run_tests.py
