@@ -271,3 +271,50 @@ views_check: views $(addprefix $(VIEWS_WORK)/,$(VIEW_CHECK_REPORTS)) views_ports
 	python3 checks/views_compare.py --tolerance $(VIEW_TOLERANCE) \
 	    $(foreach corner,ss ff,--corner $(corner) $(addprefix $(VIEWS_WORK)/,model_$(corner).txt routed_func_$(corner).txt \
 	    nocredit_func_$(corner).txt))
+
+# METAL-ONLY CHANGE
+# The changed RTL of the patched copy is synthesized with the same script, and the plan
+# (ECO_PLAN: lines of "connect INSTANCE PIN NET") is applied to the routed database by
+# flow/eco_apply.tcl in laypnr, as the flow variant eco. eco_equivalence proves the variant's
+# netlist against the changed RTL, with the used spare flops named after the registers that
+# the plan says they hold.
+ECO_SYNTH_DIR = $(CURDIR)/build/eco/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/torun_ntt.v
+ECO_PLAN ?=
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/torun_ntt/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/torun_ntt/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/torun_ntt/$(ECO_VARIANT)
+ECO_THREADS ?= $(FLOW_CORES)
+
+$(ECO_NETLIST): $(ECO_SRC)/design.json constraints/func.sdc tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && NUM_CORES=$(FLOW_CORES) $(SYNTHESIS) $(CURDIR)/tools/synth.tcl torun_ntt $(ECO_SYNTH_DIR) \
+	    $(CURDIR)/constraints/func.sdc > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+.PHONY: eco_synth eco_layout eco_final eco_equivalence
+eco_synth: $(ECO_NETLIST)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PLAN) flow/eco_apply.tcl
+	@test -n "$(ECO_PLAN)" || (echo "ECO_PLAN names no plan"; exit 1)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PLAN=$(ECO_PLAN) ECO_RESULT=$@.new ECO_REPORTS=$(ECO_REPORTS) \
+	    $(LAYOUT) -threads $(ECO_THREADS) -exit flow/eco_apply.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || \
+	    (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+# The flow's own final report and GDS merge, on the ECO's database as a variant of the flow
+eco_layout: $(ECO_RESULTS)/6_1_fill.odb
+
+eco_final: eco_layout $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(PYTHON_EXE) flow/picture.py layout $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/final.png $(PICTURE_LEFS)
+
+eco_equivalence: $(ECO_NETLIST)
+	@$(EQUIV_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_NETLIST) FLOW_RESULTS=$(ECO_RESULTS) \
+	    EQUIV_DESIGN=$(ECO_DIR)/design.json ECO_PLAN=$(ECO_PLAN) tclsh tools/equivalence/prove.tcl eco || \
+	    (echo "EQUIVALENCE FAIL: the ECO layout netlist"; exit 1)
