@@ -56,7 +56,7 @@ foreach side {south north} {
 # the south row, so each row carries half of it beside the pin wires of its own macros. Both
 # register stages of a half sit in the middle channel of its row, so no hop over macros is
 # longer than five macros (166 um).
-# Stage 1's clock gates, one for each 32 bits, join the region of their bits.
+# The clock gates of both stages, one for each 32 bits, join the region of their bits.
 set members 0
 set gates 0
 foreach {side first last} {north 0 255 south 256 511} {
@@ -76,15 +76,15 @@ foreach {side first last} {north 0 255 south 256 511} {
             && $bit >= $first && $bit <= $last} {
             $group addInst $inst
             incr members
-        } elseif {[regexp {u_point_pipe\.g_stage1\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> bit_group]
+        } elseif {[regexp {u_point_pipe\.g_stage[12]\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> bit_group]
             && 32 * $bit_group >= $first && 32 * $bit_group <= $last} {
             $group addInst $inst
             incr gates
         }
     }
 }
-if {$members != 1024 || $gates != 16} {
-    error "macro placement: $members through-bus flops and $gates stage 1 clock gates found, expected 1024 and 16"
+if {$members != 1024 || $gates != 32} {
+    error "macro placement: $members through-bus flops and $gates clock gates found, expected 1024 and 32"
 }
 
 puts [format "macro placement: %d macros, facing channels %.2f um, middle channel %.2f um, band %.2f to %.2f um" \

@@ -14,7 +14,6 @@ module point_pipe (
   logic         stage1_valid;
   logic [511:0] stage2_data;
   logic         stage2_valid;
-  logic         stage2_clk;
 
   // VALID STAGES
   always_ff @(posedge fab_clk) begin
@@ -28,10 +27,11 @@ module point_pipe (
   end
 
   // DATA STAGES
-  // Each stage is clocked only when a valid point enters it. Stage 1 has a gate for each group
-  // of 32 bits, so that every gate stands among its own flops at the leaves of the tree and its
-  // clock comes nearly as late as theirs. A single gate near the root left the enable from the
-  // west pins about 100 ps short of the 500 ps budget in release 1.0.
+  // Each stage is clocked only when a valid point enters it. Each stage has a gate for each
+  // group of 32 bits, so that every gate stands among its own flops at the leaves of the tree
+  // and its clock comes nearly as late as theirs. A single gate of stage 1 near the root left
+  // the enable from the west pins about 100 ps short of the 500 ps budget in release 1.0, and a
+  // single gate of stage 2 drove a tree through both middle channels with 64 ps edges.
   localparam int GROUP_BITS = 32;
   localparam int GROUPS     = 512 / GROUP_BITS;
 
@@ -51,16 +51,20 @@ module point_pipe (
     end
   end
 
-  clock_gate u_cg_stage2 (
-    .clk       (fab_clk),
-    .enable    (stage1_valid),
-    .scan_en   (scan_en),
-    .reset     (fab_rst),
-    .gated_clk (stage2_clk)
-  );
+  for (genvar group = 0; group < GROUPS; group++) begin : g_stage2
+    logic group_clk;
 
-  always_ff @(posedge stage2_clk) begin
-    stage2_data <= stage1_data;
+    clock_gate u_cg_stage2 (
+      .clk       (fab_clk),
+      .enable    (stage1_valid),
+      .scan_en   (scan_en),
+      .reset     (fab_rst),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      stage2_data[group * GROUP_BITS +: GROUP_BITS] <= stage1_data[group * GROUP_BITS +: GROUP_BITS];
+    end
   end
 
   // OUTPUTS
