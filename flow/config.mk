@@ -84,6 +84,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
 
 export HOLD_SLACK_MARGIN = 10
 
+# The flow's extraction read the third 667 ps layout 4 to 5 ps better than sign-off on the
+# stream inputs (-1.6 against -5.4 ps), so setup repair aims 10 ps past the limit.
+export SETUP_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

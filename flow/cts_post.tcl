@@ -120,10 +120,48 @@ puts [format "clock tree: %d macro leaf buffers; registers at %.0f ps, macros at
     [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 
 # LONG TREE WIRES
-# A leaf net of the tree whose load lies more than 60 um from its driver gets a buffer halfway
-# to those loads, since such a wire came out at 68 ps of slew once routed. Trunk nets, which
-# drive other tree buffers, are left as the tree builder balanced them: a split on the trunk
-# right after the root made every register's clock later in release 1.1.
+# A tree net whose load lies more than 60 um from its driver gets a buffer halfway to those
+# loads, since such a wire came out at 68 ps of slew once routed. In the core tree only leaf
+# nets are split: a split on its trunk made every register behind it later, by up to 45 ps of
+# skew on the fifth 667 ps layout, and one right after the root made every register's clock
+# later in release 1.1. The fabric tree's trunk runs up the middle channels, where its leaf
+# buffers' inputs came out at 61 ps unsplit, so its nets are split all but the root's.
+proc ::tree_nets {block port} {
+    set nets {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[$net getName] in $nets} {
+            continue
+        }
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV|ICG)} $master]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+set fabric_nets [::tree_nets $block fab_clk]
+set root_buffers {}
+foreach port {clk fab_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend root_buffers [[$iterm getInst] getName]
+        }
+    }
+}
 set tree_reach [expr {60 * $dbu}]
 set split_buffer BUFx12f_ASAP7_75t_SL
 set splits 0
@@ -137,14 +175,19 @@ foreach net [$block getNets] {
     if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
         continue
     }
-    set trunk 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-            set trunk 1
-        }
-    }
-    if {$trunk} {
+    if {[[$driver getInst] getName] in $root_buffers} {
         continue
+    }
+    if {[$net getName] ni $fabric_nets} {
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+                set trunk 1
+            }
+        }
+        if {$trunk} {
+            continue
+        }
     }
     lassign [::center [[$driver getInst] getBBox]] driver_x driver_y
     set far {}

@@ -17,10 +17,11 @@ set_wire_rc -clock -layer M5
 
 # CLOCK-PATH SLEW
 # The builder holds the tree's own nets to the constraints' clock-path limit by its own
-# estimate, and a tree built to 60 ps came out up to 4 ps over it once routed. The tree is
-# built to 46 ps here, to leave room for the routed wires. The constraints, read again after
-# the tree, set the limit back to 60.
-set_max_transition 46 -clock_path [all_clocks]
+# estimate, and a tree built to 60 ps came out up to 4 ps over it once routed. Built to 46 ps,
+# the fabric tree's trunk in the middle channels still came out at up to 64 ps on the 667 ps
+# layouts, so the tree is built to 40 ps here. The constraints, read again after the tree, set
+# the limit back to 60.
+set_max_transition 40 -clock_path [all_clocks]
 
 # SRAM CLOCK PINS
 # Left on the clock net, the macros get a tree of their own that comes up to 60 ps after the
