@@ -32,7 +32,7 @@ The module is ``torun_ntt``, with its ports in the order of this table.
      - in
      - 1
      -
-     - Core clock, 1.35 GHz
+     - Core clock, 1.5 GHz (1.35 GHz up to release 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -147,7 +147,7 @@ Clocks and modes
      - Shift mode
      - Registers
    * - ``clk``
-     - 741 ps
+     - 667 ps (741 ps up to release 1.2)
      - 4 ns
      - Everything but the through-bus
    * - ``fab_clk``
@@ -359,7 +359,9 @@ Job tag
 ~~~~~~~
 
 From release 1.2 on, the host can match each H packet and each refusal to the job that it sent.
-Until then bits 23:16 are reserved in every header, inbound and outbound.
+Until then bits 23:16 are reserved in every header, inbound and outbound. Release 1.2 carries the
+tag as a metal-only change on release 1.1's layout; from release 2.0 on it is part of the RTL,
+with the same behaviour at the ports.
 
 - Bits 23:16 of a JOB header carry TAG, which may take any value. The block does not interpret it.
 - TAG is taken with LOG_N at a good JOB header and stays with the armed job (Job state).
