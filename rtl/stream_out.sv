@@ -128,13 +128,15 @@ module stream_out (
     .gated_clk (out_clk)
   );
 
-  // The word to load is chosen from registers. The load select has a copy for each group of
-  // 32 columns, each formed from copies of out_valid and fifo_empty, so that m_axis_tready
+  // The word to load is chosen from registers and kept as a net of its own, so that the load
+  // select meets each column in a 2:1 select next to its register; merged into the word select,
+  // it passed three more gates after m_axis_tready. The load select has a copy for each group
+  // of 32 columns, each formed from copies of out_valid and fifo_empty, so that m_axis_tready
   // drives eight selects rather than a tree to 256 columns.
   localparam int LOAD_COPIES  = 8;
   localparam int LOAD_COLUMNS = 256 / LOAD_COPIES;
 
-  logic [255:0] next_word;
+  (* keep *) logic [255:0] next_word;
 
   (* keep *) logic [LOAD_COPIES-1:0] valid_copy;
   (* keep *) logic [LOAD_COPIES-1:0] empty_copy;
