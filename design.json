@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_256x256.sv",
     "rtl/carry_save_tree.sv",
+    "rtl/prefix_adder.sv",
     "rtl/final_reduction.sv",
     "rtl/mont_mul.sv",
     "rtl/butterfly.sv",

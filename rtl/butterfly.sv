@@ -43,6 +43,7 @@ module butterfly
   logic [255:0] y_next;
   logic [255:0] a_next;
   logic [255:0] b_next;
+  (* dont_touch *) logic [255:0] b_raise_next;   // b_next for r - b only
 
   for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_operand_group
     localparam int LOW = copy * SELECT_COLUMNS;
@@ -93,6 +94,7 @@ module butterfly
     assign y_next[LOW +: WIDTH] = y_group;
     assign a_next[LOW +: WIDTH] = a_group;
     assign b_next[LOW +: WIDTH] = b_group;
+    assign b_raise_next[LOW +: WIDTH] = b_group;
   end
 
   // OPERAND REGISTERS
@@ -151,9 +153,20 @@ module butterfly
     a_register <= a_next;
   end
 
-  // The difference stage would otherwise add three terms, so r - b is formed
-  // here, in the cycle that loads b, and the stage adds a to it.
-  assign b_raised_next = MODULUS - b_next;
+  // The add and difference stages would otherwise add three terms, so r - b is formed
+  // here, in the cycle that loads b, and both stages take it. The read words come late
+  // from the banks, so r - b has a b multiplexer of its own (dont_touch keeps synthesis
+  // from merging the two), and that multiplexer drives the tree alone.
+  prefix_adder #(
+    .WIDTH      (256),
+    .OUT_COPIES (1)
+  ) u_raise (
+    .augend    (MODULUS),
+    .addend    (~b_raise_next),
+    .carry_in  (1'b1),
+    .sum       (b_raised_next),
+    .carry_out ()
+  );
 
   always_ff @(posedge b_clk) begin
     b_register <= b_next;
@@ -164,22 +177,67 @@ module butterfly
   assign operand_y = y_register;
 
   // ADD AND SUBTRACT
-  // Each result forms the plain and the corrected value side by side and
-  // picks one on a sign, so a stage holds one carry chain. Inputs are below
-  // r, so a + b and a + (r - b) stay below 2^255.
-  logic [255:0] sum_plain;
-  logic [256:0] sum_reduced;
-  logic [256:0] diff_plain;
-  logic [255:0] diff_raised;
-  logic [255:0] sum_next;
-  logic [255:0] diff_next;
+  // Each result forms the plain and the corrected value side by side and picks one on a
+  // carry out of the same trees. The sum is corrected as a - (r - b), so that both stages
+  // add two registered words and need no 3:2 row. Because b is below r, r - b does not
+  // wrap, and the carry out of a - (r - b) is set exactly when a + b >= r.
+  logic [255:0]             sum_plain;
+  logic [255:0]             sum_reduced;
+  logic [SELECT_COPIES-1:0] reduce;      // a + b >= r, one copy per column group
+  logic [255:0]             diff_plain;
+  logic [255:0]             diff_raised;
+  logic [SELECT_COPIES-1:0] no_borrow;   // a >= b, one copy per column group
+  logic [255:0]             sum_next;
+  logic [255:0]             diff_next;
 
-  assign sum_plain = a_register + b_register;
-  assign sum_reduced = {1'b0, a_register} + {1'b0, b_register} - {1'b0, MODULUS};
-  assign diff_plain = {1'b0, a_register} - {1'b0, b_register};
-  assign diff_raised = a_register + b_raised_register;
-  assign sum_next = sum_reduced[256] ? sum_plain : sum_reduced[255:0];
-  assign diff_next = diff_plain[256] ? diff_raised : diff_plain[255:0];
+  prefix_adder #(
+    .WIDTH      (256),
+    .OUT_COPIES (1)
+  ) u_add (
+    .augend    (a_register),
+    .addend    (b_register),
+    .carry_in  (1'b0),
+    .sum       (sum_plain),
+    .carry_out ()
+  );
+
+  prefix_adder #(
+    .WIDTH      (256),
+    .OUT_COPIES (SELECT_COPIES)
+  ) u_add_reduced (
+    .augend    (a_register),
+    .addend    (~b_raised_register),
+    .carry_in  (1'b1),
+    .sum       (sum_reduced),
+    .carry_out (reduce)
+  );
+
+  prefix_adder #(
+    .WIDTH      (256),
+    .OUT_COPIES (SELECT_COPIES)
+  ) u_subtract (
+    .augend    (a_register),
+    .addend    (~b_register),
+    .carry_in  (1'b1),
+    .sum       (diff_plain),
+    .carry_out (no_borrow)
+  );
+
+  prefix_adder #(
+    .WIDTH      (256),
+    .OUT_COPIES (1)
+  ) u_subtract_raised (
+    .augend    (a_register),
+    .addend    (b_raised_register),
+    .carry_in  (1'b0),
+    .sum       (diff_raised),
+    .carry_out ()
+  );
+
+  for (genvar column = 0; column < 256; column++) begin : g_select
+    assign sum_next[column] = reduce[column / SELECT_COLUMNS] ? sum_reduced[column] : sum_plain[column];
+    assign diff_next[column] = no_borrow[column / SELECT_COLUMNS] ? diff_plain[column] : diff_raised[column];
+  end
 
   // RESULT REGISTERS
   logic         result_clk;

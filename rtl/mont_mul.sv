@@ -24,7 +24,7 @@ module mont_mul #(
   localparam int PARTIAL_BITS      = DIGIT_BITS + 254;    // x * digit < r * 2^D
   localparam int STEP_BITS         = DIGIT_BITS + 255;    // acc + x * digit + q * r < 2^(D+255)
   localparam int LOOKAHEAD_BITS    = 2 * DIGIT_BITS;
-  localparam int DIGIT_COPIES      = 8;
+  localparam int DIGIT_COPIES      = 12;
   localparam int DIGIT_COLUMNS     = (PARTIAL_BITS + DIGIT_COPIES - 1) / DIGIT_COPIES;
   localparam int QUOTIENT_GROUP    = 4;                   // quotient bits a tail row
   localparam int QUOTIENT_ROWS     = DIGIT_BITS / QUOTIENT_GROUP;
@@ -127,6 +127,31 @@ module mont_mul #(
     multiplicand_stage <= operand_x[MULTIPLICAND_BITS-1:0];
   end
 
+  // Low bits of x for the look-ahead products, from registers of their own so that every
+  // bit drives its rows straight from the flop. Each product has one register for its lower
+  // rows and one for its upper rows, and the wider product also takes the complement of x.
+  logic [LOOKAHEAD_BITS-1:0] low_multiplicand_inverted [2];
+  logic [LOOKAHEAD_BITS-1:0] low_multiplicand_true;
+  logic [DIGIT_BITS-1:0]     ahead_multiplicand_inverted [2];
+  logic [LOOKAHEAD_BITS-1:0] low_multiplicand [2];
+  logic [LOOKAHEAD_BITS-1:0] low_multiplicand_complement;
+  logic [DIGIT_BITS-1:0]     ahead_multiplicand [2];
+
+  always_ff @(posedge operand_clk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      low_multiplicand_inverted[copy] <= ~operand_x[LOOKAHEAD_BITS-1:0];
+      ahead_multiplicand_inverted[copy] <= ~operand_x[DIGIT_BITS-1:0];
+    end
+    low_multiplicand_true <= operand_x[LOOKAHEAD_BITS-1:0];
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_low_multiplicand
+    assign low_multiplicand[copy] = ~low_multiplicand_inverted[copy];
+    assign ahead_multiplicand[copy] = ~ahead_multiplicand_inverted[copy];
+  end
+
+  assign low_multiplicand_complement = ~low_multiplicand_true;
+
   always_ff @(posedge digit_clk) begin
     if (start) begin
       multiplier_word <= operand_y;
@@ -136,21 +161,108 @@ module mont_mul #(
   end
 
   // MULTIPLICAND AND ITS TRIPLE
-  logic [MULTIPLICAND_BITS-1:0] multiplicand;
+  // The multiplicand is held inverted. The scan flops have only an inverting output, so
+  // the partial rows then take x from the flop without an inverter in front of 16 loads.
+  logic [MULTIPLICAND_BITS-1:0] multiplicand_inverted;
   logic [WORD_BITS-1:0]         multiplicand_triple;
   logic [WORD_BITS-1:0]         triple_next;
   logic [WORD_BITS-1:0]         multiplicand_single;
   logic [WORD_BITS-1:0]         multiplicand_double;
 
-  assign triple_next = {2'b00, multiplicand_stage} + {1'b0, multiplicand_stage, 1'b0};
-
   always_ff @(posedge multiplicand_clk) begin
-    multiplicand <= multiplicand_stage;
+    multiplicand_inverted <= ~multiplicand_stage;
     multiplicand_triple <= triple_next;
   end
 
-  assign multiplicand_single = {2'b00, multiplicand};
-  assign multiplicand_double = {1'b0, multiplicand, 1'b0};
+  assign multiplicand_single = {2'b00, ~multiplicand_inverted};
+  assign multiplicand_double = {1'b0, ~multiplicand_inverted, 1'b0};
+
+  // TRIPLE ADDER
+  // x + 2x on a sparse tree: a Kogge-Stone tree over groups of four columns gives the carry
+  // into each group, and a ripple of three joins inside a group gives its own group terms and
+  // the carries of its upper columns. The nets are kept, because synthesis otherwise rebuilds
+  // the sum with deeper carry chains, which place slower.
+  localparam int TRIPLE_GROUPS = WORD_BITS / 4;
+  localparam int TRIPLE_LEVELS = 6;                       // 2^6 groups
+
+  logic [WORD_BITS-1:0]     triple_addend;
+  logic [WORD_BITS-1:0]     triple_augend;
+  logic [WORD_BITS-1:0]     triple_half;
+  logic [WORD_BITS-1:0]     local_generate;              // from the group's first column
+  logic [WORD_BITS-1:0]     local_propagate;
+  logic [TRIPLE_GROUPS-1:0] group_carry;                 // into each group
+
+  assign triple_augend = {2'b00, multiplicand_stage};
+  assign triple_addend = {1'b0, multiplicand_stage, 1'b0};
+  assign triple_half = triple_augend ^ triple_addend;
+
+  for (genvar column = 0; column < WORD_BITS; column++) begin : g_triple_column
+    (* keep *) logic leaf_generate;
+    (* keep *) logic leaf_propagate;
+
+    assign leaf_generate = triple_augend[column] & triple_addend[column];
+    assign leaf_propagate = triple_augend[column] | triple_addend[column];
+
+    if (column % 4 == 0) begin : g_group_first
+      assign local_generate[column] = leaf_generate;
+      assign local_propagate[column] = leaf_propagate;
+    end else begin : g_group_rest
+      (* keep *) logic join_generate;
+      (* keep *) logic join_propagate;
+
+      assign join_generate = leaf_generate | (leaf_propagate & local_generate[column - 1]);
+      assign join_propagate = leaf_propagate & local_propagate[column - 1];
+      assign local_generate[column] = join_generate;
+      assign local_propagate[column] = join_propagate;
+    end
+  end
+
+  for (genvar level = 0; level < TRIPLE_LEVELS + 1; level++) begin : g_triple_level
+    localparam int DISTANCE = (level == 0) ? 0 : 1 << (level - 1);
+
+    logic [TRIPLE_GROUPS-1:0] group_generate;
+    logic [TRIPLE_GROUPS-1:0] group_propagate;
+
+    for (genvar group = 0; group < TRIPLE_GROUPS; group++) begin : g_group
+      if (level == 0) begin : g_leaf
+        assign group_generate[group] = local_generate[4 * group + 3];
+        assign group_propagate[group] = local_propagate[4 * group + 3];
+      end else if (group >= DISTANCE) begin : g_join
+        (* keep *) logic join_generate;
+        (* keep *) logic join_propagate;
+
+        assign join_generate = g_triple_level[level - 1].group_generate[group]
+                             | (g_triple_level[level - 1].group_propagate[group]
+                                & g_triple_level[level - 1].group_generate[group - DISTANCE]);
+        assign join_propagate = g_triple_level[level - 1].group_propagate[group]
+                              & g_triple_level[level - 1].group_propagate[group - DISTANCE];
+        assign group_generate[group] = join_generate;
+        assign group_propagate[group] = join_propagate;
+      end else begin : g_pass
+        assign group_generate[group] = g_triple_level[level - 1].group_generate[group];
+        assign group_propagate[group] = g_triple_level[level - 1].group_propagate[group];
+      end
+    end
+  end
+
+  assign group_carry = {g_triple_level[TRIPLE_LEVELS].group_generate[TRIPLE_GROUPS-2:0], 1'b0};
+
+  for (genvar column = 0; column < WORD_BITS; column++) begin : g_triple_sum
+    (* keep *) logic sum_bit;
+
+    if (column == 0) begin : g_first
+      assign sum_bit = triple_half[column];
+    end else if (column % 4 == 0) begin : g_group_first
+      assign sum_bit = triple_half[column] ^ group_carry[column / 4];
+    end else begin : g_group_rest
+      (* keep *) logic carry_bit;
+
+      assign carry_bit = local_generate[column - 1] | (local_propagate[column - 1] & group_carry[column / 4]);
+      assign sum_bit = triple_half[column] ^ carry_bit;
+    end
+
+    assign triple_next[column] = sum_bit;
+  end
 
   // DIGIT DECODE AND BROADCAST COPIES
   logic [SELECT_BITS-1:0] digit_select;
@@ -169,48 +281,112 @@ module mont_mul #(
     end
   end
 
-  // LOW DIGITS AHEAD
-  // Low two digits of x times the digit that stage P takes next, and the low digit of x
-  // times the digit after it. Both come a cycle before the look-ahead word that they make.
-  // The first product is radix-4 Booth rows modulo 2^2D, so it needs no triple of x. Each
-  // negative row is complemented, and its +1 rides in the free low column of the row above.
-  localparam int LOW_ROWS = PAIRS + 1;
+  // SELECTS AHEAD
+  // The look-ahead's low products take their selects from registers, decoded a cycle early
+  // from the digit that stage P takes next and from the one after it. A start decodes them
+  // from the operand port, because the word register loads in that cycle, and each source is
+  // decoded before the choice, so that the late start signal meets only the multiplexer.
+  localparam int LOW_ROWS        = PAIRS + 1;
+  localparam int BOOTH_BITS      = 3 * PAIRS;
+  localparam int LOW_SELECT_BITS = 3 * PAIRS + 1;
 
-  logic [DIGIT_BITS:0]                     booth_digit;       // digit with a zero below
-  logic [PAIRS-1:0]                        booth_one;
-  logic [PAIRS-1:0]                        booth_two;
-  logic [PAIRS-1:0]                        booth_negative;
+  // Radix-4 Booth: one, two and negative for each pair
+  function automatic logic [BOOTH_BITS-1:0] booth_select(input logic [DIGIT_BITS-1:0] digit);
+    logic [DIGIT_BITS:0]   extended;
+    logic [BOOTH_BITS-1:0] select;
+    extended = {digit, 1'b0};
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      select[3 * pair] = extended[2 * pair + 1] ^ extended[2 * pair];
+      select[3 * pair + 1] = (extended[2 * pair + 2] & ~extended[2 * pair + 1] & ~extended[2 * pair])
+                           | (~extended[2 * pair + 2] & extended[2 * pair + 1] & extended[2 * pair]);
+      select[3 * pair + 2] = extended[2 * pair + 2];
+    end
+    return select;
+  endfunction
+
+  // Radix-4 digits of -1 to 2: a pair plus the carry from the pair below is 0, 1 or 2, or
+  // 3 or 4 taken as -1 or 0 with a carry up. Per pair the selects are x, 2x and -x, and the
+  // carry out of the top pair weights a row of x at column D. A row is then one AND-OR gate.
+  function automatic logic [LOW_SELECT_BITS-1:0] signed_select(input logic [DIGIT_BITS-1:0] digit);
+    logic                       carry;
+    logic [2:0]                 value;
+    logic [LOW_SELECT_BITS-1:0] select;
+    carry = 1'b0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      value = {1'b0, digit[2 * pair +: 2]} + {2'b00, carry};
+      select[3 * pair] = value == 3'd1;
+      select[3 * pair + 1] = value == 3'd2;
+      select[3 * pair + 2] = value == 3'd3;
+      carry = value >= 3'd3;
+    end
+    select[3 * PAIRS] = carry;
+    return select;
+  endfunction
+
+  // The selects are held inverted. The wider product has one register for its lower columns
+  // and one for its upper columns.
+  logic [LOW_SELECT_BITS-1:0] low_select_next;
+  logic [BOOTH_BITS-1:0]      ahead_select_next;
+  logic [LOW_SELECT_BITS-1:0] low_select_inverted [2];
+  logic [LOW_SELECT_BITS-1:0] low_select [2];
+  logic [BOOTH_BITS-1:0]      ahead_select_inverted;
+  logic [BOOTH_BITS-1:0]      ahead_select;
+
+  assign low_select_next = start ? signed_select(operand_y[DIGIT_BITS-1:0])
+                                 : signed_select(multiplier_word[2*DIGIT_BITS-1:DIGIT_BITS]);
+  assign ahead_select_next = start ? booth_select(operand_y[2*DIGIT_BITS-1:DIGIT_BITS])
+                                   : booth_select(multiplier_word[3*DIGIT_BITS-1:2*DIGIT_BITS]);
+
+  always_ff @(posedge digit_clk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      low_select_inverted[copy] <= ~low_select_next;
+    end
+    ahead_select_inverted <= ~ahead_select_next;
+  end
+
+  assign low_select[0] = ~low_select_inverted[0];
+  assign low_select[1] = ~low_select_inverted[1];
+  assign ahead_select = ~ahead_select_inverted;
+
+  // LOW PRODUCTS AHEAD
+  // Low two digits of x times the digit that stage P takes next, and the low digit of x
+  // times the digit after it plus the upper digit of the look-ahead constant, both in
+  // carry-save. They come a cycle before the look-ahead word that they make.
+  localparam logic [LOOKAHEAD_BITS-1:0] LOOKAHEAD_CONSTANT =
+      (LOW_TAIL_BITS > 0) ? LOOKAHEAD_BITS'((64'd1 << TAIL_SHIFT) - 64'd1) : {LOOKAHEAD_BITS{1'b1}};
+  localparam logic [DIGIT_BITS-1:0] UPPER_CONSTANT = LOOKAHEAD_CONSTANT[LOOKAHEAD_BITS-1:DIGIT_BITS];
+  localparam logic [DIGIT_BITS-1:0] LOWER_CONSTANT = LOOKAHEAD_CONSTANT[DIGIT_BITS-1:0];
+  localparam logic [DIGIT_BITS-1:0] UPPER_CONSTANT_RAISED = UPPER_CONSTANT + (DIGIT_BITS'(1) << (DIGIT_BITS - 2));
+
   logic [LOW_ROWS-1:0][LOOKAHEAD_BITS-1:0] low_rows;
   logic [LOOKAHEAD_BITS-1:0]               low_tree_sum;
   logic [LOOKAHEAD_BITS-1:0]               low_tree_carry;
   logic [LOOKAHEAD_BITS-1:0]               low_partial_sum;
   logic [LOOKAHEAD_BITS-1:0]               low_partial_carry;
-  logic [DIGIT_BITS-1:0]                   next_low_product;
-  logic [DIGIT_BITS-1:0]                   next_low_product_next;
+  logic [LOW_ROWS-1:0][DIGIT_BITS-1:0]     ahead_rows;
+  logic [DIGIT_BITS-1:0]                   ahead_tree_sum;
+  logic [DIGIT_BITS-1:0]                   ahead_tree_carry;
+  logic [DIGIT_BITS-1:0]                   next_low_product [2];   // sum and carry
 
-  assign booth_digit = {multiplier_word[DIGIT_BITS-1:0], 1'b0};
-
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_booth
-    assign booth_one[pair] = booth_digit[2 * pair + 1] ^ booth_digit[2 * pair];
-    assign booth_two[pair] = (booth_digit[2 * pair + 2] & ~booth_digit[2 * pair + 1] & ~booth_digit[2 * pair])
-                           | (~booth_digit[2 * pair + 2] & booth_digit[2 * pair + 1] & booth_digit[2 * pair]);
-    assign booth_negative[pair] = booth_digit[2 * pair + 2];
-  end
-
+  // A row of -x holds the complement of x, and its +1 rides in the row above.
   for (genvar row = 0; row < LOW_ROWS; row++) begin : g_low_row
     for (genvar column = 0; column < LOOKAHEAD_BITS; column++) begin : g_column
-      localparam int POSITION = column - 2 * row;
+      localparam int POSITION    = column - 2 * row;
+      localparam int ROW_COPY    = (2 * row < LOW_ROWS) ? 0 : 1;    // register of x
+      localparam int COLUMN_COPY = (column < DIGIT_BITS) ? 0 : 1;   // register of the selects
 
       if (row < PAIRS && POSITION == 0) begin : g_first
-        assign low_rows[row][column] = (booth_one[row] & multiplicand_stage[0]) ^ booth_negative[row];
-      end else if (row < PAIRS && POSITION > 0) begin : g_booth_bit
-        assign low_rows[row][column] =
-            ((booth_one[row] & multiplicand_stage[POSITION]) | (booth_two[row] & multiplicand_stage[POSITION - 1]))
-          ^ booth_negative[row];
+        assign low_rows[row][column] = (low_select[COLUMN_COPY][3 * row] & low_multiplicand[ROW_COPY][0])
+                                     | (low_select[COLUMN_COPY][3 * row + 2] & low_multiplicand_complement[0]);
+      end else if (row < PAIRS && POSITION > 0) begin : g_digit_bit
+        assign low_rows[row][column] = (low_select[COLUMN_COPY][3 * row] & low_multiplicand[ROW_COPY][POSITION])
+                                     | (low_select[COLUMN_COPY][3 * row + 1] & low_multiplicand[ROW_COPY][POSITION - 1])
+                                     | (low_select[COLUMN_COPY][3 * row + 2] & low_multiplicand_complement[POSITION]);
       end else if (row == PAIRS && column >= DIGIT_BITS) begin : g_top_bit
-        assign low_rows[row][column] = multiplier_word[DIGIT_BITS-1] & multiplicand_stage[column - DIGIT_BITS];
+        assign low_rows[row][column] =
+            low_select[COLUMN_COPY][3 * PAIRS] & low_multiplicand[ROW_COPY][column - DIGIT_BITS];
       end else if (row > 0 && column == 2 * row - 2) begin : g_negative_one
-        assign low_rows[row][column] = booth_negative[row - 1];
+        assign low_rows[row][column] = low_select[COLUMN_COPY][3 * row - 1];
       end else begin : g_zero
         assign low_rows[row][column] = 1'b0;
       end
@@ -226,12 +402,46 @@ module mont_mul #(
     .carry    (low_tree_carry)
   );
 
-  assign next_low_product_next = multiplicand_stage[DIGIT_BITS-1:0] * multiplier_word[2*DIGIT_BITS-1:DIGIT_BITS];
+  // A negative Booth row is complemented, and its +1 rides in the free low column of the row
+  // above. The last row holds the +1 of the last pair and the constant, which fill otherwise
+  // empty columns.
+  for (genvar row = 0; row < LOW_ROWS; row++) begin : g_ahead_row
+    for (genvar column = 0; column < DIGIT_BITS; column++) begin : g_column
+      localparam int POSITION = column - 2 * row;
+      localparam int ROW_COPY = (2 * row < PAIRS) ? 0 : 1;
+
+      if (row < PAIRS && POSITION == 0) begin : g_first
+        assign ahead_rows[row][column] =
+            (ahead_select[3 * row] & ahead_multiplicand[ROW_COPY][0]) ^ ahead_select[3 * row + 2];
+      end else if (row < PAIRS && POSITION > 0) begin : g_booth_bit
+        assign ahead_rows[row][column] =
+            ((ahead_select[3 * row] & ahead_multiplicand[ROW_COPY][POSITION])
+             | (ahead_select[3 * row + 1] & ahead_multiplicand[ROW_COPY][POSITION - 1]))
+          ^ ahead_select[3 * row + 2];
+      end else if (row == PAIRS) begin : g_constant
+        assign ahead_rows[row][column] = ahead_select[BOOTH_BITS-1] ? UPPER_CONSTANT_RAISED[column] : UPPER_CONSTANT[column];
+      end else if (row > 0 && column == 2 * row - 2) begin : g_negative_one
+        assign ahead_rows[row][column] = ahead_select[3 * row - 1];
+      end else begin : g_zero
+        assign ahead_rows[row][column] = 1'b0;
+      end
+    end
+  end
+
+  carry_save_tree #(
+    .OPERANDS (LOW_ROWS),
+    .WIDTH    (DIGIT_BITS)
+  ) u_ahead_tree (
+    .operands (ahead_rows),
+    .sum      (ahead_tree_sum),
+    .carry    (ahead_tree_carry)
+  );
 
   always_ff @(posedge digit_clk) begin
     low_partial_sum <= low_tree_sum;
     low_partial_carry <= low_tree_carry;
-    next_low_product <= next_low_product_next;
+    next_low_product[0] <= ahead_tree_sum;
+    next_low_product[1] <= ahead_tree_carry;
   end
 
   // STAGE P
@@ -359,10 +569,12 @@ module mont_mul #(
     .carry    (step_carry)
   );
 
-  // The step sum is a multiple of 2^D, so the two low digits add to 0 or 2^D.
+  // The step sum is a multiple of 2^D, so the two low digits add to 0 or 2^D, and they add to
+  // 2^D exactly when the low carry digit is not zero. Its bit 0 is always clear. The carry
+  // word is taken because it leaves the last adders before the sum.
   assign acc_sum_next = step_sum[STEP_BITS-1:DIGIT_BITS];
   assign acc_carry_next = step_carry[STEP_BITS-1:DIGIT_BITS];
-  assign acc_extra_next = |{step_sum[DIGIT_BITS-1:0], step_carry[DIGIT_BITS-1:0]};
+  assign acc_extra_next = |step_carry[DIGIT_BITS-1:1];
 
   always_ff @(posedge array_clk) begin
     acc_sum <= acc_sum_next;
@@ -377,10 +589,8 @@ module mont_mul #(
   // The constant adds 2^D - 1 in place of q, which gives the same carry out of the low digit,
   // and takes 1 off the upper digit so that its complement is the negated sum. At D = 16 the
   // q * m term reaches columns 28 to 31, and there m = -1 (mod 16) makes it the complement of
-  // q plus 1, the 1 being folded into the constant as well.
-  localparam logic [LOOKAHEAD_BITS-1:0] LOOKAHEAD_CONSTANT =
-      (LOW_TAIL_BITS > 0) ? LOOKAHEAD_BITS'((64'd1 << TAIL_SHIFT) - 64'd1) : {LOOKAHEAD_BITS{1'b1}};
-
+  // q plus 1, the 1 being folded into the constant as well. The constant's upper digit is
+  // added in the next low product's tree, where it fills empty columns.
   logic [LOOKAHEAD_BITS-1:0]      lookahead_word;
   logic [LOOKAHEAD_BITS-1:0]      lookahead_word_next;
   logic [LOOKAHEAD_BITS-1:0]      loop_tail;
@@ -392,7 +602,8 @@ module mont_mul #(
   logic [DIGIT_BITS-1:0]          first_total;
   logic [DIGIT_BITS-1:0]          first_quotient;
 
-  assign lookahead_word_next = low_partial_sum + low_partial_carry + {next_low_product, {DIGIT_BITS{1'b0}}} + LOOKAHEAD_CONSTANT;
+  assign lookahead_word_next = low_partial_sum + low_partial_carry + {next_low_product[0], LOWER_CONSTANT}
+                             + {next_low_product[1], {DIGIT_BITS{1'b0}}};
 
   always_ff @(posedge array_clk) begin
     lookahead_word <= lookahead_word_next;
