@@ -1,3 +1,40 @@
+# CORE REGISTERS IN THE BAND
+# The north macros' pins reach the strip above them through the facing channels, and global
+# placement stood up to 51 of the banks' read and select registers there. The core tree then ran
+# over the north row to them, and they were the earliest or latest clock pins of the tree on
+# four of the first ten layouts at 667 ps, with a trunk net of 70 ps slew in the strip on the
+# tenth. Every flop and clock gate above the north row's lower edge moves to the top of the
+# band below it, and detailed placement legalizes it there. The through-bus's flops and gates in
+# the channels keep their regions.
+set block [ord::get_db_block]
+set north_low ""
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] > $die_middle && ($north_low eq "" || [$box yMin] < $north_low)} {
+            set north_low [$box yMin]
+        }
+    }
+}
+if {$north_low eq ""} {
+    error "core registers: no macro north of the die's middle"
+}
+set band_top [expr {$north_low - 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getGroup] ne "NULL" || ![regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $north_low} {
+        $inst setLocation $x [expr {$band_top - [$master getHeight]}]
+        incr moved
+    }
+}
+puts "core registers: $moved flops and clock gates moved from above the north row to the band"
+
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
