@@ -2,10 +2,14 @@ include = "signoff/torun_ntt.limits.toml"
 design = "design.json"
 patience = 3
 
+# A copy of the flow's folder can be judged in place of the build's with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/torun_ntt.v"
-def = "build/flow/results/asap7/torun_ntt/base/6_final.def"
-gds = "build/flow/results/asap7/torun_ntt/base/6_final.gds"
+synth = "$flow/synth/torun_ntt.v"
+def = "$flow/results/asap7/torun_ntt/base/6_final.def"
+gds = "$flow/results/asap7/torun_ntt/base/6_final.gds"
 
 [[mode]]
 name = "func"
