@@ -30,10 +30,15 @@ synth: $(SYNTH_NETLIST)
 # 34.5 ps once routed, for about 20 ps more latency.
 CTS_TOOL_ARGS = -max_slew 30 -max_skew 20
 
+# After detailed routing, laypnr repairs the last setup and hold misses on the extracted routed
+# block (tools/hooks/route_repair.tcl).
+ROUTE_TOOL_HOOK = $(CURDIR)/tools/hooks/route_repair.tcl
+
 # The flow takes the netlist as it stands, so make is told that the files of its own
 # synthesis step are up to date.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) "CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)" \
+    POST_DETAIL_ROUTE_TCL=$(ROUTE_TOOL_HOOK) \
     OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -63,7 +68,7 @@ FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/block_floorplan.tcl 
     flow/scan_swap.tcl flow/tapcell.tcl
 PLACE_INPUTS = flow/place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS = flow/grt_pre.tcl
+ROUTE_INPUTS = flow/grt_pre.tcl tools/hooks/route_repair.tcl
 
 define stage_stamp
 $(STAMPS)/$(1).sum: FORCE
