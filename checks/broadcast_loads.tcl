@@ -8,11 +8,11 @@ set rtl [file join [file dirname [file dirname [file normalize [info script]]]] 
 # Copied registers by group, with the instance and the RTL file that hold them
 set copied {
     digit_copy        u_mont_mul   mont_mul.sv       {digit_copy}
-    low_digit_select  u_mont_mul   mont_mul.sv       {low_select_inverted ahead_select_inverted}
     quotient_copy     u_mont_mul   mont_mul.sv       {quotient_copy}
     step_first_copy   u_mont_mul   mont_mul.sv       {step_first_copy}
     bank_read_select  u_bank_array bank_array.sv     {read_macro_copy twiddle_macro_copy coset_macro_copy}
     scheduler_select  u_scheduler  pass_scheduler.sv {write_source_copy x_select_copy y_select_copy a_select_copy b_select_copy out_header_copy}
+    stream_out_load   u_stream_out stream_out.sv     {valid_copy empty_copy}
 }
 
 # The twiddle operand has one copy: the multiplier's digit-serial word and the butterfly
