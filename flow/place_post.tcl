@@ -38,6 +38,18 @@ puts "core registers: $moved flops and clock gates moved from above the north ro
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT CLOCK GATE
+# The stream input's clock gate takes s_axis_tvalid on its enable, and the gate's own setup (58
+# to 62 ps in RVT at SS) left that path 3.2 ps short at 667 ps. It takes the SLVT cell of the
+# same function, whose setup is 35 to 38 ps; the RTL and the synthesized netlist keep the
+# wrapper's RVT cell.
+set port_gate [$block findInst {u_stream_in.u_cg_input.u_icg}]
+if {$port_gate eq "NULL"} {
+    error "port clock gate: no u_stream_in.u_cg_input.u_icg"
+}
+$port_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+puts "port clock gate: [$port_gate getName] is [[$port_gate getMaster] getName]"
+
 # UNBUFFERED INPUTS
 # The flow buffers no input under case analysis, and the spare reset gate joins test_mode's
 # port net after the flow's port buffering, so an input that still meets logic gets a buffer
