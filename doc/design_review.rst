@@ -321,3 +321,61 @@ metal-only ECO on them) was reviewed by reading. Each finding below came with it
      - The spare gate is the block's kind: its enable is the core reset, so the spare flops clear
        in reset and hold in function mode.
      - Sign-off equivalence on release 1.1 (runs/job_tag.rst).
+
+The 1.5 GHz grade (release 2.0)
+-------------------------------
+
+The plan of release 2.0 (the core clock at 667 ps on new base layers, with the job tag in the
+RTL) was read against the requirements, the released records and the locked files. Each finding
+below came with its failing case; the fixes are in the plan, and runs/fast_grade.rst holds the
+runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The 667 ps budget covered only the arithmetic stages. The port budgets stay in ns with the
+       pins fixed, so the time inside falls by 74 ps, and the stream in (+56.7 ps at 741 ps), the
+       stream out (+46.2 ps) and the inverse twiddles' address (+39.5 ps) each come out about 17
+       to 35 ps short.
+     - high
+     - Every port and macro input group has its own line in the trial's timing table, and each
+       short one is fixed at its cause with no change of its cycle behaviour.
+     - The trial's table by port and macro group (runs/fast_grade.rst, Trial placement and First
+       routed layout). The stream out's ready was the short port (-32.1 ps routed); its RTL now
+       forms both outcomes of a pop from registers (+21.2 ps on the ninth layout). The stream in
+       had +9.4 ps and the twiddle address +51.4 ps routed, so neither was moved. Sign-off's slack
+       check and the locked bench.
+   * - 32
+     - Release 1.1's skew (74.5 ps) came from the strip's spare clock gates above the north row
+       and the split buffer on the trunk after the root. Spare rules that keep clocked clusters in
+       the strip keep the cause, while the port-register window falls to 33.4 ps.
+     - medium
+     - Clusters outside the band hold combinational spares and ties only, the band's clusters
+       carry the flops (within 60 um of every stream register), and no trunk net of the core tree
+       is split.
+     - The project's skew check over all core registers at SS (``checks/clock_skew.tcl``: 74.4 ps
+       on release 1.1, 29.7 to 45.9 ps on the 667 ps layouts, 31.2 ps on the eleventh), the spare
+       check (fails on release 1.1's layout), and sign-off's clocks check.
+   * - 33
+     - A rebuild of release 1.2's commit beside the new lock fails its lock check, since that
+       commit's bench is release 1.1's.
+     - medium
+     - ``make release_1x`` exports release 1.2's commit into ``build/`` and runs its own
+       ``make signoff`` there with no lock beside it; ``make signoff`` signs off release 2.0.
+     - The first clean run of ``make release_1x``: SIGNOFF PASS for both releases and both final
+       DEFs equal to the earlier clean build byte for byte (runs/release_1x.txt).
+   * - 34
+     - Vt gives the two loops nothing, since they are already SLVT, and the stage figure of the
+       plan was about 10 ps kind by its own derate method (459 ps, not 469).
+     - medium
+     - Budgets of 459, 491 and 512 ps for RVT, LVT and SLVT; the 40 to 50 ps of each stage come
+       from restructuring, and a stage is split only as far as the 50 ps spread allows.
+     - The trial's table by stage and its restructurings (runs/fast_grade.rst), and the
+       stage-balance check.

@@ -118,74 +118,62 @@ Latency and throughput
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.1 on the base layers hold 46 spare clusters of 20 cells each, placed as the plan's
-cluster map shows (doc/plan.rst, Spare cells): the band in three rows of ten, the strip above the
-north macros in a row of ten, and three in each half of the middle channel. Release 1.2 used 53
-of the 920 spares for the job tag, in clusters 18, 26 to 29 and 33 around the stream units
-(cluster 27 has two left). The spares left after release 1.2 are these.
+Release 2.0's base layers hold 46 spare clusters on the tiles of release 1.1 (doc/plan.rst,
+Spare cells). The 30 clusters of the band, in three rows of ten, each hold a clock gate, four
+scan flops and the 15 combinational spares; the 10 clusters of the strip above the north macros
+and the 6 of the middle channel hold the combinational spares and the ties only. None is used.
+On the thirteenth 667 ps layout (runs/fast_grade.rst) the check reads 840
+spares, 1.24% of the 67,665 placed logic cells, every logic cell within 24.8 um of a cluster and
+every register of the stream units within 23.0 um of a spare flop.
 
-.. list-table:: Spares by kind (release 1.2)
+.. list-table:: Spares by kind (release 2.0)
    :header-rows: 1
 
    * - Kind
      - Cells
-     - Used by the job tag
-     - Left
+     - Where
    * - Clock gate
-     - 46
-     - 2
-     - 44
+     - 30
+     - band
    * - Scan flop
-     - 184
-     - 8
-     - 176
+     - 120
+     - band, four behind each gate
    * - AO22
      - 92
-     - 9
-     - 83
+     - every cluster
    * - AO21
      - 184
-     - 12
-     - 172
-   * - NAND2
-     - 92
-     - 7
-     - 85
-   * - NOR2
-     - 92
-     - 4
-     - 88
-   * - XOR2 (1 used as an inverter)
-     - 92
-     - 1
-     - 91
-   * - Inverter
-     - 92
-     - 7
-     - 85
+     - every cluster
+   * - NAND2, NOR2, XOR2, inverter
+     - 92 each
+     - every cluster
    * - Buffer
      - 46
-     - 3
-     - 43
+     - every cluster
 
 ``make checks`` (check ``spare_cells``) prints the used and left count of every kind on the
-layout that it reads; runs/job_tag.rst gives them for release 1.2.
+layout that it reads. Releases 1.1 and 1.2 keep their own spares and records in release 1.2's
+commit, which ``make release_1x`` rebuilds.
 
-A further metal-only change follows release 1.2's procedure:
+A metal-only change on release 2.0 follows release 1.2's procedure:
 
 1. Change the RTL, the model, the vectors and the benches in a copy and write the difference as a
-   patch in ``eco/``; make applies it to a copy of the repository's sources (``make eco_src``,
-   ``make eco_test``).
+   patch; ``make eco_src ECO_PATCH=...`` applies it to a copy of the repository's sources in
+   ``build/eco/src``, and ``make eco_test`` runs its tests.
 2. Synthesize the changed RTL (``make eco_synth``), and find the registers whose next state
    changed against the frozen netlist.
-3. Write the change as connections to spares: a script that finds the anchor registers by name
-   and the nearest free spares, and writes a readable plan (``flow/eco_tag_plan.tcl`` and
-   ``eco/job_tag.eco`` for the job tag). Only connections may change: a spare flop is used
-   through its D and its gate's enable (or a tie-high on the enable and a select in front of D),
-   and a gate through its inputs and output.
-4. Apply the plan on the frozen routed database and route the touched nets again
-   (``flow/eco_apply.tcl``, ``make eco_final``), and sign it off with its own configuration,
-   whose frozen table keeps base layers, pins, outline and ports with no ``except``.
+3. Write the change as connections to spares, one ``connect INSTANCE PIN NET`` line each, from a
+   script that finds the anchor registers by name and the nearest free spares (release 1.2's
+   ``flow/eco_tag_plan.tcl`` is the example, in its commit). Only connections may change: a
+   spare flop is used through its D and its gate's enable (or a tie-high on the enable and a
+   select in front of D), and a gate through its inputs and output.
+4. Apply the plan on the routed database and route the touched nets again (``make eco_final
+   ECO_PLAN=...``, which runs ``flow/eco_apply.tcl`` and the flow's final report and GDS as the
+   variant ``eco``), prove it (``make eco_equivalence``), and sign it off with its own
+   configuration, whose frozen table keeps base layers, pins, outline and ports with no
+   ``except``.
+
+These rules were not yet run on release 2.0's routed database.
 
 Register polarity matters: a spare flop should hold the value that the changed RTL's register
 holds (not its complement), or the equivalence proof does not pair them. The plan's list of used spares names,

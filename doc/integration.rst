@@ -1,12 +1,15 @@
 TORUN-NTT integration notes
 ===========================
 
-TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a 741 ps core clock and a
-512-bit fabric through-bus on its own 1,000 ps clock. The chip places 48 of them. These notes give
-what the chip team needs to place, supply, clock and time the block, and how the hand-off views
-are made and checked. Every figure comes from the eighth layout (clean build of commit
-b799db4) unless it names another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks
-passed, as the run record *Whole sign-off of the fifth to eighth layouts* gives it.
+TORUN-NTT is one flat ASAP7 block, ``torun_ntt``, with 20 SRAM macros, a core clock of 667 ps
+from release 2.0 (741 ps up to release 1.2) and a 512-bit fabric through-bus on its own
+1,000 ps clock. The chip places 48 of them. These notes give what the chip team needs to place,
+supply, clock and time the block, and how the hand-off views are made and checked. Every figure
+comes from the eighth layout (clean build of commit b799db4, release 1.0.1) unless it names
+another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks passed, as the run record
+*Whole sign-off of the fifth to eighth layouts* gives it. Release 2.0 keeps the outline, the
+pins, the macro rows and the port budgets in ns; its views are written at 667 ps by the same
+rules, and section Release 2.0 gives what its clean run measured.
 
 Hand-off views
 --------------

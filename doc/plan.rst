@@ -2,9 +2,11 @@ TORUN-NTT implementation plan
 =============================
 
 TORUN-NTT computes the Groth16 quotient H of one proof over the BN254 scalar field. It is one
-flat ASAP7 block, ``torun_ntt``, closed at 741 ps at the slow corner (SS, 0.63 V, 100 C), with
-20 ``fakeram7_256x256`` macros. The specification estimates about 80,000 placed cells, and the
-synthesized design has about 42,000 (see Floorplan). The chip carries 48 copies. The
+flat ASAP7 block, ``torun_ntt``, closed at 741 ps at the slow corner (SS, 0.63 V, 100 C) up to
+release 1.2 and built for 667 ps (the 1.5 GHz grade) from release 2.0, with 20
+``fakeram7_256x256`` macros. The specification estimates about 80,000 placed cells; release 1.2
+synthesizes to about 42,000 and release 2.0, with its prefix adders, to about 56,000 (see
+Floorplan and Stage budget at 667 ps). The chip carries 48 copies. The
 ports, packets and every outcome seen at the ports are specified in *TORUN-NTT interface*. This
 note gives the architecture, the floorplan and the clocking, and derives the main sizes and
 margins.
@@ -226,6 +228,14 @@ of release 1.1 (runs/job_tag.rst) the trees reach 46 more clock gates and every 
 than 60 um is split: the mean arrival on ``clk`` is 280.3 ps, the skew 74.5 ps, the worst clock
 pin 23.7 ps at TT and 39.0 ps at SS, and the worst tree pin 50.4 ps at SS.
 
+Release 2.0 holds the core tree's skew over all its registers to 5% of the period at SS
+(33.4 ps), which the project's skew check measures. The causes of release 1.1's 74.5 ps are
+gone: no clocked spare stands outside the band, no flop or clock gate stays above the north row
+after global placement, and the core tree's trunk nets are never split (only its leaf nets, and
+the fabric tree's nets but its root's). The trees are built to 40 ps of clock-path slew by the
+builder's estimate, and the builder holds its own skew to 20 ps. The through-bus's two stages
+have a clock gate for each 32 bits, placed among their flops in the channel regions.
+
 Spare cells
 -----------
 
@@ -325,6 +335,12 @@ without the spares). The strip's gates are 37 um apart in four rows above the ma
 the tree builder joined them by wires of up to 100 um; the clock-tree step splits every tree net
 whose load lies more than 60 um from its driver.
 
+From release 2.0 on only the 30 clusters of the band carry the clock gate and the four flops.
+The strip's 10 clusters and the channels' 6 hold the combinational spares and the ties, because
+a clocked spare there pulled core tree wires over the north row, and the channels' registers
+run on the fabric clock. Every register of the stream units lies within 60 um of a spare flop,
+and every logic cell within 30 um of a cluster. The 46 clusters hold 840 spares.
+
 Stage budget at 741 ps
 ----------------------
 
@@ -345,6 +361,25 @@ its correction select and never half of one.
 
 Port budgets count from the mean clock arrival at the registers, so insertion delay cancels. The
 port registers of each clock must lie within 5% of its period or 30 ps of that mean.
+
+Stage budget at 667 ps
+----------------------
+
+By the same method a stage of logic L meets 1.05 L <= 667 - 25 - 140 - 20 in RVT, so L <= 459 ps,
+491 ps in LVT and 512 ps in SLVT. Every stage therefore needs 40 to 50 ps less than at 741 ps,
+and stage A and the quotient loop were already SLVT, so the time comes from structure:
+
+- The look-ahead's low product ahead is kept in carry-save, and its selects are registered a
+  cycle early, so the look-ahead word is a four-row sum of registers.
+- The 3x multiple, the final reduction, the butterfly's add and subtract and r - b are
+  parallel-prefix adders of 8 levels (Han-Carlson, or sparse Kogge-Stone for the 3x multiple),
+  each with its correction selected on the carry out.
+- The digit has 12 copies, so no copy's net drives more than about 21 loads.
+
+No stage was added, so the latency and every access phase stay as they were. The port budgets
+stay in ns, so the time inside the block falls from 386 to 312 ps on the stream inputs and from
+416 to 342 ps on the outputs. The stream out forms both outcomes of a pop from registers, and
+``m_axis_tready`` only selects between them.
 
 Floorplan
 ---------

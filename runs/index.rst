@@ -408,3 +408,48 @@ fifth on, all routed clean in detailed routing).
      - 0
      - as release 1.1
      - :doc:`job_tag`
+   * - Releases 1.1 and 1.2, first clean run of ``make release_1x``
+     - both whole sign-offs PASS (27 and 28, no lock beside), project and views checks passed, final DEFs equal to those of 3da036f
+     - as the clean build of 3da036f
+     - 0
+     - as the clean build of 3da036f
+     - 0
+     - 0
+     - as release 1.1
+     - runs/release_1x.txt
+   * - 667 ps trial placement, released RTL with the tag (43,269 cells)
+     - placement (3_6)
+     - -89.9 (look-ahead)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`fast_grade`
+   * - 667 ps layouts 1 to 9, released arithmetic (43,220 to 43,405 cells)
+     - final (GDS)
+     - -36.9 to 0.0 (flow)
+     - -3,888 to 0 (flow)
+     - 0 violations (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`fast_grade`
+   * - 667 ps layout 8, sign-off on a copy
+     - placement, structure, crossings, grid, equiv, macros, parasitics, electrical, corners, power and ir passed; slack failed
+     - -11.6 (sign-off, 33 endpoints of the stream out)
+     - -144.2 (sign-off)
+     - passed (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`fast_grade`
+   * - 667 ps layouts 10 to 12, restructured RTL (44,808 and 56,435 cells)
+     - final (GDS)
+     - -22.1 to 0.0 (flow); -3.2 after the routed repair
+     - -61.4 to 0 (flow)
+     - 0 violations (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`fast_grade`

@@ -285,3 +285,36 @@ The stream_in proofs of ``make proofs`` read release 1.1's ``stream_in``; the ta
 header check and adds the tag register but not the data lengths, and the two length mutants
 (29 and 106 of release 1.1's draw) are not in release 1.2's draw. The proofs were not rerun on
 the patched ``stream_in``.
+
+Release 2.0's draw
+------------------
+
+The draw follows release 2.0's RTL, with the job tag folded in and the restructured arithmetic.
+``signoff run signoff/torun_ntt.toml --only design,bench,coverage,mutants`` on commit 679d9f2's
+RTL (the locked bench, unchanged) caught 30 of 30 over all modules, with 2 more proved
+equivalent, and 18 of 20 in control logic, with 1 more proved equivalent. Line and branch
+coverage stayed at 100%. Two mutants survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Answer
+   * - 100
+     - the reset term of a through-bus first-stage clock gate stuck at 0
+       (``clock_gate.sv``, ``u_point_pipe.g_stage1[0]``)
+     - Not answered yet. The first stage's data flops have no reset, so the gate's reset term
+       only lets them load during a fabric reset, and stage 2 takes their value only behind a
+       valid first stage, which the reset clears. We reason that no port shows it; no proof or
+       test has been written.
+   * - 104
+     - the add clock enable stuck at 1 in reset (``pass_scheduler.sv``)
+     - The scheduler proofs of ``make proofs``, as for release 1.1's mutant 102 and release
+       1.2's: the gating rule fails on this mutant, and the steady-operand proof shows that no
+       port sees it. The scheduler file is release 1.2's. The proofs were not rerun in this
+       session.
+
+The butterfly's unit bench, written for this release, was run by hand on changed copies of the
+released butterfly: each was caught but one, the sum select reading bit 255 of the corrected sum
+instead of bit 256, which no input below r can show. It was left without a test.

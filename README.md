@@ -4,28 +4,47 @@ TORUN-NTT is the Groth16 quotient engine of a zero-knowledge prover chip. It tak
 evaluations A, B and C of one proof over the BN254 scalar field on a domain of 64 to 1,024
 points, runs three inverse transforms, a coset scaling, three forward transforms and the
 pointwise step (A B - C) Z, and streams H back as coset evaluations. It is one flat ASAP7 block,
-`torun_ntt`, with a 741 ps core clock, 20 SRAM macros and a 512-bit fabric through-bus on its
-own 1 GHz clock.
+`torun_ntt`, with 20 SRAM macros and a 512-bit fabric through-bus on its own 1 GHz clock. Release
+2.0 is the 1.5 GHz grade, with a 667 ps core clock and the job tag in the RTL; releases 1.0 to
+1.2 are the 1.35 GHz grade (741 ps).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 1.2's routed layout: the SRAM macros in two rows (A, B and C banks,
-forward twiddles TF, inverse twiddles TI and the coset table K), the hatched keep-outs of the
-facing channels, the through-bus flops of both stages in the middle channels, the stream input
-buffers in the rows above the north macros, standard-cell density in grey, and the clock trees
-above their leaves, which reach the 46 spare clusters on a grid of 37 um (their clock gates are
-the dark marks spaced evenly over the band and the strip). No metal is drawn.
+The picture shows release 2.0's thirteenth 667 ps layout, the flow's build of commit 4291113: the
+SRAM macros in two rows (A, B and C banks, forward twiddles TF, inverse twiddles TI and the coset
+table K), the hatched keep-outs of the facing channels, the through-bus flops of both stages and
+their 32 clock gates in the middle channels, the stream input buffers in the rows above the north
+macros, standard-cell density in grey, and the clock trees above their leaves. No core tree wire
+crosses the north row: every clocked spare and core register stands in the band. No metal is
+drawn.
 
-## Targets and results
+## Releases
+
+**Release 2.0** (the 1.5 GHz grade, in progress, not signed off) is built by `make signoff` from
+this tree. Its RTL is frozen as of commit 679d9f2 (the restructured multiplier and the prefix
+adders, with the stream units' and the through-bus's changes before it); a later RTL change names
+its reason from a report, a review or a failing test. The clean `make signoff` of commit 3195ebc (empty build folder, the lock beside it) gave
+`SIGNOFF FAIL`: every check but slack passed or had nothing to judge, and slack failed by 5.2 ps
+at one endpoint, the stream input's clock gate enable (runs/fast_grade.rst). Commit 4291113
+gives that gate the SLVT cell; sign-off's slack and equiv checks on its layout pass (setup +1.6
+ps, hold +11.8 ps at SS and FF), and the whole sign-off of that commit has not been run.
+signoff/pending lists what is open.
+
+**Release 1.2 and 1.1 stay buildable** from release 1.2's commit fd0f71b: `make release_1x`
+exports it into build/release_1x, runs its own `make signoff` there with its own scripts, limits
+and bench (no lock beside it), and compares both final DEFs with runs/release_1x.txt byte for
+byte. Its first clean run gave `SIGNOFF PASS torun_ntt: 27 passed` and `SIGNOFF PASS
+torun_ntt-tag: 28 passed` (the lock check has nothing to compare there), both trees' project and
+views checks passed, and both DEFs equalled those of the clean `make signoff` of 3da036f.
 
 **Release 1.2** adds the job tag (doc/interface.rst, Job tag) as a metal-only change on release
-1.1's base layers: the RTL, model, vector and bench changes are the patch eco/job_tag.patch, and
-eco/job_tag.eco lists the 53 spares used and the 207 connections made. Release 1.2 is commit
+1.1's base layers: in its commit the RTL, model, vector and bench changes are the patch
+eco/job_tag.patch, and eco/job_tag.eco lists the 53 spares used and the 207 connections made. Release 1.2 is commit
 fd0f71b, whose layout files are those of 3da036f. `make signoff` on a clean checkout of
 3da036f (empty build folder, the lock beside it) gave `SIGNOFF PASS torun_ntt-tag: 29 passed`,
 the project's checks 8 of 8 and the views check passed; the frozen check (base layers, pins,
 outline, ports, no except) passed with no cell added, removed, moved or resized, and equivalence
-with the resynthesized changed RTL passed. `signoff run signoff/torun_ntt_tag.toml --release` on
+with the resynthesized changed RTL passed. `signoff run signoff/torun_ntt_tag.toml --release` (in its commit) on
 that build gave `SIGNOFF PASS torun_ntt-tag: 30 passed`, the record check included with every
 figure equal to runs/signoff.csv (runs/job_tag.rst). The tag cases pass on the RTL
 and on sign-off's netlist simulations.
@@ -47,63 +66,61 @@ the same recorded figures.
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the seventh layout gave
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
 
-Each figure below names its run; "1.2" and "1.1" are the two releases in the clean
-`make signoff` of 3da036f, and runs/index.rst lists every run.
+Each figure below names its run. Release 2.0's come from the clean `make signoff` of 3195ebc
+(runs/fast_grade.rst, section Clean sign-off), except where the row names the thirteenth
+layout; release 1.2's from the clean `make signoff` of 3da036f (runs/job_tag.rst). runs/index.rst
+lists every run.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Run |
+| Target | Specification | Release 2.0 (667 ps) | Release 1.2 (741 ps) | Run |
 |---|---|---|---|---|
-| Core and fabric clocks at SS, setup | 741 ps, 1,000 ps | +14.1 ps (function), +627.2 ps (shift) | +21.8 ps (function), +627.2 ps (shift) | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +8.2 ps (FF), +23.1 ps (SS) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
-| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 31.6 ps | 32.1 ps | sign-off |
-| Clock-pin slew | at most 60 ps | 23.7 ps at TT; 39.0 ps at SS | 23.7 ps at TT (sign-off); 39.0 ps at SS (project check) | sign-off, project check |
-| Clock-tree slew (every tree pin) | at most 60 ps | 50.4 / 39.9 / 37.4 ps at SS / TT / FF | 50.4 / 39.9 / 37.4 ps at SS / TT / FF | project check |
-| Static IR drop | within 3% per rail | 1.27% | 1.27% | sign-off |
-| 64-point job | at most 29,552 cycles | 23,938 cycles | 23,938 cycles | sign-off bench |
+| Core clock | 741 ps; the 1.5 GHz grade's goal 667 ps | 667 ps | 741 ps | sign-off goals |
+| Setup at SS, function mode | no violation | -5.2 ps at one endpoint (3195ebc); +1.6 ps (thirteenth layout) | +14.1 ps | sign-off |
+| Setup at SS, shift mode | no violation | +554.3 ps | +627.2 ps | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +12.0 ps (FF), +25.1 ps (SS); +11.8 ps (thirteenth layout) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
+| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 15.2 ps | 31.6 ps | sign-off |
+| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 26.5 ps (sign-off), 31.2 ps (project check); 28.8 ps (thirteenth layout) | 74.3 ps (sign-off) | sign-off, project check |
+| Clock-pin slew | at most 60 ps | 22.0 ps at TT | 23.7 ps at TT | sign-off |
+| Static IR drop | within 3% per rail | 1.06% | 1.27% | sign-off |
+| 64-point job | at most 29,552 cycles; the grade's 16,200 ns | 23,938 cycles, 15,967 ns | 23,938 cycles, 17,738 ns | sign-off bench, goals |
+| 1,024-point job run (table loads included) | none given | 580,269 cycles, 387.0 us | 580,268 cycles, 430.0 us | job1024 bench log |
+| Power at TT (workload) and energy per 64-point job | recorded | 203.2 mW, 3,245 nJ | 190.3 mW, 3,376 nJ | sign-off |
 | Butterfly latency | at most 60 cycles | 26 cycles | 26 cycles | project check |
-| Stage balance | within 50 ps | 18.8 ps spread | 18.9 ps spread | project check |
-| Loads per broadcast register | at most 48 | at most 26 on a copy's own net | at most 26 on a copy's own net | project check |
-| SLVT share | at most 32% | 29.4% | 29.4% (spares counted) | project check |
-| Scan | 16 chains within 10% | 16 chains of 598 to 599, all shift | 16 chains of 598 to 599, all shift | project check |
-| Spare cells | at least 1%, every logic cell within 30 um of a cluster | 867 left of 920 | 920, 1.74% of placed logic cells, 24.8 um at most | project check |
-| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0 | n/a | sign-off frozen check |
-| Routing, DRC, LVS, equivalence | clean | passed (equivalence with the resynthesized changed RTL) | passed | sign-off |
-| Hand-off timing views | never optimistic at a port | 0 of 6,308 port checks optimistic | 0 of 6,308 port checks optimistic | views check |
-| Power at TT (workload) | none given | 190.3 mW | 190.3 mW (SRAM share an estimate) | sign-off |
-| Cells | about 80,000 placed (estimate) | 42,726 synthesized (changed RTL), 53,805 placed | 41,823 synthesized, 53,805 placed | sign-off |
+| Stage balance | within 50 ps | 15.0 ps spread | 18.8 ps spread | project check |
+| SLVT share | at most 32% | 27.0% | 29.4% | project check |
+| Loads per broadcast register | at most 48 | at most 28 on a copy's own net | at most 26 on a copy's own net | project check |
+| Scan | 16 chains within 10% | 16 chains of 614 to 615, all shift | 16 chains of 598 to 599 | project check |
+| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.24% of placed logic cells, 24.8 um (thirteenth layout) | 867 left of 920 | project check |
+| Routing, DRC, LVS, equivalence, gate-level simulation | clean | passed | passed | sign-off |
+| Mutants | sign-off's bars | 30 of 30, control 18 of 20 | 30 of 30, control 19 of 20 | sign-off |
+| Cells | about 80,000 placed (estimate) | 56,415 synthesized, 69,255 placed | 42,726 synthesized, 53,805 placed | sign-off |
 
-Figures of release 1.1 that moved by more than 2% from release 1.0.1 have their cause in
-runs/job_tag.rst: the clock trees reach 46 more clock gates, and the strip's gates and long
-trunk wires get split buffers, so the mean clock arrival rose from 239.9 to 280.3 ps, the skew
-from 23.4 to 74.5 ps, the port-register skew from 13.4 to 32.1 ps (limit 37 ps) and the clock
-power from 4.35 to 4.99 mW. Setup fell from +33.3 to +21.8 ps, within 2% of the period.
+Release 2.0's power is 12.9 mW above release 1.2's: the macros' share rose with the clock
+(163.7 against 155.6 mW, an estimate from their typical-only views), and the logic has 14,000
+more cells, most of them in the prefix adders. Its energy per 64-point job is lower, since the
+job takes 10% less time.
 
 Known limits of these figures:
 
-- Release 1.2's worst setup path is 14.1 ps from the limit at SS, through the tag gates' enable,
-  which is checked a clock-tree level ahead of the tag flops; 44 spare clock gates and 176 spare
-  flops are left for a further change (doc/handover.rst).
-- The project's own equivalence proof of release 1.2's netlist pairs the used spare flops with
-  the changed RTL's registers by the names that the plan gives them (tools/README.rst).
-- Release 1.1's release run is that of commit 8fb3ab5 (layout files of 3ef4cbe); the clean run of
-  3da036f rebuilt the same final DEF and was not followed by a second release run of it.
+- Release 2.0 is not signed off. The clean `make signoff` of 3195ebc failed sign-off's slack
+  check by 5.2 ps at the stream input's clock gate enable; the thirteenth layout (commit
+  4291113, the SLVT gate) passed the slack and equiv checks in a run of those checks alone, and
+  its whole sign-off, project checks and views check have not been run (signoff/pending).
+- The core tree's skew over all registers moved between 28.8 and 45.9 ps from one 667 ps layout
+  to the next with no change to the tree (runs/fast_grade.rst); the project's check passes on the
+  last three layouts with 2.2 to 4.6 ps to spare.
+- Two mutants of release 2.0's draw survive: a reset term of a through-bus clock gate, with no
+  test or proof yet, and the scheduler's add enable, answered by `make proofs`, which sign-off
+  does not read and which was not rerun on release 2.0 (runs/mutants.rst).
 - Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
   an estimate.
 - Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
   in the rules that stock blocks also break.
-- The timing views are corrected port by port against the routed block, at the port environment
-  of the constraints (a `BUFx4` driver, 4 fF and 10 fF loads). A chip that drives the ports
-  otherwise sees the writer's own error again (doc/integration.rst).
-- The broadcast-load limit is held on each copy's own output net. Behind their buffers the
-  scheduler's select copies reach 48 sinks and the multiplier's first-step copy 64
-  (doc/handover.rst).
+- The hand-off views of release 2.0 and the view check ran only in the clean run's tree
+  (runs/fast_grade.rst); doc/integration.rst still gives release 1.2's figures.
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
-- Release 1.1's draw leaves three mutants and release 1.2's one, in logic that no port shows.
-  `make proofs` proves that the two length mutants change no output and holds the clock enable
-  to the gating rule, but sign-off does not read these proofs (runs/mutants.rst).
-- The project's checks of release 1.2 read its routed database; the broadcast-load check takes
-  the copy registers from rtl/, which the job tag leaves as they are.
+- The metal-only change rules were not run on release 2.0's routed database.
 
 ## Using it
 
@@ -117,8 +134,8 @@ The test command is
     make test
 
 It runs the reference model's self-test, checks that the committed vectors are current, and
-runs the unit benches of the multiplier (D = 16 and D = 8), the stream units, the through-bus
-and the wrappers, and the five reset runs of the top-level testbench from a random start.
+runs the unit benches of the multiplier (D = 16 and D = 8), the final reduction, the butterfly,
+the stream units, the through-bus and the wrappers, and the five reset runs of the top-level testbench from a random start.
 `make proofs` runs the formal proofs in tests/proofs (about half a minute), each beside a
 changed copy of the RTL on which it must fail. The top-level testbench runs in sign-off:
 
@@ -129,19 +146,20 @@ changed copy of the RTL on which it must fail. The top-level testbench runs in s
 project's own checks of the targets that sign-off does not measure, `make equivalence` proves
 the netlists equal to the RTL, `make views` writes the hand-off views and `make views_check`
 compares the timing views with the routed block by port group and port by port (`make
-views_ports` runs the port-by-port check alone). `make signoff` builds everything from
+views_ports` runs the port-by-port check alone). `make signoff` builds release 2.0 from
 synthesis, runs the whole sign-off with `--record` (which rewrites runs/signoff.csv) and then
-the project's checks and the views check, first for release 1.1 and then for release 1.2.
-Release 1.2's own steps are `make eco_src` and `make eco_test` (the patched copy in build/eco/src
-and its tests), `make eco_synth`, `make eco_final` (the plan check, the metal-only change on
-release 1.1's routed database, its final report and GDS) and `make eco_equivalence`; its
-sign-off configuration is signoff/torun_ntt_tag.toml. `make picture` and `make congestion_picture` redraw doc/layout.png and
-runs/congestion.png.
+the project's checks and the views check. `make release_1x` rebuilds and signs off releases 1.1
+and 1.2 from release 1.2's commit in build/release_1x and compares their final DEFs with
+runs/release_1x.txt (about two and a half hours). A metal-only change on this release's routed
+database uses `make eco_src ECO_PATCH=...`, `make eco_test`, `make eco_synth`, `make eco_final
+ECO_PLAN=...` and `make eco_equivalence` (doc/handover.rst). `make picture` and `make
+congestion_picture` redraw doc/layout.png and runs/congestion.png. tools/README.rst names the
+tools that run each step.
 
-CI (.ci/run) runs the tests, the function checks and the layout of release 1.1 through the GDS
-with its early, layout and slack checks and its equivalence proof, and then release 1.2's
-tests, bench, metal-only change and its frozen, equivalence and slack checks. It leaves release
-1.2's coverage, mutants, routing, decks, drop, views and the project's checks to `make signoff`.
+CI (.ci/run) runs the tests, the function checks (lock, design, bench, coverage, mutants), the
+layout through the GDS with its floorplan, early, layout and slack checks, and the equivalence
+proofs. It leaves the decks, drop, power, clocks, the project's checks and the views to `make
+signoff`.
 
 ## Documents
 
