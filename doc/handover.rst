@@ -7,6 +7,16 @@ whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
 
+Release 2.0's project checks on the clean build of 3195ebc (runs/fast_grade.rst) give: 12
+copies of the multiplier digit (8 before), 16 copies of the stream out's valid and empty flags
+for its load selects, at most 28 loads on a copy's own net and 56 sinks behind its buffers, the
+stage slacks between +3.7 ps (butterfly subtract) and +18.7 ps (quotient loop), a spread of
+15.0 ps, and a butterfly latency of 26 cycles. The multiplier's low-tree selects
+(``low_select_inverted``, two copies, and ``ahead_select_inverted``) are registered copies of the
+digit's Booth selects for the 32-column low trees only; they drive at most 17 loads at placement
+and are not in the check's table, since they are not named as copies. The sections below give
+the eighth layout's figures (release 1.0.1).
+
 Copied registers
 ----------------
 

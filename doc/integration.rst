@@ -11,6 +11,16 @@ another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks passed, as
 pins, the macro rows and the port budgets in ns; its views are written at 667 ps by the same
 rules, and section Release 2.0 gives what its clean run measured.
 
+Release 2.0
+-----------
+
+The clean build of commit 3195ebc wrote the views at 667 ps. Its views check found no port
+check optimistic, and three negative in the views at SS in function mode: ``s_axis_tvalid``
+(-3.9 ps, the stream input's gate, which the next layout gives an SLVT cell) and the scan
+outputs ``scan_out[2]`` (-11.6 ps) and ``scan_out[5]`` (-3.1 ps). A chip that times the scan
+outputs in function mode must allow for them until they are closed. The port figures in the rest
+of these notes are release 1.2's.
+
 Hand-off views
 --------------
 

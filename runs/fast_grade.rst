@@ -515,3 +515,54 @@ skew, and sign-off's slack and equiv checks on a copy of it passed:
 The project's equivalence proofs of its synthesized and layout netlists passed too. A CI trial
 of 4291113 (.ci/run on a clean checkout with an empty HOME) passed its function, floorplan,
 early, grid, macros, slack and routing checks. Its whole sign-off has not been run.
+
+Project checks of the clean run
+-------------------------------
+
+``make checks`` in the clean run's tree (3195ebc) passed 9 of 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - scan_shift
+     - 16 of 16 chains of 614 to 615 flops shift, on the synthesized and the layout netlist
+   * - reset_outputs
+     - 0 unknown control outputs after reset
+   * - broadcast_loads
+     - at most 28 loads on a copy's own net, 56 sinks behind its buffers
+   * - stage_slack
+     - +3.7 ps (butterfly subtract) to +18.7 ps (quotient loop), spread 15.0 ps
+   * - butterfly_latency
+     - 26 cycles
+   * - slvt_share
+     - 27.0%
+   * - clock_slew
+     - 36.2 ps at a clock pin, 47.0 ps at a tree pin, at SS
+   * - clock_skew
+     - 31.2 ps over 8,806 core registers (282.2 to 313.4 ps)
+   * - spare_cells
+     - 840 spares, 1.23% of 68,323 placed logic cells, 25.0 um reach, stream registers within
+       22.9 um of a spare flop
+
+Views check of the clean run
+----------------------------
+
+``make views_check`` in the same tree wrote the views at 667 ps and failed its port-by-port
+part:
+
+.. code-block:: text
+
+   ss scan_out[2] setup: the view's slack is -11.615 ps
+   ss scan_out[5] setup: the view's slack is -3.145 ps
+   ss s_axis_tvalid setup: the view's slack is -3.860 ps
+   VIEWS PORTS FAIL: 3 of 6308 port checks are optimistic by more than 0.05 ps or negative in the view
+
+No port check was optimistic; the three are negative in the view. ``s_axis_tvalid`` is the
+stream input gate's path, which sign-off also reported. The scan outputs are timed in function
+mode with a 300 ps budget, so that no path stays unconstrained, and the routed block itself
+reads ``scan_out[2]`` at -11.0 ps there with the flow's extraction, while sign-off's slack
+check, which passed every other endpoint, reports no miss at either scan output. At 667 ps the
+last flop of a chain has 342 ps to reach its pin on the south edge. The views of the thirteenth
+layout were not checked. The item stands in signoff/pending.

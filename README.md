@@ -104,7 +104,8 @@ Known limits of these figures:
 - Release 2.0 is not signed off. The clean `make signoff` of 3195ebc failed sign-off's slack
   check by 5.2 ps at the stream input's clock gate enable; the thirteenth layout (commit
   4291113, the SLVT gate) passed the slack and equiv checks in a run of those checks alone, and
-  its whole sign-off, project checks and views check have not been run (signoff/pending).
+  its whole sign-off, project checks and views check have not been run. The clean run's project
+  checks passed 9 of 9.
 - The core tree's skew over all registers moved between 28.8 and 45.9 ps from one 667 ps layout
   to the next with no change to the tree (runs/fast_grade.rst); the project's check passes on the
   last three layouts with 2.2 to 4.6 ps to spare.
@@ -115,8 +116,11 @@ Known limits of these figures:
   an estimate.
 - Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
   in the rules that stock blocks also break.
-- The hand-off views of release 2.0 and the view check ran only in the clean run's tree
-  (runs/fast_grade.rst); doc/integration.rst still gives release 1.2's figures.
+- The views check of the clean run of 3195ebc failed: 3 of 6,308 port checks are negative in
+  the views at SS in function mode, `s_axis_tvalid` (the path that the next layout fixes) and
+  the scan outputs `scan_out[2]` (-11.6 ps) and `scan_out[5]` (-3.1 ps), whose function-mode
+  budget sign-off does not report (signoff/pending). No port check was optimistic.
+  doc/integration.rst still gives release 1.2's port figures.
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
