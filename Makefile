@@ -27,6 +27,7 @@ proofs:
 	$(PYTHON) tests/proofs/mutants.py
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/stream_in_lengths stream_in_lengths.sby
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/add_gating add_gating.sby
+	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/point_pipe_gating point_pipe_gating.sby
 
 # SIGN-OFF
 .PHONY: placed_def

@@ -564,5 +564,19 @@ stream input gate's path, which sign-off also reported. The scan outputs are tim
 mode with a 300 ps budget, so that no path stays unconstrained, and the routed block itself
 reads ``scan_out[2]`` at -11.0 ps there with the flow's extraction, while sign-off's slack
 check, which passed every other endpoint, reports no miss at either scan output. At 667 ps the
-last flop of a chain has 342 ps to reach its pin on the south edge. The views of the thirteenth
-layout were not checked. The item stands in signoff/pending.
+last flop of a chain has 342 ps to reach its pin on the south edge, and on the clean run's
+layout the output buffer of chain 2 (``BUFx2``, RVT) drove the long wire to its pin.
+
+``make views_check`` on the thirteenth layout passed every part:
+
+.. code-block:: text
+
+   VIEWS PORTS PASS: 6308 port checks, none optimistic by more than 0.05 ps, none negative in the view
+   VIEWS LEF PASS: outline 371.456 x 278.592 um, 1582 signal pins and VDD, VSS as placed
+   VIEWS SDC PASS: each mode's resolved constraints time every port group as sign-off's at SS and FF
+   VIEWS TIMING PASS: 22 group checks within 5.0 ps of the routed block
+
+Its worst slacks in the views at SS are +8.5 ps on the scan outputs (``scan_out[4]``), +9.4 ps
+on the through-bus inputs (``point_in_valid``) and +14.4 ps on the stream inputs. The scan
+outputs' function-mode paths still rest on where the stitcher ends each chain and on a weak
+output buffer, with 8.5 ps to spare.

@@ -304,10 +304,16 @@ coverage stayed at 100%. Two mutants survived:
    * - 100
      - the reset term of a through-bus first-stage clock gate stuck at 0
        (``clock_gate.sv``, ``u_point_pipe.g_stage1[0]``)
-     - Not answered yet. The first stage's data flops have no reset, so the gate's reset term
-       only lets them load during a fabric reset, and stage 2 takes their value only behind a
-       valid first stage, which the reset clears. We reason that no port shows it; no proof or
-       test has been written.
+     - The proof ``tests/proofs/point_pipe_gating.sby`` (``make proofs``). It compares the
+       pipeline with a copy whose sixteen first-stage gates all lose their reset term, a
+       stronger change than the mutant's one gate, from a fabric reset on, with no point sent in
+       reset as the interface asks, and holds ``point_out_valid`` equal and ``point_out_data``
+       equal wherever it is valid, the only place where the interface specifies it. abc pdr
+       proves it in 30 s. The same comparison with the first stage's enable stuck at 0 fails
+       in its bounded task, as it must. Sign-off does not read the proof. In the same
+       ``make proofs`` run the stream_in length proofs failed on release 2.0's stream_in
+       (two base cases fail, one timed out), since their miter predates the job tag, and the
+       run was stopped before the scheduler proofs (signoff/pending).
    * - 104
      - the add clock enable stuck at 1 in reset (``pass_scheduler.sv``)
      - The scheduler proofs of ``make proofs``, as for release 1.1's mutant 102 and release

@@ -69,6 +69,30 @@ CHANGES = {
         "old": "      add_run <= add_run_next;\n",
         "new": "      add_run <= 1'b0;\n",
     },
+    # sign-off mutant 100 of release 2.0: the first stage's gates no longer open in reset
+    "point_pipe_stage1_reset": {
+        "file": "rtl/point_pipe.sv",
+        "module": "point_pipe",
+        "rename": True,
+        "ports": [],
+        "after_port": None,
+        "old": ("      .enable    (point_in_valid),\n"
+                "      .scan_en   (scan_en),\n"
+                "      .reset     (fab_rst),\n"),
+        "new": ("      .enable    (point_in_valid),\n"
+                "      .scan_en   (scan_en),\n"
+                "      .reset     (1'b0),\n"),
+    },
+    # the first stage's gates never open out of reset, so no point reaches the output
+    "point_pipe_stage1_stuck": {
+        "file": "rtl/point_pipe.sv",
+        "module": "point_pipe",
+        "rename": True,
+        "ports": [],
+        "after_port": None,
+        "old": "      .enable    (point_in_valid),\n",
+        "new": "      .enable    (1'b0),\n",
+    },
 }
 
 
@@ -84,7 +108,8 @@ def write_change(name, change, out_dir):
         text = handle.read()
     module = change["module"]
     if change["rename"]:
-        text = replace_once(text, f"module {module}\n", f"module {module}_mutant\n", name)
+        header = f"module {module}\n" if f"module {module}\n" in text else f"module {module} (\n"
+        text = replace_once(text, header, header.replace(module, f"{module}_mutant"), name)
     if change["ports"]:
         text = replace_once(text, change["after_port"], change["after_port"] + "".join(change["ports"]), name)
     text = replace_once(text, change["old"], change["new"], name)

@@ -26,9 +26,10 @@ adders, with the stream units' and the through-bus's changes before it); a later
 its reason from a report, a review or a failing test. The clean `make signoff` of commit 3195ebc (empty build folder, the lock beside it) gave
 `SIGNOFF FAIL`: every check but slack passed or had nothing to judge, and slack failed by 5.2 ps
 at one endpoint, the stream input's clock gate enable (runs/fast_grade.rst). Commit 4291113
-gives that gate the SLVT cell; sign-off's slack and equiv checks on its layout pass (setup +1.6
-ps, hold +11.8 ps at SS and FF), and the whole sign-off of that commit has not been run.
-signoff/pending lists what is open.
+gives that gate the SLVT cell; sign-off's slack and equiv checks and the views check on its
+layout pass (setup +1.6 ps, hold +11.8 ps at SS and FF), and the whole sign-off of that commit
+has not been run. signoff/pending lists what is open: the project's scan shift check has no
+model of the SLVT gate cell, and two of `make proofs`' stream_in proofs fail on the tagged RTL.
 
 **Release 1.2 and 1.1 stay buildable** from release 1.2's commit fd0f71b: `make release_1x`
 exports it into build/release_1x, runs its own `make signoff` there with its own scripts, limits
@@ -103,24 +104,26 @@ Known limits of these figures:
 
 - Release 2.0 is not signed off. The clean `make signoff` of 3195ebc failed sign-off's slack
   check by 5.2 ps at the stream input's clock gate enable; the thirteenth layout (commit
-  4291113, the SLVT gate) passed the slack and equiv checks in a run of those checks alone, and
-  its whole sign-off, project checks and views check have not been run. The clean run's project
-  checks passed 9 of 9.
+  4291113, the SLVT gate) passed the slack and equiv checks in a run of those checks alone and
+  the views check, and its whole sign-off from a clean checkout has not been run. The clean
+  run's project checks passed 9 of 9.
 - The core tree's skew over all registers moved between 28.8 and 45.9 ps from one 667 ps layout
   to the next with no change to the tree (runs/fast_grade.rst); the project's check passes on the
   last three layouts with 2.2 to 4.6 ps to spare.
-- Two mutants of release 2.0's draw survive: a reset term of a through-bus clock gate, with no
-  test or proof yet, and the scheduler's add enable, answered by `make proofs`, which sign-off
-  does not read and which was not rerun on release 2.0 (runs/mutants.rst).
+- Two mutants of release 2.0's draw survive sign-off's mutant check. A reset term of a
+  through-bus clock gate is proved to change nothing that the interface specifies, and the
+  scheduler's add enable rests on release 1.2's proofs of the same file; both are in `make
+  proofs`, which sign-off does not read, and the scheduler's proofs were not rerun on release
+  2.0 (runs/mutants.rst).
 - Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
   an estimate.
 - Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
   in the rules that stock blocks also break.
-- The views check of the clean run of 3195ebc failed: 3 of 6,308 port checks are negative in
-  the views at SS in function mode, `s_axis_tvalid` (the path that the next layout fixes) and
-  the scan outputs `scan_out[2]` (-11.6 ps) and `scan_out[5]` (-3.1 ps), whose function-mode
-  budget sign-off does not report (signoff/pending). No port check was optimistic.
-  doc/integration.rst still gives release 1.2's port figures.
+- The views check of the clean run of 3195ebc failed on 3 of 6,308 port checks, negative in the
+  views at SS in function mode (`s_axis_tvalid`, and `scan_out[2]` at -11.6 ps and `scan_out[5]`
+  at -3.1 ps, whose function-mode budget sign-off does not report). On the thirteenth layout the
+  views check passed (6,308 port checks, none optimistic or negative; scan outputs +8.5 ps at
+  worst). doc/integration.rst keeps release 1.2's other port figures.
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
