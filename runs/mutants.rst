@@ -310,16 +310,24 @@ coverage stayed at 100%. Two mutants survived:
        reset as the interface asks, and holds ``point_out_valid`` equal and ``point_out_data``
        equal wherever it is valid, the only place where the interface specifies it. abc pdr
        proves it in 30 s. The same comparison with the first stage's enable stuck at 0 fails
-       in its bounded task, as it must. Sign-off does not read the proof. In the same
-       ``make proofs`` run the stream_in length proofs failed on release 2.0's stream_in
-       (two base cases fail, one timed out), since their miter predates the job tag, and the
-       run was stopped before the scheduler proofs (signoff/pending).
+       in its bounded task, as it must. Sign-off does not read the proof.
    * - 104
      - the add clock enable stuck at 1 in reset (``pass_scheduler.sv``)
      - The scheduler proofs of ``make proofs``, as for release 1.1's mutant 102 and release
        1.2's: the gating rule fails on this mutant, and the steady-operand proof shows that no
-       port sees it. The scheduler file is release 1.2's. The proofs were not rerun in this
-       session.
+       port sees it. The scheduler file is release 1.2's. They pass on release 2.0's RTL (the
+       run below).
+
+The first ``make proofs`` run on release 2.0's RTL failed in the stream_in length proofs: their
+miter predated the job tag, left the new ``job_tag`` output and register out of its compared
+state, and so the refused status word, which carries the tag, differed in the base case of
+``length_reset`` and ``length_header``; ``length_counted`` timed out at 900 s. The miter now
+compares ``job_tag`` as an output and holds the register in its common state. ``make proofs`` on
+the RTL of commit 679d9f2 (unchanged since) then passed in 71 s: ``length_reset`` and
+``length_header`` proved by induction (z3), ``length_counted`` found its counterexample in the base
+case as it must, the scheduler's gating rule proved by abc pdr with ``add_held`` and ``add_stuck``
+failing in their bounded tasks as they must, and the through-bus proof passed with its stuck
+copy failing.
 
 The butterfly's unit bench, written for this release, was run by hand on changed copies of the
 released butterfly: each was caught but one, the sum select reading bit 255 of the corrected sum

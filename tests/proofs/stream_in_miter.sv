@@ -20,6 +20,7 @@ module stream_in_miter
   logic [255:0] load_data [2];
   logic         job_start [2];
   logic [3:0]   job_log_n [2];
+  logic [7:0]   job_tag [2];
   logic [255:0] job_z [2];
   logic         status_valid [2];
   logic [255:0] status_word [2];
@@ -38,6 +39,7 @@ module stream_in_miter
     .load_data     (load_data[0]),
     .job_start     (job_start[0]),
     .job_log_n     (job_log_n[0]),
+    .job_tag       (job_tag[0]),
     .job_z         (job_z[0]),
     .job_done      (job_done),
     .status_valid  (status_valid[0]),
@@ -60,6 +62,7 @@ module stream_in_miter
     .load_data     (load_data[1]),
     .job_start     (job_start[1]),
     .job_log_n     (job_log_n[1]),
+    .job_tag       (job_tag[1]),
     .job_z         (job_z[1]),
     .job_done      (job_done),
     .status_valid  (status_valid[1]),
@@ -95,6 +98,7 @@ module stream_in_miter
                     & (u_gold.ready == u_mutant.ready)
                     & (u_gold.job_start == u_mutant.job_start)
                     & (u_gold.job_log_n == u_mutant.job_log_n)
+                    & (u_gold.job_tag == u_mutant.job_tag)
                     & (u_gold.job_z == u_mutant.job_z)
                     & (u_gold.load_target == u_mutant.load_target)
                     & (u_gold.load_index == u_mutant.load_index)
@@ -144,6 +148,7 @@ module stream_in_miter
     assert (load_data[0] == load_data[1]);
     assert (job_start[0] == job_start[1]);
     assert (job_log_n[0] == job_log_n[1]);
+    assert (job_tag[0] == job_tag[1]);
     assert (job_z[0] == job_z[1]);
     assert (status_valid[0] == status_valid[1]);
     assert (status_word[0] == status_word[1]);
