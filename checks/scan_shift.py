@@ -60,6 +60,38 @@ def cell_models(folder):
     return models
 
 
+GATE_MODEL = ROOT / "tb/models/icg_model.sv"
+GATE_CELL = re.compile(r"^\s*(ICGx\w+_ASAP7_75t_(?:R|L|SL))\s+\S+\s*\(", re.M)
+
+
+def gate_models(folder, netlist_text):
+    """A model of each clock gate cell that the layout netlist uses.
+
+    Liberty's clock gates have a state table, which the cell models read from Liberty leave
+    out. The project's model describes the RVT gate; the LVT and SLVT gates of the same drive
+    have the same function and pins, so each is given that model under its own name. A gate
+    cell of another drive or pin list has no model, and the check fails."""
+    if not GATE_MODEL.exists():
+        raise CheckError(f"no clock gate model {GATE_MODEL}")
+    model = GATE_MODEL.read_text()
+    base = re.search(r"^module\s+(\w+)\s*\(", model, re.M)
+    if not base:
+        raise CheckError(f"{GATE_MODEL} defines no module")
+    drive = re.match(r"(ICGx\w+)_ASAP7_75t_", base.group(1)).group(1)
+    cells = sorted(set(GATE_CELL.findall(netlist_text)))
+    if not cells:
+        raise CheckError("the layout netlist has no clock gate cell")
+    parts = []
+    for cell in cells:
+        if not cell.startswith(drive + "_ASAP7_75t_"):
+            raise CheckError(f"no model of the clock gate cell {cell}: the project's model is of {base.group(1)}")
+        parts.append(model.replace(base.group(0), f"module {cell} (", 1) if cell != base.group(1) else model)
+    target = folder / "clock_gates.sv"
+    target.write_text("// Written by checks/scan_shift.py from tb/models/icg_model.sv, one module a gate cell\n"
+                      + "\n".join(parts))
+    return target, cells
+
+
 def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", type=Path, default=FLOW_REPORTS / "scan_chains.txt")
@@ -87,10 +119,11 @@ def body():
             raise CheckError(f"chain {chain} runs through {lockup}, which is no latch of the layout netlist")
 
     models = cell_models(folder)
+    gates = gate_models(folder, text)
+    print(f"clock gate cells of the layout netlist: {', '.join(gates[1])}")
     # The simulator build takes minutes, so it is kept while its sources are unchanged.
     build = folder / "obj"
-    sources = [ROOT / "checks/scan_shift_tb.sv", netlist, models,
-               ROOT / "tb/models/icg_model.sv", ROOT / "tb/models/fakeram7_256x256.sv"]
+    sources = [ROOT / "checks/scan_shift_tb.sv", netlist, models, gates[0], ROOT / "tb/models/fakeram7_256x256.sv"]
     digest = hashlib.sha256(b"".join(path.read_bytes() for path in sources)).hexdigest()
     stamp = build / "sources.sha256"
     if not (stamp.exists() and stamp.read_text() == digest and (build / "scan_shift").exists()):
