@@ -104,7 +104,7 @@ if {$kind eq "synth"} {
     if {$stage eq ""} {
         fail "no layout database (3_place, 4_cts, 5_route or 6_final) in $::env(FLOW_RESULTS)"
     }
-    # The ECO's layout starts from release 1.1's routed database, not from a netlist of its own.
+    # The ECO's layout starts from the release's routed database, not from a netlist of its own.
     if {$kind eq "eco"} {
         if {$stage ne "6_final"} {
             fail "the ECO has no final database in $::env(FLOW_RESULTS)"
@@ -156,8 +156,9 @@ if {$kind eq "synth"} {
         }
         need_file $::env(ECO_PLAN) "the ECO plan"
         set synthesized [read_text $::env(SYNTH_NETLIST)]
-        set renamed 0
-        foreach line [split [read_text $::env(ECO_PLAN)] \n] {
+        set plan_lines [split [read_text $::env(ECO_PLAN)] \n]
+        set renamed {}
+        foreach line $plan_lines {
             if {![regexp {^# used (spare_\d+_flop_\d+)\s+flop\s+\S+ um\s+(\S+)$} $line -> spare register]} {
                 continue
             }
@@ -168,12 +169,16 @@ if {$kind eq "synth"} {
             if {[regsub -all "(\\s)$spare \\(" $text "\\1\\\\$name (" text] != 1} {
                 fail "the spare flop $spare was not found once in $netlist"
             }
-            incr renamed
+            lappend renamed $spare
         }
-        if {$renamed == 0} {
-            fail "the ECO plan $::env(ECO_PLAN) lists no spare flop"
+
+        # A plan may use no spare flop, but every spare flop that it connects must be named.
+        foreach line $plan_lines {
+            if {[regexp {^connect\s+(spare_\d+_flop_\d+)\s} $line -> spare] && $spare ni $renamed} {
+                fail "the ECO plan connects $spare but does not list the register that it holds"
+            }
         }
-        puts "EQUIVALENCE $kind: $renamed spare flops named as the registers that they hold"
+        puts "EQUIVALENCE $kind: [llength $renamed] spare flops named as the registers that they hold"
     }
     write_text $work/in/net.v $text
 }
