@@ -7,11 +7,12 @@ whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
 
-Release 2.0's project checks on the clean build of 3195ebc (runs/fast_grade.rst) give: 12
-copies of the multiplier digit (8 before), 16 copies of the stream out's valid and empty flags
-for its load selects, at most 28 loads on a copy's own net and 56 sinks behind its buffers, the
-stage slacks between +3.7 ps (butterfly subtract) and +18.7 ps (quotient loop), a spread of
-15.0 ps, and a butterfly latency of 26 cycles. The multiplier's low-tree selects
+Release 2.0's project checks on its clean build, commit 4a83ffe (runs/fast_grade.rst, section
+Clean sign-off of 4a83ffe), give: 12 copies of the multiplier digit (8 before), 16 copies of the
+stream out's valid and empty flags for its load selects, 571 copy flops, at most 28 loads on a
+copy's own net and 56 sinks behind its buffers, the stage slacks between +13.1 ps (butterfly
+add) and +34.0 ps (quotient loop), a spread of 20.9 ps, and a butterfly latency of 26 cycles.
+The clean build of 3195ebc had a spread of 15.0 ps (+3.7 to +18.7 ps). The multiplier's low-tree selects
 (``low_select_inverted``, two copies, and ``ahead_select_inverted``) are registered copies of the
 digit's Booth selects for the 32-column low trees only; they drive at most 17 loads at placement
 and are not in the check's table, since they are not named as copies. The sections below give
@@ -132,7 +133,7 @@ Release 2.0's base layers hold 46 spare clusters on the tiles of release 1.1 (do
 Spare cells). The 30 clusters of the band, in three rows of ten, each hold a clock gate, four
 scan flops and the 15 combinational spares; the 10 clusters of the strip above the north macros
 and the 6 of the middle channel hold the combinational spares and the ties only. None is used.
-On the thirteenth 667 ps layout (runs/fast_grade.rst) the check reads 840
+On release 2.0's layout (the thirteenth at 667 ps, clean build of 4a83ffe) the check reads 840
 spares, 1.24% of the 67,665 placed logic cells, every logic cell within 24.8 um of a cluster and
 every register of the stream units within 23.0 um of a spare flop.
 
@@ -183,7 +184,13 @@ A metal-only change on release 2.0 follows release 1.2's procedure:
    configuration, whose frozen table keeps base layers, pins, outline and ports with no
    ``except``.
 
-These rules were not yet run on release 2.0's routed database.
+We ran these rules once on release 2.0's routed database as a drill, end to end, with a small
+change to the status word that is not part of the release. Its patch, plan, plan script and
+sign-off configuration are in eco/drill, and the run record "Metal-only change drill on release
+2.0" gives the spares used, the nets routed again, the proofs and the sign-off verdict. The
+equivalence rule was changed for that drill, so that it also takes a plan that uses no spare
+flop. A second drill, with a spare flop, ended its equivalence proof without an answer, and that
+miss is open in the same record.
 
 Register polarity matters: a spare flop should hold the value that the changed RTL's register
 holds (not its complement), or the equivalence proof does not pair them. The plan's list of used spares names,
