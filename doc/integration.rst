@@ -14,13 +14,15 @@ rules, and section Release 2.0 gives what its clean run measured.
 Release 2.0
 -----------
 
-The clean build of commit 3195ebc wrote the views at 667 ps. Its views check found no port
-check optimistic, and three negative in the views at SS in function mode: ``s_axis_tvalid``
-(-3.9 ps, the stream input's gate, which the next layout gives an SLVT cell) and the scan
-outputs ``scan_out[2]`` (-11.6 ps) and ``scan_out[5]`` (-3.1 ps). On the thirteenth layout
-(commit 4291113) the views check passed: 6,308 port checks, none optimistic and none negative,
-the scan outputs at +8.5 ps, the through-bus inputs at +9.4 ps and the stream inputs at +14.4 ps
-in the views at SS. The port figures in the rest of these notes are release 1.2's.
+Release 2.0's clean build (commit 4a83ffe) wrote the views at 667 ps, and its views check passed
+every part: 6,308 port checks, none optimistic and none negative, the scan ports at +8.5 ps, the
+through-bus inputs at +9.4 ps, the stream inputs at +14.4 ps and the stream outputs at +27.8 ps
+in the views at SS. The earlier clean build of 3195ebc had three port checks negative in the
+views at SS in function mode: ``s_axis_tvalid`` (-3.9 ps, the stream input's gate, which release
+2.0 gives an SLVT cell) and the scan outputs ``scan_out[2]`` (-11.6 ps) and ``scan_out[5]``
+(-3.1 ps). The scan outputs' function-mode margin rests on where the stitcher ends each chain
+and on the strength of each chain's output buffer. The port figures in the rest of these notes
+are release 1.2's.
 
 Hand-off views
 --------------

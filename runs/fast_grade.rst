@@ -411,8 +411,8 @@ complex gates; worst paths had 15 to 20 cells of them.
      - -18.5
      - +5.3
 
-The released RTL's range is over the trial and the two engineers' first placements of the same
-netlist. Unchanged logic moved by up to 40 ps between netlists, since setup repair at placement
+The released RTL's range is over the trial and two more placements of the same netlist, each
+made beside one of the restructurings. Unchanged logic moved by up to 40 ps between netlists, since setup repair at placement
 works from the worst endpoint. Synthesis gave 43,269 cells for the released RTL, 44,808 with the
 multiplier restructured and 56,435 with both; the SLVT share at synthesis went from 12.3% to
 25.9%, within the 32% limit. The prefix trees cost most of the new cells, which the
@@ -514,7 +514,8 @@ skew, and sign-off's slack and equiv checks on a copy of it passed:
 
 The project's equivalence proofs of its synthesized and layout netlists passed too. A CI trial
 of 4291113 (.ci/run on a clean checkout with an empty HOME) passed its function, floorplan,
-early, grid, macros, slack and routing checks. Its whole sign-off has not been run.
+early, grid, macros, slack and routing checks. Its whole sign-off is the next section but two
+(Clean sign-off of 4a83ffe).
 
 Project checks of the clean run
 -------------------------------
@@ -580,3 +581,141 @@ Its worst slacks in the views at SS are +8.5 ps on the scan outputs (``scan_out[
 on the through-bus inputs (``point_in_valid``) and +14.4 ps on the stream inputs. The scan
 outputs' function-mode paths still rest on where the stitcher ends each chain and on a weak
 output buffer, with 8.5 ps to spare.
+
+Clean sign-off of 4a83ffe (release 2.0)
+---------------------------------------
+
+``make signoff`` ran on a clean checkout of 4a83ffe with an empty build folder, an empty HOME and
+the lock beside it. The commit has the thirteenth layout's flow and constraints; since 4291113
+only the project's scan shift check, the stream_in proofs and the records changed. The flow at
+eight threads rebuilt the thirteenth layout exactly: its final DEF has the same sha256 as the
+main build's (9aace591...). The whole run took 83 minutes, sign-off 64 of them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 464 s
+   PASS  clocks       16 of 16 items passed, 3796 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS torun_ntt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 2.0, 4a83ffe
+     - 3195ebc
+     - Release 1.2, 3da036f
+   * - Setup at SS, function and shift mode
+     - +1.6 ps, +551.4 ps
+     - -5.2 ps, +554.3 ps
+     - +14.1 ps, +627.2 ps
+   * - Hold at FF and SS
+     - +11.8 and +26.5 ps
+     - +12.0 and +25.1 ps
+     - +8.2 and +23.1 ps
+   * - Clock skew, port-register skew
+     - 26.2 ps, 10.6 ps
+     - 26.5 ps, 15.2 ps
+     - 74.3 ps, 31.6 ps
+   * - Mean clock arrival on clk at SS, clock-pin slew at TT
+     - 284.4 ps, 22.6 ps
+     - 281.3 ps, 22.0 ps
+     - 280.3 ps, 23.7 ps
+   * - Static IR drop
+     - 1.18%
+     - 1.06%
+     - 1.27%
+   * - Power at the workload (TT)
+     - 204.0 mW (macros 163.7, clock 6.1, leakage 2.9)
+     - 203.2 mW
+     - 190.3 mW
+   * - 64-point job, energy
+     - 23,938 cycles, 15,967 ns, 3,258 nJ
+     - 23,938 cycles, 15,967 ns, 3,245 nJ
+     - 23,938 cycles, 17,738 ns, 3,376 nJ
+   * - Cells synthesized, placed; utilization
+     - 56,415, 68,597; 65.6%
+     - 56,415, 69,255; 65.6%
+     - 42,726, 53,805; 64.2%
+
+The figures that are worse than release 1.2's have these causes. Power rose by 13.7 mW: the
+macros' estimate follows the clock (163.7 against 155.6 mW), and the logic has 14,000 more cells,
+most of them in the prefix adders; the energy per 64-point job is 3.5% lower, since the job
+takes 10% less time. The mean clock arrival is 4.1 ps later, with the tree built to a tighter
+slew and every core register in the band. Hold, static drop and port-register skew are better
+than release 1.2's.
+
+``make checks`` in the same tree passed 9 of 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - scan_shift
+     - 16 of 16 chains of 614 to 615 flops shift on the layout netlist, with the SLVT stream input
+       gate modelled
+   * - reset_outputs
+     - 0 unknown control outputs after reset
+   * - broadcast_loads
+     - at most 28 loads on a copy's own net, 56 sinks behind its buffers, 571 copy flops
+   * - stage_slack
+     - +13.1 ps (butterfly add) to +34.0 ps (quotient loop), spread 20.9 ps
+   * - butterfly_latency
+     - 26 cycles
+   * - slvt_share
+     - 28.4% of 68,597 logic cells
+   * - clock_slew
+     - 35.5 ps at a clock pin, 44.7 ps at a tree pin, at SS
+   * - clock_skew
+     - 28.8 ps over all core registers (limit 33.4 ps)
+   * - spare_cells
+     - 840 spares, 1.24% of 67,665 placed logic cells, 24.8 um reach, stream registers within
+       23.0 um of a spare flop
+
+``make views_check`` passed every part:
+
+.. code-block:: text
+
+   VIEWS PORTS PASS: 6308 port checks, none optimistic by more than 0.05 ps, none negative in the view
+   VIEWS LEF PASS: outline 371.456 x 278.592 um, 1582 signal pins and VDD, VSS as placed
+   VIEWS SDC PASS: each mode's resolved constraints time every port group as sign-off's at SS and FF
+   VIEWS TIMING PASS: 22 group checks within 5.0 ps of the routed block
+
+The views' worst setup slacks at SS are +8.5 ps on the scan ports, +9.4 ps on the through-bus
+inputs, +14.4 ps on the stream inputs and +27.8 ps on the stream outputs.
+
+Release run
+-----------
+
+``signoff run signoff/torun_ntt.toml --release -j 8`` ran on the same checkout and build, moved
+on to cc9d1b2, whose runs/signoff.csv holds the figures that the clean run's ``--record`` wrote.
+It took 65 minutes:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0 is commit cc9d1b2, whose layout files are those of 4a83ffe.
+
+Margins
+-------
+
+The worst setup endpoints at SS in function mode, from the clean run's timing table
+(``make worst_endpoints``):
+
+.. code-block:: text
+
+   clk          16.0 ps  u_stream_in.ready$_DFF_P_/D
+   clk          16.3 ps  u_stream_in.in_data[7]$_DFF_P_/D
+   clk          21.3 ps  u_mont_mul.acc_sum[227]$_DFF_P_/D
+   fab_clk       1.6 ps  u_point_pipe.g_stage1[8].u_cg_stage1.u_icg/ENA
+   fab_clk       2.0 ps  u_point_pipe.g_stage1[13].u_cg_stage1.u_icg/ENA
+   fab_clk       3.2 ps  u_point_pipe.g_stage1[9].u_cg_stage1.u_icg/ENA
+
+The stream input's gate, which the SLVT cell took from -5.2 ps, is no longer among them. The
+through-bus's first-stage gates take ``point_in_valid`` within its 500 ps budget, and setup has
+1.6 ps to spare there, with the core tree's skew 4.6 ps under its limit. Neither margin was
+widened, since each further layout moves both by more than that (section Trees and the last
+port paths).

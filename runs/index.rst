@@ -453,3 +453,30 @@ fifth on, all routed clean in detailed routing).
      - 0 (router)
      - not recorded
      - :doc:`fast_grade`
+   * - 667 ps layout 12, clean build of 3195ebc
+     - whole sign-off FAIL (27 passed, slack failed at one endpoint), project checks 9 of 9, views check failed (3 port checks negative in the views)
+     - -5.2 (sign-off)
+     - -5.2 (sign-off)
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`fast_grade`
+   * - 667 ps layout 13, the stream input gate in SLVT (4291113)
+     - final (GDS); sign-off's slack and equiv checks passed, views check passed, scan shift check could not build
+     - +1.6 (sign-off)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`fast_grade`
+   * - Release 2.0, clean build of 4a83ffe (layout 13 rebuilt, same final DEF)
+     - whole sign-off PASS (28), project checks 9 of 9, views check passed; --release PASS (29) on cc9d1b2
+     - +1.6 (sign-off)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,904.1 (cells, 125.2 of them spares and ties)
+     - :doc:`fast_grade`

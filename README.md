@@ -10,7 +10,8 @@ pointwise step (A B - C) Z, and streams H back as coset evaluations. It is one f
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 2.0's thirteenth 667 ps layout, the flow's build of commit 4291113: the
+The picture shows release 2.0's layout, the thirteenth at 667 ps, drawn from the flow's build of
+commit 4291113, which the clean build of 4a83ffe rebuilt to the same final DEF: the
 SRAM macros in two rows (A, B and C banks, forward twiddles TF, inverse twiddles TI and the coset
 table K), the hatched keep-outs of the facing channels, the through-bus flops of both stages and
 their 32 clock gates in the middle channels, the stream input buffers in the rows above the north
@@ -20,16 +21,17 @@ drawn.
 
 ## Releases
 
-**Release 2.0** (the 1.5 GHz grade, in progress, not signed off) is built by `make signoff` from
-this tree. Its RTL is frozen as of commit 679d9f2 (the restructured multiplier and the prefix
-adders, with the stream units' and the through-bus's changes before it); a later RTL change names
-its reason from a report, a review or a failing test. The clean `make signoff` of commit 3195ebc (empty build folder, the lock beside it) gave
-`SIGNOFF FAIL`: every check but slack passed or had nothing to judge, and slack failed by 5.2 ps
-at one endpoint, the stream input's clock gate enable (runs/fast_grade.rst). Commit 4291113
-gives that gate the SLVT cell; sign-off's slack and equiv checks and the views check on its
-layout pass (setup +1.6 ps, hold +11.8 ps at SS and FF), and the whole sign-off of that commit
-has not been run. signoff/pending lists what is open: the project's scan shift check has no
-model of the SLVT gate cell, and two of `make proofs`' stream_in proofs fail on the tagged RTL.
+**Release 2.0** (the 1.5 GHz grade) is commit cc9d1b2, whose layout files are those of 4a83ffe,
+and is built by `make signoff` from this tree. Its RTL is frozen as of commit 679d9f2 (the
+restructured multiplier and the prefix adders, with the stream units' and the through-bus's
+changes before it); a later RTL change names its reason from a report, a review or a failing
+test. `make signoff` on a clean checkout of 4a83ffe (empty build folder, empty HOME, the lock
+beside it) gave `SIGNOFF PASS torun_ntt: 28 passed`, the project's checks passed 9 of 9 and the
+views check passed (runs/fast_grade.rst, section Clean sign-off of 4a83ffe). `signoff run
+signoff/torun_ntt.toml --release` on that build, moved on to cc9d1b2 (whose runs/signoff.csv holds
+the clean run's figures), gave `SIGNOFF PASS torun_ntt: 29 passed`, the record check included
+with 21 of 21 figures as recorded. signoff/pending is empty. The later commits add the
+metal-only drill and the records.
 
 **Release 1.2 and 1.1 stay buildable** from release 1.2's commit fd0f71b: `make release_1x`
 exports it into build/release_1x, runs its own `make signoff` there with its own scripts, limits
@@ -67,67 +69,63 @@ the same recorded figures.
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the seventh layout gave
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
 
-Each figure below names its run. Release 2.0's come from the clean `make signoff` of 3195ebc
-(runs/fast_grade.rst, section Clean sign-off), except where the row names the thirteenth
-layout; release 1.2's from the clean `make signoff` of 3da036f (runs/job_tag.rst). runs/index.rst
-lists every run.
+Each figure below names its run. Release 2.0's come from the clean `make signoff` of 4a83ffe
+(runs/fast_grade.rst, section Clean sign-off of 4a83ffe), release 1.2's from the clean `make
+signoff` of 3da036f (runs/job_tag.rst). runs/index.rst lists every run.
 
 | Target | Specification | Release 2.0 (667 ps) | Release 1.2 (741 ps) | Run |
 |---|---|---|---|---|
 | Core clock | 741 ps; the 1.5 GHz grade's goal 667 ps | 667 ps | 741 ps | sign-off goals |
-| Setup at SS, function mode | no violation | -5.2 ps at one endpoint (3195ebc); +1.6 ps (thirteenth layout) | +14.1 ps | sign-off |
-| Setup at SS, shift mode | no violation | +554.3 ps | +627.2 ps | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +12.0 ps (FF), +25.1 ps (SS); +11.8 ps (thirteenth layout) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
-| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 15.2 ps | 31.6 ps | sign-off |
-| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 26.5 ps (sign-off), 31.2 ps (project check); 28.8 ps (thirteenth layout) | 74.3 ps (sign-off) | sign-off, project check |
-| Clock-pin slew | at most 60 ps | 22.0 ps at TT | 23.7 ps at TT | sign-off |
-| Static IR drop | within 3% per rail | 1.06% | 1.27% | sign-off |
+| Setup at SS, function mode | no violation | +1.6 ps | +14.1 ps | sign-off |
+| Setup at SS, shift mode | no violation | +551.4 ps | +627.2 ps | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +11.8 ps (FF), +26.5 ps (SS) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
+| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 10.6 ps | 31.6 ps | sign-off |
+| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 26.2 ps (sign-off), 28.8 ps (project check) | 74.3 ps (sign-off) | sign-off, project check |
+| Clock-pin slew | at most 60 ps | 22.6 ps at TT | 23.7 ps at TT | sign-off |
+| Static IR drop | within 3% per rail | 1.18% | 1.27% | sign-off |
 | 64-point job | at most 29,552 cycles; the grade's 16,200 ns | 23,938 cycles, 15,967 ns | 23,938 cycles, 17,738 ns | sign-off bench, goals |
 | 1,024-point job run (table loads included) | none given | 580,269 cycles, 387.0 us | 580,268 cycles, 430.0 us | job1024 bench log |
-| Power at TT (workload) and energy per 64-point job | recorded | 203.2 mW, 3,245 nJ | 190.3 mW, 3,376 nJ | sign-off |
+| Power at TT (workload) and energy per 64-point job | recorded | 204.0 mW, 3,258 nJ | 190.3 mW, 3,376 nJ | sign-off |
 | Butterfly latency | at most 60 cycles | 26 cycles | 26 cycles | project check |
-| Stage balance | within 50 ps | 15.0 ps spread | 18.8 ps spread | project check |
-| SLVT share | at most 32% | 27.0% | 29.4% | project check |
+| Stage balance | within 50 ps | 20.9 ps spread | 18.8 ps spread | project check |
+| SLVT share | at most 32% | 28.4% | 29.4% | project check |
 | Loads per broadcast register | at most 48 | at most 28 on a copy's own net | at most 26 on a copy's own net | project check |
 | Scan | 16 chains within 10% | 16 chains of 614 to 615, all shift | 16 chains of 598 to 599 | project check |
-| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.24% of placed logic cells, 24.8 um (thirteenth layout) | 867 left of 920 | project check |
+| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.24% of placed logic cells, 24.8 um | 867 left of 920 | project check |
 | Routing, DRC, LVS, equivalence, gate-level simulation | clean | passed | passed | sign-off |
 | Mutants | sign-off's bars | 30 of 30, control 18 of 20 | 30 of 30, control 19 of 20 | sign-off |
-| Cells | about 80,000 placed (estimate) | 56,415 synthesized, 69,255 placed | 42,726 synthesized, 53,805 placed | sign-off |
+| Cells | about 80,000 placed (estimate) | 56,415 synthesized, 68,597 placed | 42,726 synthesized, 53,805 placed | sign-off |
 
-Release 2.0's power is 12.9 mW above release 1.2's: the macros' share rose with the clock
+Release 2.0's power is 13.7 mW above release 1.2's: the macros' share rose with the clock
 (163.7 against 155.6 mW, an estimate from their typical-only views), and the logic has 14,000
 more cells, most of them in the prefix adders. Its energy per 64-point job is lower, since the
 job takes 10% less time.
 
 Known limits of these figures:
 
-- Release 2.0 is not signed off. The clean `make signoff` of 3195ebc failed sign-off's slack
-  check by 5.2 ps at the stream input's clock gate enable; the thirteenth layout (commit
-  4291113, the SLVT gate) passed the slack and equiv checks in a run of those checks alone and
-  the views check, and its whole sign-off from a clean checkout has not been run. The clean
-  run's project checks passed 9 of 9.
-- The core tree's skew over all registers moved between 28.8 and 45.9 ps from one 667 ps layout
-  to the next with no change to the tree (runs/fast_grade.rst); the project's check passes on the
-  last three layouts with 2.2 to 4.6 ps to spare.
+- Setup at SS has 1.6 to 3.2 ps to spare at four clock gate enables of the through-bus's first
+  stage, on fab_clk from `point_in_valid`; on clk the worst endpoint has 16.0 ps
+  (`u_stream_in.ready`). The core tree's skew over all registers has 4.6 ps to spare. That skew
+  moved between 28.8 and 45.9 ps from one 667 ps layout to the next with no change to the tree
+  (runs/fast_grade.rst), so a new layout can miss either.
+- The scan outputs' function-mode paths have 8.5 ps to spare in the views. They rest on where
+  the stitcher ends each chain and on each chain's output buffer; the clean build of 3195ebc had
+  `scan_out[2]` at -11.6 ps there (doc/integration.rst).
 - Two mutants of release 2.0's draw survive sign-off's mutant check. A reset term of a
   through-bus clock gate is proved to change nothing that the interface specifies, and the
-  scheduler's add enable rests on release 1.2's proofs of the same file; both are in `make
-  proofs`, which sign-off does not read, and the scheduler's proofs were not rerun on release
-  2.0 (runs/mutants.rst).
+  scheduler's add enable is answered by the scheduler's proofs; both are in `make proofs`,
+  which passes on release 2.0's RTL and which sign-off does not read (runs/mutants.rst).
 - Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
   an estimate.
 - Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
   in the rules that stock blocks also break.
-- The views check of the clean run of 3195ebc failed on 3 of 6,308 port checks, negative in the
-  views at SS in function mode (`s_axis_tvalid`, and `scan_out[2]` at -11.6 ps and `scan_out[5]`
-  at -3.1 ps, whose function-mode budget sign-off does not report). On the thirteenth layout the
-  views check passed (6,308 port checks, none optimistic or negative; scan outputs +8.5 ps at
-  worst). doc/integration.rst keeps release 1.2's other port figures.
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
 - The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
-- The metal-only change rules were not run on release 2.0's routed database.
+- The metal-only change rules ran on release 2.0's routed database only as a drill, whose change
+  is not part of the release (runs/eco_drill.rst). Its whole sign-off passed every check but
+  the record check, since the drill has no recorded figures. A second drill, through a spare
+  flop, ended its equivalence proof without an answer, and is open.
 
 ## Using it
 
