@@ -283,7 +283,7 @@ views_check: views $(addprefix $(VIEWS_WORK)/,$(VIEW_CHECK_REPORTS)) views_ports
 # flow/eco_apply.tcl in laypnr, as the flow variant eco. eco_equivalence proves the variant's
 # netlist against the changed RTL, with the used spare flops named after the registers that
 # the plan says they hold.
-ECO_SYNTH_DIR = $(CURDIR)/build/eco/synth
+ECO_SYNTH_DIR = $(abspath $(ECO_DIR))/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/torun_ntt.v
 ECO_PLAN ?=
 ECO_VARIANT = eco
