@@ -189,14 +189,19 @@ change to the status word that is not part of the release. Its patch, plan, plan
 sign-off configuration are in eco/drill, and the run record "Metal-only change drill on release
 2.0" gives the spares used, the nets routed again, the proofs and the sign-off verdict. The
 equivalence rule was changed for that drill, so that it also takes a plan that uses no spare
-flop. A second drill, with a spare flop, ended its equivalence proof without an answer, and that
-miss is open in the same record.
+flop. A second drill holds a register copy in a spare flop (eco/drill/empty_copy.patch). Its first
+plan moved only the status side of the copy's select, and the equivalence proof ended without an
+answer. The mended plan passed the proof and sign-off's frozen, equiv, slack and routing checks,
+as the same record gives.
 
 Register polarity matters: a spare flop should hold the value that the changed RTL's register
-holds (not its complement), or the equivalence proof does not pair them. The plan's list of used spares names,
-for each spare flop, the register of the changed RTL's netlist that it holds
-(``u_stream_in.job_tag[i]``); the project's own equivalence proof gives the flops those names in
-its copy of the netlist, and without them it found no relation between the registers. A gate
-enable is checked a clock-tree level ahead of its flops, with a setup time that grows with the
-enable's slew (87 ps at 158 ps of slew at SS): give a late enable a copy of its logic of its own
-rather than a load on the shared net.
+holds (not its complement), or the equivalence proof does not pair them. The spare flop must also
+take every load that the changed RTL gives its register, decodes shared with other bits
+included. A load left on the original register makes the layout equal to the RTL only from the
+first clock edge on, and the proof, which starts from any state and assumes no reset, then ends
+without an answer. The plan's list of used spares names, for each spare flop, the register of
+the changed RTL's netlist that it holds (``u_stream_in.job_tag[i]``). The project's own
+equivalence proof gives the flops those names in its copy of the netlist, and without them it
+found no relation between the registers. A gate enable is checked a clock-tree level ahead of
+its flops, with a setup time that grows with the enable's slew (87 ps at 158 ps of slew at SS):
+give a late enable a copy of its logic of its own rather than a load on the shared net.

@@ -242,10 +242,14 @@ Second drill: a spare flop
 A second drill used a spare flop. Its patch (eco/drill/empty_copy.patch, RTL only) gives the
 word select of the tag bits 23:16 in ``stream_out`` a register of its own, ``tag_empty_copy``,
 loaded as ``fifo_empty`` is, so no port behaviour changes. Its plan (eco/drill/empty_copy.eco,
-written by eco/drill/empty_copy_plan.tcl) takes ``spare_28_flop_0``, 30.7 um from the moved pin,
-with its D on ``fifo_empty``'s D net (16.1 um) and its gate's enable on the cluster's tie-high, and
-moves the one pin of the tag select's decode that reads ``fifo_empty`` to the spare's QN (38.7 um).
-It ran in its own folders (``ECO_DIR=build/eco_flop``, ``ECO_VARIANT=eco_flop``).
+written by eco/drill/empty_copy_plan.tcl) holds the copy in a spare flop, with its D on
+``fifo_empty``'s D net and its gate's enable on the cluster's tie-high, and moves to the copy
+every pin of bits 23:16 that read ``fifo_empty``. Its sign-off configuration is
+eco/drill/torun_ntt_drill_flop.toml. It ran in its own folders (``ECO_DIR=build/eco_flop``,
+``ECO_VARIANT=eco_flop``, ``ECO_SYNTH_DIR=build/eco_flop/synth``,
+``EQUIV_WORK=build/equiv/flop``). The tools' make include then set ``ECO_SYNTH_DIR`` to
+build/eco/synth whatever ``ECO_DIR`` was, so this drill set it by hand. It now follows
+``ECO_DIR``.
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +260,209 @@ It ran in its own folders (``ECO_DIR=build/eco_flop``, ``ECO_VARIANT=eco_flop``)
      - 15 passed, 0 failed
    * - ``make eco_synth``
      - ``u_stream_out.tag_empty_copy$_DFF_P_`` kept
+   * - plan, in the layout tool on the base 6_final.odb
+     - 11 spares, 69 connections
    * - ``make eco_final``
-     - 3 pins moved, 6 nets touched, 0 router violations, flow's worst setup +13.05 ps
+     - 69 pins moved, 25 nets touched, 0 router violations (third pass), 46 s, flow's worst
+       setup +13.06 ps
    * - ``make eco_equivalence``
-     - failed without an answer (exit 2), its search ended at 768 s
+     - ``EQUIVALENCE eco PASS``, proof 42.4 s
+   * - ``signoff run eco/drill/torun_ntt_drill_flop.toml --only frozen,equiv,slack,routing``
+     - see below
 
-The proof script named the spare flop as the register that it holds, and the proof still found
-no relation between the registers: it spent its search budget with no proof, and asked for the
-reset to be named. The cause was not found in the time of this drill. One difference from the
-first drill is that the three other flops of cluster 28 now take their tied-low D at every edge
-instead of only in reset. This miss stays open, and sign-off was not run on the second drill.
+The first two steps were not run again after the first plan, since the patch has not changed.
+
+Why the first proof had no answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first plan moved one pin, the input of the tag select's decode (``_047864_``, the OR4 of
+the first drill) that read ``fifo_empty``, to the QN of ``spare_28_flop_0``. It routed clean,
+but the proof ended without an answer (exit 2): its search for a relation between the registers
+spent its budget at 768 s and found none. We read the netlists and the proof's folder for each
+likely cause:
+
+- Polarity is not the cause. In the changed RTL's netlist, ``tag_empty_copy`` is a DFFHQNx1
+  whose D is the net of ``fifo_empty`` and the eight ``empty_copy`` registers (``_033743_``), so
+  synthesis kept the register's polarity, and the spare took ``fifo_empty``'s own D net in the
+  layout. Both hold the same value.
+- The clock is not the cause. The spare gate's clock is a leaf of the clk tree
+  (``clknet_leaf_30_clk``), and its enable was tied high.
+- Scan is not the cause. The SE pins of the flop and of its gate come from the scan_en tree,
+  which the proof holds at 0.
+- The name is not the cause. The proof's copy of the netlist gave the spare the register's name
+  (``u_stream_out.tag_empty_copy$_DFF_P_``), and its list of registers without a partner held
+  the other 119 spare flops and the lockup latch, but not the copy.
+- The three other flops of the cluster are not the cause. They now load their tied-low D at
+  every edge instead of only in reset, but like every unused spare flop they have no partner in
+  the RTL and drive only the scan chain, and the final proof passed with them so.
+
+The cause was in the plan. In the changed RTL, both sides of the select of bits 23:16 take the
+copy. In the layout, the status side took it, but the entry side of the same gates still read
+``fifo_empty`` through the read decodes of the four entries (``_060519_`` to ``_060525_``, each
+an AND3 of two read pointer terms and the QN of ``fifo_empty``), on 36 pins of the bits' OR-AND
+gates. The plan script had left them there because the copy equals the flag from the first clock
+edge on. The proof does not assume that. It starts from any state, with no reset, and in every
+state in which the copy and the flag differ, bits 23:16 of the layout differ from the RTL. No
+relation between the registers makes the two designs equal there, so the search ran out of
+budget rather than finding a difference.
+
+The plan script now follows every input of the bits' gates back through buffers and inverters
+and moves the pins of the four entry read decodes as well. The complement of each entry's read
+select is "pointer not at the entry, or the copy set". It is built from a NAND2 of the decode's
+two pointer terms and an AO21 with one AND pin tied high, which ORs that with the copy and drives
+the entry's 8 to 10 pins. The copy reaches the four AO21s through one inverter. The proof passed
+on the first plan built this way (46.6 s), before any of the timing changes below, so that change
+alone decided the proof. The proof script was not changed.
+
+Timing of the plans
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Change
+     - Flow's worst setup at SS
+   * - 1
+     - status select pin only, flop in cluster 28
+     - +13.05 ps, proof without an answer
+   * - 2
+     - entry selects as an AO21 (AND2) and a NAND2 with the copy's QN, flop in cluster 28
+     - -93.49 ps, ``spare_28_flop_0`` to ``out_word[22]`` (QN net 21.8 fF, 257 ps of slew)
+   * - 3
+     - as 2, the copy through ``spare_28_buf``
+     - -102.32 ps, on the same path
+   * - 4
+     - flop in cluster 27, pointer NAND2 and AO21 as OR with the copy through an inverter
+     - -27.63 ps, ``spare_27_flop_0`` to ``out_word[23]`` (QN net 14.2 fF)
+   * - 5 (committed)
+     - as 4 with ``spare_27_flop_1``
+     - +13.06 ps (the butterfly path of the base), 0 TNS
+
+Cluster 28 was the only cluster that the first script could take, because it took a gate as free
+only where its enable was the spare reset net itself, and the flow's repair has buffered that net
+for every other gate. The script now follows buffers and inverter pairs, and cluster 27 stands
+12.1 um from the moved pins against 30.7 um. ``spare_27_flop_0`` is the last flop of the
+cluster's scan chain, and its QN also drives the next cluster's scan input. The script now takes
+the flop whose QN has the shortest reach.
+
+.. list-table:: Spares used (plan 5)
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Distance to its farthest connection (x plus y)
+     - Function
+   * - ``spare_27_gate``
+     - clock gate
+     - 4.3 um
+     - enable tied high
+   * - ``spare_27_flop_1``
+     - scan flop
+     - 46.0 um (the D net)
+     - ``u_stream_out.tag_empty_copy``
+   * - ``spare_27_inv_1``
+     - inverter
+     - 4.4 um
+     - the copy, to the four AO21s
+   * - ``spare_28_nand_0``, ``spare_28_nand_1``
+     - NAND2
+     - 36.8, 37.5 um
+     - pointer not at entry 0, 1
+   * - ``spare_33_nand_1``, ``spare_33_nand_0``
+     - NAND2
+     - 49.1 um
+     - pointer not at entry 2, 3
+   * - ``spare_27_ao21_3`` to ``spare_27_ao21_0``
+     - AO21 as OR2
+     - 36.8 to 49.1 um
+     - entry 0 to 3 not read (9, 9, 8 and 10 pins)
+
+The layout tool's timing of plan 5 with the flow's extraction (SS, propagated clocks) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Base setup (ps)
+     - Plan 5 setup (ps)
+   * - ``out_word[16]`` to ``out_word[19]``
+     - +49.5, +49.9, +49.9, +50.7
+     - +49.5, +49.9, +47.4, +40.6
+   * - ``out_word[20]`` to ``out_word[23]``
+     - +46.9, +48.0, +50.1, +44.0
+     - +46.9, +34.4, +27.4, +42.5
+
+Hold at these endpoints is unchanged (+79.9 to +85.5 ps). The worst path through the new nets
+runs from the read pointer through ``eco_entry1_away`` into ``out_word[22]`` (+27.4 ps), and the
+worst through the copy's QN is +48.6 ps. The spare's D adds a load to ``fifo_empty``'s D net,
+whose worst endpoint is ``empty_copy[0]`` at +22.3 ps. Hold at the spare's D is +92.7 ps.
+
+On a copy of plan 5 whose four AO21s take the copy's QN (the complement) in place of the
+inverter, routed as its own variant, the proof failed as it must: it found the designs not
+equivalent, first at ``m_axis_tdata[16]``, after 204.5 s.
+
+Sign-off of the second drill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run eco/drill/torun_ntt_drill_flop.toml --only frozen,equiv,slack,routing -j 4 --out
+build/signoff/drill_flop`` took 21 minutes and passed every check that it ran:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 222 s
+   PASS  equiv        6 of 6 items passed, 412 s
+   PASS  slack        36 of 36 items passed, 649 s
+   PASS  routing      6 of 6 items passed, 797 s
+   SIGNOFF PARTIAL torun_ntt-drill-flop (not signed off): 4 passed; not run: lock, design, bench,
+   coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna,
+   power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
+   rebuilt, levels, goals, faults, record
+
+Its equivalence check proved the next states of all 9,723 registers and the 772 outputs equal to
+the changed RTL's synthesized netlist, with ``scan_en`` and ``test_mode`` at 0. Sign-off's
+timing reads ``out_word[22]`` 21.6 ps better than the layout tool's timing above (+49.0 ps, from
+``read_pointer[0]``). We did not look into the difference. The frozen check counted 0
+cells added, removed, moved or resized and 28 nets rerouted, against the 25 that the plan
+touched. The project's spare check on the drill's layout (``make checks CHECKS=spare_cells``
+with ``FLOW_RESULTS`` on the eco_flop variant) passed, with 1 gate, 1 flop, 4 AO21, 4 NAND2 and
+1 inverter used and 829 spares left.
+
+.. list-table:: Figures of the second drill's sign-off, against the first drill's
+   :header-rows: 1
+
+   * - Figure
+     - Second drill
+     - First drill
+   * - Setup at SS, function mode
+     - +1.6 ps (``u_point_pipe.g_stage1[8].u_cg_stage1.u_icg/ENA`` from ``point_in_valid``)
+     - +1.6 ps, the same path
+   * - Hold at FF / SS
+     - +11.8 / +26.5 ps
+     - +11.8 / +26.5 ps
+   * - Worst setup into ``out_word[23:16]`` at SS
+     - +45.1 ps (``out_word[23]``, from ``m_axis_tready``)
+     - +44.9 ps, the same path
+   * - Worst setup into ``out_word[22]`` at SS
+     - +49.0 ps, from ``read_pointer[0]``
+     - not read
+   * - Nets rerouted, router violations
+     - 28, 0
+     - 34, 0
 
 What failed or was not run
 --------------------------
 
 - Sign-off's record check failed on the first drill, which has no row in runs/signoff.csv and
   was run without ``--record``.
-- The second drill's equivalence proof ended without an answer, and its sign-off was not run.
+- The second drill's first plan left its equivalence proof without an answer. The cause and the
+  mended plan are given above, and the mended plan's proof passed.
+- The second drill's sign-off ran only its frozen, equiv, slack and routing checks. Its bench,
+  gate-level simulation, electrical, DRC, LVS, goals and record checks and the rest were not run.
+- The second drill's unit bench and synthesis were not run again after its first plan, since its
+  patch did not change.
+- The project's equivalence script was not changed for the second drill, so release 2.0's
+  ``make equivalence`` and the first drill's proof were not run again.
 - ``make proofs`` was not run on either patched copy.
 - The project's checks other than the spare check, and the views check, were not run on the
   drills' layouts.

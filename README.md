@@ -125,7 +125,8 @@ Known limits of these figures:
 - The metal-only change rules ran on release 2.0's routed database only as a drill, whose change
   is not part of the release (runs/eco_drill.rst). Its whole sign-off passed every check but
   the record check, since the drill has no recorded figures. A second drill, through a spare
-  flop, ended its equivalence proof without an answer, and is open.
+  flop, passed its equivalence proof and sign-off's frozen, equiv, slack and routing checks; its
+  other checks were not run.
 
 ## Using it
 
