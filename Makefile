@@ -59,6 +59,24 @@ release_1x:
 	grep '^SIGNOFF' $(RELEASE_1X_DIR)/signoff.log || true
 	$(PYTHON) checks/release_record.py $(RELEASE_1X_DIR) runs/release_1x.txt $(RELEASE_1X_COMMIT)
 
+# RELEASE 2.0
+# Release 2.0's commit is exported into build/ and signed off there by its own make signoff,
+# with its own scripts, limits and bench. Its final DEF must equal the checksum of
+# runs/release_20.txt, recorded from the clean make signoff of its layout files.
+RELEASE_20_COMMIT = cc9d1b2a950ac993ad7c4967e47eaf3e541d7d37
+RELEASE_20_DIR = build/release_20
+
+.PHONY: release_20
+release_20:
+	rm -rf $(RELEASE_20_DIR)
+	mkdir -p $(RELEASE_20_DIR)
+	git archive $(RELEASE_20_COMMIT) | tar -x -C $(RELEASE_20_DIR)
+	($(MAKE) -C $(RELEASE_20_DIR) signoff > $(RELEASE_20_DIR)/signoff.log 2>&1; \
+	    echo $$? > $(RELEASE_20_DIR)/signoff.status)
+	grep '^SIGNOFF' $(RELEASE_20_DIR)/signoff.log || true
+	$(PYTHON) checks/release_record.py $(RELEASE_20_DIR) runs/release_20.txt $(RELEASE_20_COMMIT) \
+	    --target release_20 --layout torun_ntt=build/flow/results/asap7/torun_ntt/base/6_final.def
+
 # PICTURES
 # The README's layout picture, and the congestion of the last global route for runs/
 .PHONY: picture congestion_picture
