@@ -1,4 +1,4 @@
-// Twenty single-port banks with their address and data muxes and read registers.
+// Twenty single-port banks with their address and data muxes, read registers and clock gates.
 module bank_array
   import torun_pkg::*;
 (
@@ -11,6 +11,18 @@ module bank_array
   input  load_target_t    load_target,
   input  logic [9:0]      load_index,
   input  logic [255:0]    load_data,
+
+  // the load and the requests of the next cycle, for the macro clock gates
+  input  logic            load_next,
+  input  load_target_t    load_target_next,
+  input  logic [9:0]      load_index_next,
+  input  logic [2:0]      poly_access_next,
+  input  logic [2:0][9:0] poly_index_next,
+  input  logic            twiddle_read_next,
+  input  logic            twiddle_inverse_next,
+  input  logic [8:0]      twiddle_index_next,
+  input  logic            coset_read_next,
+  input  logic [9:0]      coset_index_next,
 
   // polynomial requests
   input  logic [2:0]      poly_access,
@@ -37,6 +49,14 @@ module bank_array
   output logic [255:0]    read_twiddle,
   output logic [255:0]    read_coset
 );
+
+  // MACRO CLOCK GATES
+  // Each macro's clock runs only in the cycles where its chip enable can be high. The gate's
+  // enable is a register, set at the edge before the access from the same terms that form the
+  // chip enable one cycle later: the stream input's next load and the scheduler's next
+  // requests. A macro whose chip enable is high always has its gate open (checked below, and
+  // proved over the stream input, the scheduler and this array). Reset and scan shift open
+  // every gate, as the clock gate wrapper does for every gated register.
 
   // POLYNOMIAL BANKS
   // The schedule never writes two banks in one cycle, so they share one write bus.
@@ -83,9 +103,32 @@ module bank_array
     assign bank_index = load_here ? load_index : poly_index[p];
 
     for (genvar m = 0; m < 4; m++) begin : g_macro
+      logic chip_enable;
+      logic gate_enable;
+      logic macro_clk;
+
+      assign chip_enable = bank_access && bank_index[9:8] == 2'(m);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          gate_enable <= 1'b0;
+        end else begin
+          gate_enable <= (load_next && load_target_next == TARGET && load_index_next[9:8] == 2'(m)) ||
+                         (poly_access_next[p] && poly_index_next[p][9:8] == 2'(m));
+        end
+      end
+
+      clock_gate u_cg_macro (
+        .clk       (clk),
+        .enable    (gate_enable),
+        .scan_en   (scan_en),
+        .reset     (rst),
+        .gated_clk (macro_clk)
+      );
+
       sram_256x256 u_sram (
-        .clk          (clk),
-        .chip_enable  (bank_access && bank_index[9:8] == 2'(m)),
+        .clk          (macro_clk),
+        .chip_enable  (chip_enable),
         .write_enable (bank_write),
         .address      (bank_index[7:0]),
         .write_data   (poly_data),
@@ -151,11 +194,34 @@ module bank_array
     assign load_here = load_valid && load_index[8] == t[0] &&
                        load_target == (t < 2 ? LOAD_TW_FWD : LOAD_TW_INV);
     assign read_here = twiddle_read && twiddle_index[8] == t[0] && twiddle_inverse == t[1];
+    logic       chip_enable;
+    logic       gate_enable;
+    logic       macro_clk;
+
     assign row = load_here ? load_index[7:0] : twiddle_index[7:0];
+    assign chip_enable = load_here || read_here;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        gate_enable <= 1'b0;
+      end else begin
+        gate_enable <= (load_next && load_index_next[8] == t[0] &&
+                        load_target_next == (t < 2 ? LOAD_TW_FWD : LOAD_TW_INV)) ||
+                       (twiddle_read_next && twiddle_index_next[8] == t[0] && twiddle_inverse_next == t[1]);
+      end
+    end
+
+    clock_gate u_cg_macro (
+      .clk       (clk),
+      .enable    (gate_enable),
+      .scan_en   (scan_en),
+      .reset     (rst),
+      .gated_clk (macro_clk)
+    );
 
     sram_256x256 u_sram (
-      .clk          (clk),
-      .chip_enable  (load_here || read_here),
+      .clk          (macro_clk),
+      .chip_enable  (chip_enable),
       .write_enable (load_here),
       .address      (row),
       .write_data   (load_data),
@@ -212,9 +278,32 @@ module bank_array
   assign coset_address = coset_load ? load_index : coset_index;
 
   for (genvar m = 0; m < 4; m++) begin : g_coset
+    logic chip_enable;
+    logic gate_enable;
+    logic macro_clk;
+
+    assign chip_enable = (coset_load || coset_read) && coset_address[9:8] == 2'(m);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        gate_enable <= 1'b0;
+      end else begin
+        gate_enable <= (load_next && load_target_next == LOAD_COSET && load_index_next[9:8] == 2'(m)) ||
+                       (coset_read_next && coset_index_next[9:8] == 2'(m));
+      end
+    end
+
+    clock_gate u_cg_macro (
+      .clk       (clk),
+      .enable    (gate_enable),
+      .scan_en   (scan_en),
+      .reset     (rst),
+      .gated_clk (macro_clk)
+    );
+
     sram_256x256 u_sram (
-      .clk          (clk),
-      .chip_enable  ((coset_load || coset_read) && coset_address[9:8] == 2'(m)),
+      .clk          (macro_clk),
+      .chip_enable  (chip_enable),
       .write_enable (coset_load),
       .address      (coset_address[7:0]),
       .write_data   (load_data),
@@ -276,6 +365,27 @@ module bank_array
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> |(poly_write & ~poly_access) == 1'b0)
     else $error("write request without access");
+
+  // A macro's chip enable is never high while its clock gate is closed.
+  for (genvar p = 0; p < 3; p++) begin : g_poly_gate_check
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen && g_poly[p].g_macro[m].chip_enable |-> g_poly[p].g_macro[m].gate_enable)
+        else $error("bank %0d macro %0d enabled behind a closed clock gate", p, m);
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_twiddle_gate_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      reset_seen && g_twiddle[t].chip_enable |-> g_twiddle[t].gate_enable)
+      else $error("twiddle macro %0d enabled behind a closed clock gate", t);
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_coset_gate_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      reset_seen && g_coset[m].chip_enable |-> g_coset[m].gate_enable)
+      else $error("coset macro %0d enabled behind a closed clock gate", m);
+  end
 `endif
 
 endmodule

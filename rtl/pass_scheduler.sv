@@ -22,6 +22,15 @@ module pass_scheduler
   output logic            coset_read,
   output logic [9:0]      coset_index,
 
+  // the requests of the next cycle, for the macro clock gates' enables
+  output logic [2:0]      poly_access_next,
+  output logic [2:0][9:0] poly_index_next,
+  output logic            twiddle_read_next,
+  output logic            twiddle_inverse_next,
+  output logic [8:0]      twiddle_index_next,
+  output logic            coset_read_next,
+  output logic [9:0]      coset_index_next,
+
   // datapath
   output logic            x_load,
   output logic [SELECT_COPIES-1:0][1:0] x_select,
@@ -295,15 +304,8 @@ module pass_scheduler
   end
 
   // REQUESTS
-  logic [2:0]      poly_access_next;
   logic [2:0]      poly_write_next;
-  logic [2:0][9:0] poly_index_next;
   logic [1:0]      write_source_next;
-  logic            twiddle_read_next;
-  logic            twiddle_inverse_next;
-  logic [8:0]      twiddle_index_next;
-  logic            coset_read_next;
-  logic [9:0]      coset_index_next;
   logic            x_load_next;
   logic [1:0]      x_select_next;
   logic            y_load_next;

@@ -13,6 +13,9 @@ module stream_in
   output load_target_t load_target,
   output logic [9:0]   load_index,
   output logic [255:0] load_data,
+  output logic         load_next,      // load_valid, load_target and load_index of the next cycle,
+  output load_target_t load_target_next, // for the macro clock gates' enables
+  output logic [9:0]   load_index_next,
   output logic         job_start,      // pulse
   output logic [3:0]   job_log_n,      // held from the job header on
   output logic [7:0]   job_tag,        // held from the job header on
@@ -464,6 +467,12 @@ module stream_in
       load_valid <= write_word;
     end
   end
+
+  // The values that load_valid, load_target and load_index take at the next edge. The bank
+  // array forms each macro clock gate's enable from them a cycle ahead of the load's chip enable.
+  assign load_next        = write_word;
+  assign load_target_next = packet_target;
+  assign load_index_next  = word_count[9:0];
 
   // STATUS
   logic status_next;

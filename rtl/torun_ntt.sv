@@ -47,6 +47,9 @@ module torun_ntt
   load_target_t load_target;
   logic [9:0]   load_index;
   logic [255:0] load_data;
+  logic         load_next;
+  load_target_t load_target_next;
+  logic [9:0]   load_index_next;
   logic         job_start;
   logic [3:0]   job_log_n;
   logic [7:0]   job_tag;
@@ -68,6 +71,9 @@ module torun_ntt
     .load_target   (load_target),
     .load_index    (load_index),
     .load_data     (load_data),
+    .load_next        (load_next),
+    .load_target_next (load_target_next),
+    .load_index_next  (load_index_next),
     .job_start     (job_start),
     .job_log_n     (job_log_n),
     .job_tag       (job_tag),
@@ -112,6 +118,13 @@ module torun_ntt
   logic [8:0]      twiddle_index;
   logic            coset_read;
   logic [9:0]      coset_index;
+  logic [2:0]      poly_access_next;
+  logic [2:0][9:0] poly_index_next;
+  logic            twiddle_read_next;
+  logic            twiddle_inverse_next;
+  logic [8:0]      twiddle_index_next;
+  logic            coset_read_next;
+  logic [9:0]      coset_index_next;
   logic            x_load;
   logic [SELECT_COPIES-1:0][1:0] x_select;
   logic            y_load;
@@ -139,6 +152,13 @@ module torun_ntt
     .twiddle_index   (twiddle_index),
     .coset_read      (coset_read),
     .coset_index     (coset_index),
+    .poly_access_next     (poly_access_next),
+    .poly_index_next      (poly_index_next),
+    .twiddle_read_next    (twiddle_read_next),
+    .twiddle_inverse_next (twiddle_inverse_next),
+    .twiddle_index_next   (twiddle_index_next),
+    .coset_read_next      (coset_read_next),
+    .coset_index_next     (coset_index_next),
     .x_load          (x_load),
     .x_select        (x_select),
     .y_load          (y_load),
@@ -174,6 +194,16 @@ module torun_ntt
     .load_target     (load_target),
     .load_index      (load_index),
     .load_data       (load_data),
+    .load_next            (load_next),
+    .load_target_next     (load_target_next),
+    .load_index_next      (load_index_next),
+    .poly_access_next     (poly_access_next),
+    .poly_index_next      (poly_index_next),
+    .twiddle_read_next    (twiddle_read_next),
+    .twiddle_inverse_next (twiddle_inverse_next),
+    .twiddle_index_next   (twiddle_index_next),
+    .coset_read_next      (coset_read_next),
+    .coset_index_next     (coset_index_next),
     .poly_access     (poly_access),
     .poly_write      (poly_write),
     .poly_index      (poly_index),
