@@ -58,6 +58,8 @@ def test_list(selection):
         ("point_pipe", simulator_command(f"{lists}/point_pipe.f", "point_pipe_tb"), "BENCH PASS", False),
         ("final_reduction", simulator_command(f"{lists}/final_reduction.f", "final_reduction_tb"), "BENCH PASS", False),
         ("butterfly", simulator_command(f"{lists}/butterfly.f", "butterfly_tb"), "BENCH PASS", False),
+        ("bank_array", simulator_command(f"{lists}/bank_array.f", "bank_array_tb"), "BENCH PASS", False),
+        ("pass_scheduler", simulator_command(f"{lists}/pass_scheduler.f", "pass_scheduler_tb"), "BENCH PASS", False),
         ("mont_mul_d16", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",
                                            [("DIGIT_BITS", 16)], [vectors]), "BENCH PASS", False),
         ("mont_mul_d8", simulator_command(f"{lists}/mont_mul.f", "tb_mont_mul",

@@ -22,6 +22,9 @@ module stream_in_tb;
   logic         status_valid;
   logic [255:0] status_word;
   logic         status_taken;
+  logic         load_next;
+  load_target_t load_target_next;
+  logic [9:0]   load_index_next;
 
   stream_in u_dut (
     .clk           (clk),
@@ -35,6 +38,9 @@ module stream_in_tb;
     .load_target   (load_target),
     .load_index    (load_index),
     .load_data     (load_data),
+    .load_next        (load_next),
+    .load_target_next (load_target_next),
+    .load_index_next  (load_index_next),
     .job_start     (job_start),
     .job_log_n     (job_log_n),
     .job_tag       (job_tag),
@@ -134,6 +140,36 @@ module stream_in_tb;
         done_delay <= done_delay - 1;
       end
     end
+  end
+
+  // NEXT-CYCLE LOAD
+  // load_next, load_target_next and load_index_next must equal load_valid, load_target and
+  // load_index one cycle later. An edge in reset clears load_valid, so that cycle is skipped.
+  bit           next_held = 1'b0;
+  logic         load_next_held;
+  load_target_t load_target_next_held;
+  logic [9:0]   load_index_next_held;
+  int           next_loads_checked = 0;
+  bit           next_last_seen [6][1024];
+
+  always @(posedge clk) begin
+    if (next_held) begin
+      check(load_valid === load_next_held,
+            $sformatf("load_valid %b, load_next a cycle before %b", load_valid, load_next_held));
+      if (load_next_held === 1'b1 && load_valid === 1'b1) begin
+        next_loads_checked = next_loads_checked + 1;
+        check(load_target === load_target_next_held && load_index === load_index_next_held,
+              $sformatf("load target %0d index %0d, next values a cycle before %0d %0d",
+                        load_target, load_index, load_target_next_held, load_index_next_held));
+        if (load_target === load_target_next_held && load_index === load_index_next_held) begin
+          next_last_seen[load_target][load_index] = 1'b1;
+        end
+      end
+    end
+    next_held             = rst === 1'b0;
+    load_next_held        = load_next;
+    load_target_next_held = load_target_next;
+    load_index_next_held  = load_index_next;
   end
 
   // DRIVER
@@ -461,6 +497,15 @@ module stream_in_tb;
     check(start_count == 5 && job_tag == 8'hc3, "job armed again starts with the new tag");
     wait (busy == 1'b0);
     expect_no_status("job armed again");
+
+    // next-cycle loads seen up to the last word of each kind of packet
+    check(next_loads_checked > 0, "no next-cycle load checked");
+    check(next_last_seen[LOAD_TW_FWD][511] && next_last_seen[LOAD_TW_INV][511],
+          "next-cycle load of twiddle word 511");
+    check(next_last_seen[LOAD_COSET][63] && next_last_seen[LOAD_COSET][127], "next-cycle load of the last coset word");
+    check(next_last_seen[LOAD_A][63] && next_last_seen[LOAD_B][63] && next_last_seen[LOAD_C][63],
+          "next-cycle load of data word 63");
+    check(next_last_seen[LOAD_A][1023], "next-cycle load of data word 1023");
 
     if (errors == 0) begin
       $display("BENCH PASS stream_in");
