@@ -28,6 +28,7 @@ proofs:
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/stream_in_lengths stream_in_lengths.sby
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/add_gating add_gating.sby
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/point_pipe_gating point_pipe_gating.sby
+	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/macro_gates macro_gates.sby
 
 # SIGN-OFF
 .PHONY: placed_def

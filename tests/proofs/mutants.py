@@ -93,6 +93,26 @@ CHANGES = {
         "old": "      .enable    (point_in_valid),\n",
         "new": "      .enable    (1'b0),\n",
     },
+    # the macro clock gates lose the load term and follow only the scheduler's requests
+    "stream_in_load_dropped": {
+        "file": "rtl/stream_in.sv",
+        "module": "stream_in",
+        "rename": False,
+        "ports": [],
+        "after_port": None,
+        "old": "  assign load_next        = write_word;\n",
+        "new": "  assign load_next        = 1'b0;\n",
+    },
+    # the load window closes a word early, so the last word of a packet meets a closed gate
+    "stream_in_load_short": {
+        "file": "rtl/stream_in.sv",
+        "module": "stream_in",
+        "rename": False,
+        "ports": [],
+        "after_port": None,
+        "old": "  assign load_next        = write_word;\n",
+        "new": "  assign load_next        = write_word & ~in_last;\n",
+    },
 }
 
 
