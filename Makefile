@@ -110,3 +110,23 @@ eco_src: $(ECO_SRC)/design.json
 
 eco_test: eco_src
 	cd $(ECO_SRC) && $(PYTHON) tests/run_tests.py
+
+# MACRO ACTIVITY
+# Reads, writes and clock edges of each SRAM macro in the workload run that gives sign-off's
+# power, over the whole run and over the power window. ACTIVITY_ROOT may name an exported
+# release, whose own RTL, bench and sign-off settings then run.
+ACTIVITY_ROOT ?= $(CURDIR)
+ACTIVITY_DIR ?= build/activity
+ACTIVITY_MACROS ?= tests/power/macros.txt
+
+.PHONY: macro_activity
+macro_activity:
+	$(PYTHON) tests/power/macro_activity.py --root $(ACTIVITY_ROOT) --macros $(ACTIVITY_MACROS) --out $(ACTIVITY_DIR)
+
+# Sign-off's power by group, from its instance table, the final netlist and the macro counts
+POWER_SIGNOFF ?= build/signoff/torun_ntt
+
+.PHONY: power_groups
+power_groups:
+	$(PYTHON) checks/power_groups.py $(POWER_SIGNOFF) $(FLOW_RESULTS) $(ACTIVITY_DIR)/macro_activity.tsv \
+	    --config $(ACTIVITY_ROOT)/signoff/torun_ntt.toml --out $(ACTIVITY_DIR)/power_groups.tsv
