@@ -64,13 +64,39 @@ GATE_MODEL = ROOT / "tb/models/icg_model.sv"
 GATE_CELL = re.compile(r"^\s*(ICGx\w+_ASAP7_75t_(?:R|L|SL))\s+\S+\s*\(", re.M)
 
 
+GATE_LIBERTY = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def gate_function(cell):
+    """The clock gate type, state table and output function that Liberty gives a gate cell."""
+    flavor = re.match(r"ICGx\w+_ASAP7_75t_(R|L|SL)$", cell).group(1)
+    library = FLOW_HOME / f"platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{GATE_LIBERTY[flavor]}_SS_nldm_220123.lib"
+    if not library.exists():
+        raise CheckError(f"no Liberty {library} for the clock gate cell {cell}")
+    text = library.read_text()
+    start = text.find(f"cell ({cell})")
+    if start < 0:
+        raise CheckError(f"{library.name} has no cell {cell}")
+    end = text.find("\n  cell (", start + 1)
+    body = text[start:end if end > 0 else len(text)]
+    kind = re.search(r"clock_gating_integrated_cell\s*:\s*(\w+)", body)
+    table = re.search(r"statetable\s*\(([^)]*)\)\s*\{(.*?)\}", body, re.S)
+    output = re.search(r"pin \(GCLK\).*?state_function\s*:\s*\"([^\"]*)\"", body, re.S)
+    pins = sorted(re.findall(r"^\s*pin \((\w+)\)", body, re.M))
+    if not kind or not table or not output:
+        raise CheckError(f"{cell}: Liberty gives no clock gate type, state table or GCLK function")
+    return (kind.group(1), " ".join(table.group(1).split()), " ".join(table.group(2).replace("\\", " ").split()),
+            output.group(1).strip(), tuple(pins))
+
+
 def gate_models(folder, netlist_text):
     """A model of each clock gate cell that the layout netlist uses.
 
     Liberty's clock gates have a state table, which the cell models read from Liberty leave
-    out. The project's model describes the RVT gate; the LVT and SLVT gates of the same drive
-    have the same function and pins, so each is given that model under its own name. A gate
-    cell of another drive or pin list has no model, and the check fails."""
+    out. The project's model describes the RVT gate of one drive. Every other gate cell, of
+    another threshold or drive, is given that model under its own name only where its Liberty
+    gives the same gate type, state table, GCLK function and pins as the model's cell; a gate
+    cell that differs in any of them has no model, and the check fails."""
     if not GATE_MODEL.exists():
         raise CheckError(f"no clock gate model {GATE_MODEL}")
     model = GATE_MODEL.read_text()
@@ -82,9 +108,11 @@ def gate_models(folder, netlist_text):
     if not cells:
         raise CheckError("the layout netlist has no clock gate cell")
     parts = []
+    reference = gate_function(base.group(1))
     for cell in cells:
-        if not cell.startswith(drive + "_ASAP7_75t_"):
-            raise CheckError(f"no model of the clock gate cell {cell}: the project's model is of {base.group(1)}")
+        if gate_function(cell) != reference:
+            raise CheckError(f"no model of the clock gate cell {cell}: its Liberty differs from that of "
+                             f"{base.group(1)}, the project's model")
         parts.append(model.replace(base.group(0), f"module {cell} (", 1) if cell != base.group(1) else model)
     target = folder / "clock_gates.sv"
     target.write_text("// Written by checks/scan_shift.py from tb/models/icg_model.sv, one module a gate cell\n"
