@@ -73,7 +73,8 @@ reason = "both reset pins are asynchronous and enter through two-flop synchroniz
 
 # 1.5 GHZ GRADE
 # The grade's own targets beside the specification's limits: the core clock at 667 ps, a
-# 64-point job within 16,200 ns, and its power and energy recorded.
+# 64-point job within 16,200 ns, and, with each macro's clock gated, at most 135 mW at the
+# workload and 2,160 nJ a 64-point job.
 [[goal]]
 figure = "period_ns"
 max = 0.667
@@ -84,5 +85,10 @@ value = "bench_job64_cycles * period_ns"
 max = 16200
 
 [[goal]]
+figure = "power_mw"
+max = 135
+
+[[goal]]
 figure = "job64_energy_nj"
 value = "power_mw * bench_job64_cycles * period_ns / 1000"
+max = 2160
