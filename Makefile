@@ -29,6 +29,9 @@ proofs:
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/add_gating add_gating.sby
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/point_pipe_gating point_pipe_gating.sby
 	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/macro_gates macro_gates.sby
+	$(PYTHON) tests/proofs/point_pipe_stage2.py
+	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/point_pipe_stage2 point_pipe_stage2.sby
+	cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/gate_reset gate_reset.sby
 
 # SIGN-OFF
 .PHONY: placed_def

@@ -332,3 +332,249 @@ copy failing.
 The butterfly's unit bench, written for this release, was run by hand on changed copies of the
 released butterfly: each was caught but one, the sum select reading bit 255 of the corrected sum
 instead of bit 256, which no input below r can show. It was left without a test.
+
+Release 2.1
+-----------
+
+Release 2.1 puts a clock gate (``u_cg_macro``) in front of each of the 20 macros. Its enable
+``gate_enable`` is a register that takes, one edge ahead of the access, the same terms as the
+chip enable, formed from the stream input's ``load_next``, ``load_target_next`` and
+``load_index_next`` and from the scheduler's ``*_next`` requests. Out of reset a macro's gate is
+therefore open in exactly the cycles where its chip enable is high, and reset and scan shift open
+every gate.
+
+The run ``signoff run signoff/torun_ntt.toml --only lock,design,bench,coverage,mutants -j 4`` on
+commit bab7a5e, with an output folder of its own, passed every item and gave ``SIGNOFF PARTIAL``:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 434 s
+            note: survivor 26 (all): rtl/stream_in.sv:395: the value after 'if (rst) begin' stuck at 0, in the logic of u_stream_in.data_length
+            note: control: set aside by rule, without proof, and redrawn: 104. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 101 (control): rtl/clock_gate.sv:14: u_point_pipe.g_stage1[0].u_cg_stage1.reset stuck at 0 in 'enable | reset', in the logic of u_point_pipe.g_stage2[10].u_cg_stage2.clock_enable
+            note: survivor 107 (control): rtl/pass_scheduler.sv:398: u_scheduler.add_run_next stuck at 1 in 'if (rst) begin', in the logic of u_scheduler.add_run
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 2.0 (679d9f2)
+     - Release 2.1 (bab7a5e)
+   * - Caught, all modules
+     - 30 of 30
+     - 29 of 30
+   * - Proved equivalent and redrawn, all modules
+     - 2
+     - 1 (mutant 9, in the butterfly's subtractor)
+   * - Caught, control logic
+     - 18 of 20
+     - 18 of 20
+   * - Set aside or proved equivalent, control logic
+     - 1
+     - 1 (mutant 104)
+   * - Lines and branches covered
+     - 100%
+     - 100% (714 lines, 281 branches)
+
+Three drawn mutants lie in the new enable logic. Mutant 90 holds the unload term of the
+scheduler's ``poly_access_next`` at 0 and mutant 106 inverts the next value of coset macro 0's
+gate enable. Both were caught in the ``reset_fabric`` run. Mutant 104 holds ``fire[6]`` at 1 on
+the path to ``twiddle_read_next`` alone, so twiddle macro 0 is read in every cycle. Sign-off set it
+aside as reads that no output uses. Two more mutants (91 and 100) sit in the chip enables beside
+the gates and were caught, mutant 100 by ``job1024``.
+
+Note that sign-off's mutant runs simulate a netlist that Yosys writes without assertions, so the
+bank array's check that no chip enable is high behind a closed gate takes no part in them. A gate
+mutant counts as caught there only where a port shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Answer
+   * - 26
+     - a C header leaves bank C's length as it was (the header clear of ``data_length[2]`` lost)
+     - Proof ``length_header`` of ``make proofs``, as for release 1.1's mutant 29. Rerun on
+       release 2.1's RTL it is proved by induction in 5 s.
+   * - 101
+     - the reset term of the clock gate of group 10 of the through-bus second stage stuck at 0
+     - New proof ``tests/proofs/point_pipe_stage2.sby``. Release 2.0's through-bus proof changes
+       the first-stage gates only and does not cover this mutant. The new one compares the
+       pipeline, in the same miter, with a copy whose sixteen second-stage gates lose their reset
+       term, and abc pdr proves it in 26 s. Its task ``stage2_stuck``, whose second-stage gates
+       never open, fails at step 5 as it must.
+   * - 107
+     - the add clock enable ``add_run`` held at 1 out of reset
+     - The scheduler proofs of ``make proofs``, as for release 2.0's mutant 104. Rerun on release
+       2.1's RTL, the gating rule is proved and ``add_held``, which is this mutant, fails.
+
+Mutants 26, 101 and 107 were also applied by hand in scratch copies of the RTL. The 12 runs of the
+locked bench in the simulator (the tests, seeds and period of sign-off) and ``make test`` passed
+on each, as the proofs predict.
+
+Hand-applied mutants of the gate logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the draw placed only three mutants in the new logic, we applied 21 changes of our own and
+sign-off's mutant 104 by hand in scratch copies, and ran the 12 locked runs and ``make test`` on
+each. Unlike sign-off's mutant runs these are RTL runs, so the bank array's assertions act in
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Locked runs failed
+     - Answer
+   * - load term dropped, bank A macro 0
+     - 12
+     - caught
+   * - load term dropped, coset macro 1
+     - 1 (``job1024``)
+     - caught
+   * - load term dropped, twiddle macro 3
+     - 12
+     - caught
+   * - bit 8 of the request index inverted, bank B macro 0
+     - 12
+     - caught
+   * - bit 9 of the load index inverted, bank C macro 1
+     - 1 (``job1024``)
+     - caught
+   * - bit 8 of the read index inverted, twiddle macro 1
+     - 12
+     - caught
+   * - gate enable stuck at 1, bank C macro 0
+     - 0
+     - power only, macro clock check
+   * - gate enable stuck at 1, twiddle macro 2
+     - 0
+     - power only, macro clock check
+   * - gate enable stuck at 0, bank A macro 0
+     - 12
+     - caught
+   * - gate enable stuck at 0, bank A macro 3
+     - 2 (``job1024`` at the ports, ``errors`` by the gate assertion)
+     - caught
+   * - gate enable stuck at 0, coset macro 0
+     - 12
+     - caught
+   * - gate enable reset removed, bank A macro 0
+     - 0
+     - no change, proof ``gate_reset``
+   * - gate enable reset removed, all 20 macros
+     - 0
+     - no change, proof ``gate_reset``
+   * - ``load_next`` a cycle late (``load_valid``)
+     - 12
+     - caught
+   * - ``load_index_next`` a cycle late
+     - 12
+     - caught
+   * - ``load_target_next`` a cycle late
+     - 12
+     - caught
+   * - ``twiddle_inverse_next`` a cycle late at the gates
+     - 12
+     - caught
+   * - ``coset_index_next`` a cycle late at the gates
+     - 1 (``job1024``)
+     - caught
+   * - bank B's ``poly_access_next`` taken from bank C at the gates
+     - 12
+     - caught
+   * - request index compare dropped, bank B macro 1
+     - 0
+     - power only, macro clock check
+   * - load index compare dropped, twiddle macro 0
+     - 0
+     - power only, macro clock check
+   * - mutant 104 (``twiddle_read_next`` high in every cycle)
+     - 12, by the bank array's assertion alone
+     - caught in RTL runs, ports unchanged
+
+Every mutant that closes a gate too often was caught at the ports, where the lost reads and writes
+leave unknown or wrong words in H (mostly ``unknown m_axis_tdata or m_axis_tlast while
+m_axis_tvalid is high``). Four of them act only where an index reaches macro 1, 2 or 3 of a bank
+or of the coset table, which only ``job1024`` does, and ``make test``, whose top-level runs were
+all 64-point jobs, passed on them before the macro clock runs were added.
+
+A mutant that opens a gate too often changes power only. On an extra edge the macro sees its chip
+enable low and keeps its contents. Its output goes unknown after such an edge, but the read
+register takes a word only on the edge right after its read, so that output is never used. Four
+of the hand-applied mutants are of this kind, and no port, assertion or existing test sees them. We added a check for them,
+``tests/checks/macro_clocks_tb.sv``, which runs the locked testbench unchanged inside a wrapper.
+At every core clock edge out of reset and scan shift, it requires a rising edge of each macro's
+clock exactly when that macro's chip enable is high, and it fails on an extra edge, a missing edge
+or an unknown chip enable. ``make test`` runs it on each of the 12 locked runs, and once more with
+``+open_gate``, which forces bank C macro 0's gate open and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Extra edges in the ``workload`` run
+     - Runs failed, of 12
+   * - gate enable stuck at 1, bank C macro 0
+     - 89,747
+     - 12
+   * - gate enable stuck at 1, twiddle macro 2
+     - 95,315
+     - 12
+   * - request index compare dropped, bank B macro 1
+     - 6,912
+     - 12
+   * - load index compare dropped, twiddle macro 0
+     - 256
+     - 12
+
+On the real RTL all 12 runs pass the check with no fault (96,916 cycles and 28,992 macro accesses
+in ``workload``, 580,264 cycles and 175,104 accesses in ``job1024``), and ``make test``, with the
+unit benches named below, passed 30 of 30 in 32 s. Every mutant above that closes a gate too
+often also fails the check, by an access without a clock edge.
+
+A gate enable register without its reset changes nothing. The proof ``tests/proofs/gate_reset.sby``
+holds the stream input and the scheduler from any start state and shows, for any inputs, that
+``load_next``, ``poly_access_next``, ``twiddle_read_next`` and ``coset_read_next`` are all low in
+every cycle after a reset edge (abc pdr, 2 s). Every gate enable is an OR of these terms, so
+from the second reset edge on the register loads 0 with or without its reset, and before that
+edge the reset term holds the gate open anyway. The core reset lasts at least two edges, because
+the synchronizer asserts and releases it on edges and the pin is held low for its minimum length.
+The task ``first_edge``, which asserts the same from the first reset edge, fails at step 0 as it
+must, and a scratch copy in which ``load_next`` also takes ``s_axis_tvalid`` failed the proof.
+
+The hand copy of mutant 104 passes the macro clock check, because the gate follows the extra chip
+enables. It is caught only because every run loads tables while ``twiddle_read`` is high, which
+fires the assertion ``load during a scheduled access``. A chip enable that is high too often,
+without a load to meet it, is therefore not caught by any test here.
+
+The unit benches of the bank array and the scheduler (``tests/units/bank_array_tb.sv`` and
+``tests/units/pass_scheduler_tb.sv``) were also run on every hand copy. The bank array's bench
+caught every mutant in the bank array but the lost reset of bank A macro 0, including the four
+power-only ones, because it counts each macro's clock edges against its chip enable too. It also
+failed on the copy with all 20 resets removed, on a load that its driver presents in the last reset
+cycle, which the stream input cannot do. The scheduler's bench passed on every copy, mutant 104
+included.
+
+The macro gate proof (``tests/proofs/macro_gates.sby``) passed on release 2.1's RTL, with its two
+changed copies failing as they must. It shows that no chip enable is high behind a closed gate, and
+not the other direction, which the macro clock check holds in simulation.
+
+The two new proofs are not yet part of ``make proofs`` and run on their own:
+
+::
+
+    python3 tests/proofs/point_pipe_stage2.py
+    cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/point_pipe_stage2 point_pipe_stage2.sby
+    cd tests/proofs && sby -f -j 2 --prefix ../../build/proofs/gate_reset gate_reset.sby
+
+What was not run:
+
+- Sign-off's mutant check with the macro clock check. It runs the locked testbench alone, which
+  sees only the ports, so a drawn mutant that opens a gate too often still counts as a survivor
+  there.
+- The macro clock check in Verilator.
+- ``make proofs`` as a whole.
+- Any measurement of the power that the stuck-open gates waste.
+- A draw with another seed, the gate-level runs and the rest of sign-off.

@@ -74,6 +74,28 @@ def test_list(selection):
                       simulator_command(top_files, bench_top, plusargs=[f"+test={run}", f"+seed={seed}"],
                                         random_start=(design_top, seed)),
                       "BENCH PASS", False))
+
+    # MACRO CLOCKS
+    # Each run of the top-level testbench, at the period that sign-off gives it, with every
+    # macro clock edge checked against the macro's chip enable. The run with +open_gate holds
+    # one gate open and must fail.
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    clock_list = os.path.join(BUILD, "macro_clocks_tb.f")
+    with open(os.path.join(ROOT, top_files)) as source, open(clock_list, "w") as handle:
+        handle.write(source.read() + "tests/checks/macro_clocks_tb.sv\n")
+    clock_list = os.path.relpath(clock_list, ROOT)
+    period = f"+period_ns={design['clocks'][0]['period_ns']}"
+    for entry in design["bench"]["plusargs"]:
+        words = entry.split()
+        run = next(word for word in words if word.startswith("+test=")).split("=", 1)[1]
+        tests.append((f"macro_clocks_{run}",
+                      simulator_command(clock_list, "macro_clocks_tb", plusargs=words + [period]),
+                      "BENCH PASS", False))
+    tests.append(("macro_clocks_open_gate",
+                  simulator_command(clock_list, "macro_clocks_tb",
+                                    plusargs=["+test=workload", "+seed=1", "+open_gate", period]),
+                  None, True))
     if selection:
         tests = [test for test in tests if test[0] in selection]
     return tests
