@@ -3,97 +3,24 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MACRO BRANCH
 # The macros need 50 ps of input hold at every corner, which the short paths from the bank
-# registers cannot give when both are clocked together. They get a branch of their own that
-# leaves the tree at the clk port, ahead of the register tree's root, because it carries more
-# wire than that tree: the north row's clock pins lie on the die's north edge, 84 um up the
-# facing channels from the nearest cell row.
-#
-# A macro whose clock pin faces the middle channel has its leaf buffer in the channel's rows
-# beside the pin. Each other south pair shares a leaf buffer at the mouth of its channel. Each
-# other north macro has its own, a strong one, since a 25 fF pin behind 84 um of wire gives
-# slow edges whatever drives it.
-set pair_buffer BUFx12f_ASAP7_75t_R
-set far_buffer BUFx24_ASAP7_75t_R
-set root_buffer BUFx16f_ASAP7_75t_R
-set pair_distance 25.0
-set row_reach [expr {3 * $dbu}]
-
+# registers cannot give when both are clocked together. Their gates get a branch of their own
+# that leaves the tree at the clk port, ahead of the register tree's root. Each gate stands
+# beside its macro's clock pin and is a leaf of that branch, as release 2.0's leaf buffers were.
 proc ::center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The row beside a point, or an empty list
-proc ::row_beside {block x y reach} {
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
-            return [list [expr {max([$box xMin], min($x, [$box xMax] - 2 * $reach))}] [$box yMin]]
-        }
-    }
-    return {}
-}
-
-set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set south {}
-set groups {}
-foreach name $::macro_clock_pins {
-    set macro [$block findInst $name]
-    lassign [::center [[$macro findITerm clk] getBBox]] x y
-    set beside [::row_beside $block $x $y $row_reach]
-    if {[llength $beside]} {
-        lappend groups [list [list $macro] $pair_buffer $beside]
-    } elseif {[[$macro getBBox] yMax] < $core_middle} {
-        lappend south $macro
-    } else {
-        lappend groups [list [list $macro] $far_buffer {}]
-    }
-}
-set taken {}
-foreach macro $south {
-    if {$macro in $taken} {
-        continue
-    }
-    lassign [::center [[$macro findITerm clk] getBBox]] x y
-    set partner ""
-    foreach other $south {
-        lassign [::center [[$other findITerm clk] getBBox]] other_x other_y
-        if {$other ne $macro && $other ni $taken && abs($other_x - $x) + abs($other_y - $y) <= $pair_distance * $dbu} {
-            set partner $other
-        }
-    }
-    lappend taken $macro $partner
-    lappend groups [list [expr {$partner eq "" ? [list $macro] : [list $macro $partner]}] $pair_buffer {}]
-}
-
+set root_buffer BUFx16f_ASAP7_75t_R
 set macro_net [odb::dbNet_create $block macro_clock]
 $macro_net setSigType CLOCK
-set index 0
-foreach group $groups {
-    lassign $group members buffer_master location
-    if {[llength $location]} {
-        lassign $location x y
-    } else {
-        set xs [lmap macro $members { lindex [::center [[$macro findITerm clk] getBBox]] 0 }]
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set box [[lindex $members 0] getBBox]
-        if {[$box yMax] < $core_middle} {
-            set y [expr {[$box yMax] + 3 * $dbu}]
-        } else {
-            set y [expr {[$box yMin] - 3 * $dbu}]
-        }
+foreach name $::macro_clock_gates {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+        error "clock tree: no macro clock gate $name"
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "macro_clock_leaf_$index"]
-    set net [odb::dbNet_create $block "macro_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $macro_net
-    [$buffer findITerm Y] connect $net
-    foreach macro $members {
-        [$macro findITerm clk] connect $net
-    }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    incr index
+    [$gate findITerm CLK] connect $macro_net
 }
+set index [llength $::macro_clock_gates]
 
 # The root stands beside the register tree's first buffer and takes its input from the port.
 set port_net [[$block findBTerm clk] getNet]
@@ -115,7 +42,7 @@ detailed_placement
 estimate_parasitics -placement
 set arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
 set macro_arrivals [lmap name $::macro_clock_pins { get_property [get_pins $name/clk] arrival_max_rise }]
-puts [format "clock tree: %d macro leaf buffers; registers at %.0f ps, macros at %.0f to %.0f ps (slow corner)" \
+puts [format "clock tree: %d macro clock gates; registers at %.0f ps, macros at %.0f to %.0f ps (slow corner)" \
     $index [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
     [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 

@@ -23,12 +23,15 @@ set_wire_rc -clock -layer M5
 # the limit back to 60.
 set_max_transition 40 -clock_path [all_clocks]
 
-# SRAM CLOCK PINS
-# Left on the clock net, the macros get a tree of their own that comes up to 60 ps after the
-# registers, with 340 ps edges at the north row, and their 50 ps input hold then fails at the
-# fast corner. They are taken off here and hung on an early branch of the register tree
-# once it is built.
+# MACRO CLOCK GATES
+# Each macro's clock pin is driven by its own clock gate. Left on the clock net, the gates get a
+# place in the register tree, where the macros came up to 60 ps after the registers, with 340 ps
+# edges at the north row, and their 50 ps input hold then failed at the fast corner. The gates'
+# clock pins are taken off here and hung on an early branch of the register tree once it is
+# built, one gate a leaf.
 set ::macro_clock_pins {}
+set ::macro_clock_gates {}
+set clock_net [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -38,10 +41,21 @@ foreach inst [$block getInsts] {
         error "clock tree: macro [$inst getName] has no clock pin on a net"
     }
     set net [$iterm getNet]
-    if {[llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
-        error "clock tree: the clock pin of [$inst getName] is on [$net getName], not on the clk port"
+    set gate ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set gate [$other getInst]
+        }
     }
-    $iterm disconnect
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "clock tree: the clock pin of [$inst getName] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne $clock_net} {
+        error "clock tree: the gate [$gate getName] of [$inst getName] is clocked from [[$gate_clock getNet] getName], not from the clk port"
+    }
+    $gate_clock disconnect
     lappend ::macro_clock_pins [$inst getName]
+    lappend ::macro_clock_gates [$gate getName]
 }
-puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off clk"
+puts "clock tree: [llength $::macro_clock_gates] macro clock gates taken off clk"

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$inst getGroup] ne "NULL" || ![regexp {^(DFF|SDF|ICG)} [$master getName]]} {
         continue
     }
+    if {[string match {*u_cg_macro.u_icg} [$inst getName]]} {
+        continue
+    }
     lassign [$inst getLocation] x y
     if {$y >= $north_low} {
         $inst setLocation $x [expr {$band_top - [$master getHeight]}]
@@ -49,6 +52,21 @@ if {$port_gate eq "NULL"} {
 }
 $port_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 puts "port clock gate: [$port_gate getName] is [[$port_gate getMaster] getName]"
+
+# THROUGH-BUS GATES
+# The through-bus's first-stage gates take point_in_valid on their enable, and their own setup
+# left release 2.0 1.6 to 3.2 ps at SS there. They take the SLVT cell too.
+set bus_gates 0
+foreach inst [$block getInsts] {
+    if {[string match {u_point_pipe.g_stage1*u_cg_stage1.u_icg} [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+        incr bus_gates
+    }
+}
+if {$bus_gates != 16} {
+    error "through-bus gates: $bus_gates first-stage gates found, not 16"
+}
+puts "through-bus gates: $bus_gates first-stage gates are ICGx2_ASAP7_75t_SL"
 
 # UNBUFFERED INPUTS
 # The flow buffers no input under case analysis, and the spare reset gate joins test_mode's
@@ -151,3 +169,40 @@ if {[llength $unbuffered]} {
     error "input buffers: [llength $unbuffered] data inputs have no held buffer: [lrange $unbuffered 0 9]"
 }
 puts "input buffers placed beside their pins: $moved"
+
+# MACRO CLOCK GATES
+# Each macro's gate drives the macro's 25 fF clock pin alone. The wrapper's ICGx2 would give that
+# pin about 195 ps of slew at SS, so the gate takes the strongest gate cell in SLVT (38 ps of
+# slew) and stands in the free row nearest the pin, where release 2.0 had the macro's leaf
+# buffer. The RTL and the synthesized netlist keep the wrapper's cell.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set macro_gates 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set gate ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+    }
+    if {$gate eq "" || ![string match {*u_cg_macro.u_icg} [$gate getName]] || [llength [$net getITerms]] != 2} {
+        error "macro clock gates: the clock pin of [$inst getName] is not driven by its own gate alone"
+    }
+    $gate swapMaster $macro_gate_master
+    set box [$pin getBBox]
+    lassign [::nearest_row_point $rows [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [$macro_gate_master getWidth]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr macro_gates
+}
+if {$macro_gates != 20} {
+    error "macro clock gates: $macro_gates gated macros found, not 20"
+}
+puts "macro clock gates: $macro_gates gates are [$macro_gate_master getName], each beside its macro's clock pin"

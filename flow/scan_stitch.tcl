@@ -6,6 +6,7 @@ set chain_count 16
 set max_ratio 1.10
 set bin_height [expr {10 * $dbu}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set out_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 
 # CLOCK DOMAINS
@@ -167,6 +168,65 @@ if {$ratio <= $max_ratio} {
     set mixed $core_chains
 }
 
+# CHAIN ENDS
+# The scan outputs' pins lie under the south macros and their channels, 86 um below the band.
+# Each chain ends at the flop of its own clock nearest the band's bottom row above its pin, so
+# that the output's wire runs straight down from the band's edge, where a strong buffer drives
+# it. A chain's first flop is never taken, and no flop moves. The two chains that end on the
+# fabric clock (scan_out[14] and [15], by the constraints) end in the middle channels, since no
+# fabric flop stands in the band, and their outputs have the fabric clock's longer period.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set south_top ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] < $die_middle} {
+        set top [[$inst getBBox] yMax]
+        if {$south_top eq "" || $top > $south_top} {
+            set south_top $top
+        }
+    }
+}
+set band_bottom ""
+foreach row [$block getRows] {
+    set low [[$row getBBox] yMin]
+    if {$south_top ne "" && $low >= $south_top && ($band_bottom eq "" || $low < $band_bottom)} {
+        set band_bottom $low
+    }
+}
+if {$band_bottom eq ""} {
+    error "scan stitch: no row above the south macros"
+}
+set end_points {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set root [::clock_root [[[lindex [lindex $chains $chain] end] findITerm CLK] getNet]]
+    set best ""
+    for {set other 0} {$other < $chain_count} {incr other} {
+        set members [lindex $chains $other]
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            set flop [lindex $members $index]
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $band_bottom)}]
+            if {($best eq "" || $distance < [lindex $best 0]) && [::clock_root [[$flop findITerm CLK] getNet]] eq $root} {
+                set best [list $distance $other $index]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan stitch: no flop of $root can end chain $chain"
+    }
+    lassign $best distance other index
+    set members [lindex $chains $other]
+    set flop [lindex $members $index]
+    lset chains $other [lreplace $members $index $index]
+    lset chains $chain [concat [lindex $chains $chain] [list $flop]]
+    lappend end_points [list $chain $pin_x [expr {$distance / double($dbu)}]]
+}
+foreach entry $end_points {
+    lassign $entry chain pin_x distance
+    puts [format "scan stitch: chain %d ends %.1f um from the band's bottom row above its pin" $chain $distance]
+}
+
 # STITCH
 # SDFH has only QN, so each link inverts the shifted data.
 proc ::port_net {name} {
@@ -272,7 +332,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         error "scan stitch: scan_out\[$chain\] is driven by $found, not by a tie cell"
     }
     [$buffer findITerm A] connect $previous
-    ::place_at_port $buffer $out_port
+    $buffer swapMaster $out_buffer_master
+    set box [$out_port getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $band_bottom
+    $buffer setPlacementStatus PLACED
 }
 
 # Tie cells that no scan output reads any more
