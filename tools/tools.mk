@@ -24,11 +24,14 @@ synth: $(SYNTH_NETLIST)
 # laypnr's own limits on the clock tree. With a clock-path limit in the constraints, the tree
 # builder aims its leaves at that limit (46 ps at the registers on the trial layout) instead of
 # the libraries' pace (30 ps), and the tree came out 15 ps later, so -max_slew holds the leaves
-# to 30 ps. Its skew limit is 10% of the period unless given (67 ps at 667 ps), and the first
-# layouts at 667 ps came out 31.9 and 41.0 ps wide over all registers once routed, against 5% of
-# the period (33.4 ps). -max_skew 20 built the tree to 9.1 ps by its own estimate (22.9 before),
-# 34.5 ps once routed, for about 20 ps more latency.
-CTS_TOOL_ARGS = -max_slew 30 -max_skew 20
+# to a slew of its own. Its skew limit is 10% of the period unless given (67 ps at 667 ps), and
+# the first layouts at 667 ps came out 31.9 and 41.0 ps wide over all registers once routed,
+# against 5% of the period (33.4 ps). -max_skew 20 built the tree to 9.1 ps by its own estimate
+# (22.9 before), 34.5 ps once routed, for about 20 ps more latency; 10 changed nothing. With the
+# macro gates the span came out at 35.4 ps with the leaves at 30 ps, its ends on lone read copies
+# and spare flops, and at 28.6 ps with the leaves at 25 ps, for 1,394 tree buffers against 1,223
+# and 7 ps less latency.
+CTS_TOOL_ARGS = -max_slew 25 -max_skew 20
 
 # After detailed routing, laypnr repairs the last setup and hold misses on the extracted routed
 # block (tools/hooks/route_repair.tcl).
@@ -68,7 +71,7 @@ FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/block_floorplan.tcl 
     flow/scan_swap.tcl flow/tapcell.tcl
 PLACE_INPUTS = flow/place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS = flow/grt_pre.tcl tools/hooks/route_repair.tcl
+ROUTE_INPUTS = flow/grt_pre.tcl flow/vt_recovery.tcl tools/hooks/route_repair.tcl
 
 define stage_stamp
 $(STAMPS)/$(1).sum: FORCE

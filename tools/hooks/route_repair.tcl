@@ -7,3 +7,6 @@
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -more_rounds -all_gains -rounds 6 -setup_margin 10 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules]
+
+# The SLVT cells that keep ample slack go back to LVT, on the repaired block's extraction.
+source [file join [file dirname [info script]] .. .. flow vt_recovery.tcl]
