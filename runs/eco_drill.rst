@@ -467,3 +467,239 @@ What failed or was not run
 - The project's checks other than the spare check, and the views check, were not run on the
   drills' layouts.
 - The interface specification was not changed, since neither drill is part of a release.
+
+Release 2.1
+-----------
+
+We ran the first drill again on release 2.1's routed database, whose base layers are new and
+hold their own 840 spares. The base layout (6_final, the DEF whose SHA-256 begins
+``92cbc6628b5c``) and its synthesis were taken as built, and no layout stage was run. The runs
+used a copy of the repository at release 2.1 with its own build folder, at four threads or
+fewer.
+
+eco/drill/status_tag.patch applies to release 2.1's sources as it stands (``patch`` moved the
+hunks of rtl/stream_in.sv and of the unit bench by 9 and 36 lines), so no patch of its own was
+written for 2.1. The changed unit bench failed on 2.1's unchanged RTL as it must:
+
+.. code-block:: text
+
+   ERROR cycle 12977: tagged job header alone: status 8000000000000000000000000000000000000000000000000000000000001269
+   BENCH FAIL stream_in: 3 errors
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make eco_src ECO_PATCH=eco/drill/status_tag.patch``
+     - patched copy in build/eco/src
+   * - ``make eco_test ECO_PATCH=...``
+     - 30 passed, 0 failed
+   * - ``make eco_synth ECO_PATCH=... FLOW_CORES=4``
+     - 58,363 cells and 9,733 registers (synthesis count), against 57,425 and 9,733 in release
+       2.1's netlist, 41 s
+   * - plan, in the layout tool on the base 6_final.odb, with ``ECO_RELEASE=2.1`` and
+       ``ECO_PLAN_OUT=eco/drill/status_tag_21.eco``
+     - as the script stood, stopped before writing a plan; after the change below, 7 spares and
+       39 connections
+   * - ``make eco_final ECO_PLAN=eco/drill/status_tag_21.eco ECO_THREADS=4 FLOW_CORES=4``
+     - 39 pins moved, 24 nets touched, 0 router violations, 29 s
+   * - ``make eco_equivalence ECO_PATCH=... ECO_PLAN=... EQUIV_THREADS=4``
+     - ``EQUIVALENCE eco PASS``, proof 24.0 s
+   * - ``signoff run eco/drill/torun_ntt_drill_21.toml --only frozen,equiv,slack,routing -j 4``
+     - 4 of 4 checks passed, 8 min 50 s
+
+The synthesis of the changed RTL kept a build of effort 2, where release 2.1's netlist had kept
+one of effort 3, and that accounts for most of the 938 extra cells. The layout keeps release
+2.1's cells, so the count only matters as the reference that the proofs compare against.
+
+Plan script on 2.1
+~~~~~~~~~~~~~~~~~~
+
+The plan script, as run on release 2.0, stopped at the first tag bit:
+
+.. code-block:: text
+
+   status tag plan: the gate of next_word[16] (OA331x1_ASAP7_75t_R) has no OR group of job_tag[0]
+   on two pins and one other net
+
+Synthesis mapped the tag bits of 2.1 in two ways. In bits 17, 19, 20, 22 and 23 the OR group
+holds the QN of ``job_tag[i]`` on two pins and the old select on one, as in 2.0. In bits 16, 18
+and 21 it holds the tag on one pin and the select on two (``_075052_``: B1 on ``job_tag[0]``, B2
+and B3 on the select). The old select ``_026970_`` is an OR5 (``remap83139``) with 11 pins on the
+eight gates and no other load. Its FIFO-empty term ``net87988`` comes from the QN of
+``fifo_empty`` through two inverters, which the script's walk back through buffers did not
+follow. By reading, either of these would also have stopped the script.
+
+We changed the plan script in three ways. It takes any OR group of three pins that holds the tag
+and one other net. Where the select is on two pins, the two parts of the new select take both of
+them, and otherwise the select's pin and one tag pin as before. It counts every select pin on the
+eight gates, not one a gate, when it looks for other loads. It follows inverter pairs as well as
+buffers back to ``fifo_empty``. The plan's header now names the release from ``ECO_RELEASE``
+(2.0 if unset). Run again on release 2.0's routed database (its clean build of 4a83ffe), the
+changed script writes the same 7 spares and 39 connections as eco/drill/status_tag.eco, line for
+line but the header.
+
+.. code-block:: text
+
+   status tag plan: old select _026970_ from remap83139 (OR5x1_ASAP7_75t_R), FIFO-empty term net87988
+   status tag plan: cluster 28, 19.3 um from the centre of its anchors
+   status tag plan: the parts reach the tag gates within 22.2 um and 21.7 um
+
+Plan and spares on 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logic is that of the 2.0 plan. Cluster 28 is the nearest to the status registers, the
+FIFO-empty term's driver and the eight tag gates. It stands 19.3 um from their centre, against
+12.1 um for cluster 27 on 2.0, so every spare is farther from its drivers.
+
+.. list-table:: Spares used on 2.1 (cluster 28)
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Distance to its farthest driver (x plus y)
+     - Function
+   * - ``spare_28_nand_0``
+     - NAND2
+     - 40.8 um
+     - cause bits 2:1 not both clear
+   * - ``spare_28_nor_0``
+     - NOR2
+     - 38.7 um
+     - cause bit 0 set, bits 2:1 clear
+   * - ``spare_28_nand_1``
+     - NAND2
+     - 39.8 um
+     - cause not JOB, to the eight tag gates
+   * - ``spare_28_inv_0``
+     - inverter
+     - 41.3 um
+     - code bit 0
+   * - ``spare_28_ao21_0``
+     - AO21 as AND2
+     - 36.4 um
+     - code bits 2:1 clear
+   * - ``spare_28_ao21_1``
+     - AO21 as AND2
+     - 35.2 um
+     - code bit 0 set, bit 3 clear
+   * - ``spare_28_ao21_2``
+     - AO21
+     - 22.7 um (``net87988``)
+     - code BAD_HEADER, or FIFO not empty, to the eight tag gates
+
+The 24 nets that the plan touched, and so routed again, are these:
+
+- the 7 new nets
+- the 8 status QN nets and ``net87988``, which gained a pin
+- the old select, which lost all 11 pins
+- the ``job_tag`` QN nets of bits 17, 19, 20, 22 and 23, which lost one pin each
+- cluster 28's two tie nets
+
+The router's first pass left 4 violations, and its fourth pass cleared them. The project's spare
+check on the drill's layout (``make checks CHECKS=spare_cells`` with ``FLOW_RESULTS`` on the eco
+variant) passed, with 3 AO21, 2 NAND2, 1 NOR2 and 1 inverter used and 833 spares left.
+
+The layout tool's timing of both layouts with the flow's extraction (SS, propagated clocks)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path into ``out_word[23:16]``
+     - Setup (ps)
+     - Hold (ps)
+   * - Base, through the old select ``_026970_``
+     - +108.2
+     - +204.9
+   * - Plan, through ``eco_cause_other``
+     - +126.4
+     - +259.4
+   * - Plan, through ``eco_no_tag``
+     - +135.1
+     - +265.3
+
+The worst path through the new nets runs from ``status_cause[1]`` through ``spare_28_nand_1``,
+whose output drives the eight tag gates with 9.9 fF at 173.5 ps of slew, into ``out_word[19]``.
+Every ``out_word[23:16]`` endpoint keeps its base slack to within 0.01 ps (setup +52.6 to
++63.3 ps, hold +51.3 to +64.3 ps). The worst setup and hold of the whole layout read +27.96 and
++26.37 ps on both layouts, and the flow's final report of the eco variant reads +27.96 ps and 0
+TNS.
+
+Proofs on 2.1
+~~~~~~~~~~~~~
+
+The proof passed on the plan in 24.0 s at four threads. We then moved one connection in a copy
+of the plan (the input of ``spare_28_inv_0`` on code bit 1 in place of bit 0), routed it as the
+variant ``eco_wrong`` and ran the proof on it (``ECO_VARIANT=eco_wrong``, ``EQUIV_WORK`` of its
+own). It failed as it must, after 51.4 s:
+
+.. code-block:: text
+
+   EQUIVALENCE eco: NOT-EQUIVALENT (exit 1)
+   Found difference for PO: m_axis_tdata[16] (index 0)
+   EQUIVALENCE eco FAIL: no full proof (eqcheck exit 1)
+
+Sign-off on 2.1
+~~~~~~~~~~~~~~~
+
+eco/drill/torun_ntt_drill_21.toml is the 2.0 drill's configuration with release 2.1's goals,
+which add 135 mW at the workload and 2,160 nJ a 64-point job. ``signoff run
+eco/drill/torun_ntt_drill_21.toml --only frozen,equiv,slack,routing -j 4`` took 8 min 50 s:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  slack        36 of 36 items passed, 418 s
+   PASS  routing      6 of 6 items passed, 523 s
+   SIGNOFF PARTIAL torun_ntt-drill-21 (not signed off): 4 passed; not run: lock, design, bench,
+   coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna,
+   power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
+   rebuilt, levels, goals, faults, record
+
+Its equivalence check proved the next states of 9,762 registers and the 772 outputs equal to
+the changed RTL's synthesized netlist, with ``scan_en`` and ``test_mode`` at 0.
+
+.. list-table:: Figures of the drill's sign-off on 2.1, against the first drill on 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Drill on 2.1
+     - Drill on 2.0
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted (frozen check), nets touched by the plan
+     - 28, 24
+     - 34, 27
+   * - Router violations
+     - 0
+     - 0
+   * - Setup at SS, function mode
+     - +33.1 ps (``u_stream_in.in_data[131]`` from ``s_axis_tdata[131]``)
+     - +1.6 ps
+   * - Hold at FF / SS
+     - +11.7 / +26.5 ps
+     - +11.8 / +26.5 ps
+   * - Worst setup into ``out_word[23:16]`` at SS
+     - +57.9 ps (``out_word[17]``, from ``m_axis_tready``)
+     - +44.9 ps (``out_word[23]``, from ``m_axis_tready``)
+
+Sign-off was not run on release 2.1's base layout here, so the drill's figures are not set
+against the base's own sign-off.
+
+What failed or was not run on 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The plan script as it stood failed on 2.1's database. The plan was written by the changed
+  script, which was not run again on release 2.0's database.
+- Sign-off ran only its frozen, equiv, slack and routing checks. The bench, gate-level
+  simulation, electrical (the slew and load of the new nets among them), antenna, power, IR,
+  DRC, LVS, goals and record checks and the rest were not run, so the power and energy goals of
+  2.1 were not judged on the drill.
+- The wrong-connection variant was routed and proved, and nothing else was run on it.
+- ``make proofs``, the project's checks other than the spare check, and the views check were not
+  run on the patched copy or the drill's layout.
+- The interface specification was not changed, since the drill is not part of a release.

@@ -40,12 +40,14 @@ proc ::center {inst} {
 
 # OLD SELECT
 # Bit 16 + i of the status word that the stream out loads (u_stream_out.next_word) is an inverter
-# after an OR-AND gate. One OR group of that gate holds the QN of job_tag[i] on two pins and the
-# complement of the REFUSED select on the third. The select must be the same net for all eight
-# bits, and it is driven by the REFUSED decode, one of whose inputs is the stream out's
-# FIFO-empty term.
+# after an OR-AND gate. One OR group of that gate holds the QN of job_tag[i] and the complement of
+# the REFUSED select on its three pins, the tag on two and the select on one or the other way
+# round, as synthesis mapped the bit. The select must be the same net for all eight bits, and it
+# is driven by the REFUSED decode, one of whose inputs is the stream out's FIFO-empty term. The
+# new select's two parts take the select's pin and a second pin of the group, the select's own
+# where it has two.
 set select_pins {}
-set spare_tag_pins {}
+set second_pins {}
 set select ""
 for {set index 0} {$index < 8} {incr index} {
     set bit [expr {16 + $index}]
@@ -68,15 +70,16 @@ for {set index 0} {$index < 8} {incr index} {
     dict for {letter pins} $groups {
         set tag_pins [lmap iterm $pins { expr {[$iterm getNet] eq $tag ? $iterm : [continue]} }]
         set other_pins [lmap iterm $pins { expr {[$iterm getNet] ne $tag ? $iterm : [continue]} }]
-        if {[llength $tag_pins] == 2 && [llength $other_pins] == 1} {
+        set other_nets [lsort -unique [lmap iterm $other_pins { $iterm getNet }]]
+        if {[llength $pins] == 3 && [llength $tag_pins] >= 1 && [llength $other_nets] == 1} {
             set select_pin [lindex $other_pins 0]
             lappend select_pins $select_pin
-            lappend spare_tag_pins [lindex $tag_pins end]
+            lappend second_pins [lindex [expr {[llength $other_pins] == 2 ? $other_pins : $tag_pins}] end]
             incr found
         }
     }
     if {$found != 1} {
-        error "status tag plan: the gate of next_word\[$bit\] ([[$gate getMaster] getName]) has no OR group of job_tag\[$index\] on two pins and one other net"
+        error "status tag plan: the gate of next_word\[$bit\] ([[$gate getMaster] getName]) has no OR group of job_tag\[$index\] and one other net on three pins"
     }
     if {$select ne "" && [$select_pin getNet] ne $select} {
         error "status tag plan: next_word\[$bit\] takes [[$select_pin getNet] getName] as select, bit 16 takes [$select getName]"
@@ -84,7 +87,7 @@ for {set index 0} {$index < 8} {incr index} {
     set select [$select_pin getNet]
 }
 foreach iterm [$select getITerms] {
-    if {[$iterm isInputSignal] && $iterm ni $select_pins} {
+    if {[$iterm isInputSignal] && $iterm ni [concat $select_pins $second_pins]} {
         error "status tag plan: the select [$select getName] has a load beyond the eight tag bits, [[$iterm getInst] getName]"
     }
 }
@@ -98,10 +101,14 @@ foreach iterm [$decode getITerms] {
     }
     set net [$iterm getNet]
     set source [[::driver $net] getInst]
-    while {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+    set inverters 0
+    while {[regexp {^(BUF|HB|INV)} [[$source getMaster] getName] -> kind]} {
+        if {$kind eq "INV"} {
+            incr inverters
+        }
         set source [[::driver [[$source findITerm A] getNet]] getInst]
     }
-    if {[string map {\\ {}} [$source getName]] eq "u_stream_out.fifo_empty\$_DFF_P_"} {
+    if {[string map {\\ {}} [$source getName]] eq "u_stream_out.fifo_empty\$_DFF_P_" && $inverters % 2 == 0} {
         set empty_term $net
     }
 }
@@ -268,7 +275,7 @@ set code_gate [::place_gate $cluster ao21 [list A1 eco_code_middle A2 eco_code_e
 foreach pin $select_pins {
     ::emit [$pin getInst] [[$pin getMTerm] getName] eco_cause_other
 }
-foreach pin $spare_tag_pins {
+foreach pin $second_pins {
     ::emit [$pin getInst] [[$pin getMTerm] getName] eco_no_tag
 }
 puts [format "status tag plan: the parts reach the tag gates within %.1f um and %.1f um" \
@@ -276,7 +283,8 @@ puts [format "status tag plan: the parts reach the tag gates within %.1f um and 
 
 # WRITE
 set out [open $::env(ECO_PLAN_OUT) w]
-puts $out "# Written by eco/drill/status_tag_plan.tcl from release 2.0's routed database for the status"
+set release [expr {[info exists ::env(ECO_RELEASE)] ? $::env(ECO_RELEASE) : "2.0"}]
+puts $out "# Written by eco/drill/status_tag_plan.tcl from release $release's routed database for the status"
 puts $out "# tag drill, with the spares used and the connections made. Each line moves one pin onto a"
 puts $out "# net, and a net named eco_* is new. A used spare's distance is to the farthest cell that"
 puts $out "# drives its inputs, in x plus y."
