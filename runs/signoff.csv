@@ -2,22 +2,22 @@ name,figure,value
 torun_ntt,bench_cycles,23938
 torun_ntt,bench_digit_bits,16
 torun_ntt,bench_job64_cycles,23938
-torun_ntt,cell_area_um2,9904.11
+torun_ntt,cell_area_um2,10325.8
 torun_ntt,core_area_um2,100419
 torun_ntt,die_area_um2,103485
 torun_ntt,excepted_endpoints,11
 torun_ntt,exceptions,15
-torun_ntt,hold_slack_ns,0.011776
+torun_ntt,hold_slack_ns,0.011672
 torun_ntt,job64_cycles_over_bound,-5614
-torun_ntt,job64_energy_nj,3257.9
+torun_ntt,job64_energy_nj,2011.38
 torun_ntt,job64_ns,15966.6
 torun_ntt,max_delays_ns,1.667
 torun_ntt,period_ns,0.667
-torun_ntt,power_mw,204.044
-torun_ntt,setup_slack_ns,0.001553
-torun_ntt,synth_cells,56415
-torun_ntt,timed_endpoints,51289
-torun_ntt,wire_length_um,1.80826e+06
+torun_ntt,power_mw,125.974
+torun_ntt,setup_slack_ns,0.033634
+torun_ntt,synth_cells,57405
+torun_ntt,timed_endpoints,51407
+torun_ntt,wire_length_um,1.81239e+06
 torun_ntt-tag,bench_cycles,23938
 torun_ntt-tag,bench_digit_bits,16
 torun_ntt-tag,bench_job64_cycles,23938
