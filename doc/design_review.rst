@@ -361,7 +361,8 @@ runs that cover them.
        carry the flops (within 60 um of every stream register), and no trunk net of the core tree
        is split.
      - The project's skew check over all core registers at SS (``checks/clock_skew.tcl``: 74.4 ps
-       on release 1.1, 29.7 to 45.9 ps on the 667 ps layouts, 31.2 ps on the eleventh), the spare
+       on release 1.1, 29.7 to 41.0 ps on the 667 ps layouts with the core tree unchanged and 44.7 ps
+       on the fifth, whose tree was changed, 31.2 ps on the eleventh), the spare
        check (fails on release 1.1's layout), and sign-off's clocks check.
    * - 33
      - A rebuild of release 1.2's commit beside the new lock fails its lock check, since that
@@ -379,3 +380,66 @@ runs that cover them.
        from restructuring, and a stage is split only as far as the 50 ps spread allows.
      - The trial's table by stage and its restructurings (runs/fast_grade.rst), and the
        stage-balance check.
+
+Power recovery (release 2.1)
+----------------------------
+
+The plan of release 2.1 (each macro's clock gated, on new base layers) was read against the
+requirements, release 2.0's records, its RTL, constraints and tree hooks, and the macro's Liberty.
+Each finding below came with its failing case; the fixes are in the plan, and
+runs/power_recovery.rst holds the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The wrapper's ICGx2 drives the macro's 25 fF clock pin at about 195 ps of slew and 112 ps
+       of delay at SS, against the 60 ps clock-pin limit, and a buffer behind it makes each macro
+       clock later, which comes off the macro's 50 ps hold at FF. The tree hook stops on a macro
+       pin that is not on ``clk``, and skipping those macros puts the gates on the register
+       tree, where the macros failed hold before.
+     - high
+     - The gates' clock pins are the sinks of the macros' early branch, one gate a leaf, each an
+       x8 SLVT gate in the row beside its macro's clock pin; the hook requires each macro pin to
+       be driven by a gate of its own, clocked from the ``clk`` port, and takes the gate off the
+       register tree.
+     - The trial's table of each gated pin's arrival and slew at SS and FF against release 2.0's,
+       and hold at FF by macro input group (runs/power_recovery.rst, Macro branch and Trial);
+       sign-off's slack and clocks checks.
+   * - 36
+     - ``load_valid`` and ``load_index`` are stream input registers, so an enable proof over the
+       scheduler and the bank array sees them free. A load window taken from the parser's next
+       state ends at the edge where ``load_valid`` rises for the last word, so the last table word
+       is never written.
+     - high
+     - Each gate's enable is a register set from the stream input's next-cycle load values and
+       the scheduler's next-cycle requests, the same terms that form the chip enable a cycle
+       later; the proof covers the three units together from reset with free stream inputs.
+     - The proof ``tests/proofs/macro_gates.sby`` (all 20 macros, proved), which fails on a copy
+       without the load term and on one whose window closes a word early; the bank array's
+       assertion in every RTL run; the unit benches, which read back the last word of every
+       table and bank; the locked bench's job1024 run.
+   * - 37
+     - The south scan pins lie under the south macros, so no chain can end nearer than the
+       band's bottom row, and a core register in the middle channel would stand outside the
+       band, with 4.6 ps of skew margin left. The cause of ``scan_out[2]`` at -11.6 ps was a BUFx2
+       in RVT driving the drop.
+     - medium
+     - Each chain ends at the flop of its own clock nearest the band's bottom row above its pin,
+       without moving a register, and the drop is driven by a BUFx6f in LVT at the band's edge.
+     - The scan outputs' line in the trial table; the views check port by port; the scan shift
+       check.
+   * - 38
+     - The per-macro enable counts had no source: the locked bench counts nothing per macro, and
+       sign-off's bench may neither reach inside the design nor write files.
+     - medium
+     - ``make macro_activity`` runs the workload of sign-off's power check on the locked bench
+       with a monitor bound to every macro.
+     - The per-macro counts and the power table by group before and after the change
+       (runs/power_recovery.rst, Power).

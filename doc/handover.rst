@@ -7,6 +7,18 @@ whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
 
+Release 2.1's project checks on its layout (commit 08be2fa, whose final DEF the clean build of
+08be2fa rebuilt byte for byte; runs/power_recovery.rst) give: 12 copies of the multiplier digit,
+8 of the quotient digit, 13 first-step masks, 18 bank read selects and 36 scheduler selects,
+571 copy flops, at most 31 loads on a copy's own net and 57 sinks behind its buffers, the stage
+slacks between +28.0 ps (stage A) and +71.7 ps (the 3x multiple), a spread of 43.7 ps, a
+butterfly latency of 26 cycles, an SLVT share of 29.5%, a core tree span of 28.6 ps over all
+registers at SS, and 16 chains of 607 to 617 flops that all shift. Each of the 20 macros has its
+own clock gate (``u_cg_macro``, an ``ICGx8DC`` in SLVT beside the macro's clock pin) whose enable
+register is set a cycle ahead of the access; the gates are leaves of the macros' early branch of
+the core tree. The spread of the stage slacks is within the specification's 50 ps but wider
+than release 2.0's 20.9 ps, and its cause was not looked into.
+
 Release 2.0's project checks on its clean build, commit 4a83ffe (runs/fast_grade.rst, section
 Clean sign-off of 4a83ffe), give: 12 copies of the multiplier digit (8 before), 16 copies of the
 stream out's valid and empty flags for its load selects, 571 copy flops, at most 28 loads on a
@@ -129,15 +141,16 @@ Latency and throughput
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 2.0's base layers hold 46 spare clusters on the tiles of release 1.1 (doc/plan.rst,
-Spare cells). The 30 clusters of the band, in three rows of ten, each hold a clock gate, four
-scan flops and the 15 combinational spares; the 10 clusters of the strip above the north macros
-and the 6 of the middle channel hold the combinational spares and the ties only. None is used.
-On release 2.0's layout (the thirteenth at 667 ps, clean build of 4a83ffe) the check reads 840
-spares, 1.24% of the 67,665 placed logic cells, every logic cell within 24.8 um of a cluster and
-every register of the stream units within 23.0 um of a spare flop.
+Release 2.1's base layers are new, and their spares were placed by the rules of release 2.0
+(TORUN-NTT implementation plan, Spare cells). There are 46 clusters. The 30 clusters of the band,
+in three rows of ten, each hold a clock gate, four scan flops and the 15 combinational spares. The
+10 clusters of the strip above the north macros and the 6 of the middle channel hold the
+combinational spares and the ties only. None is used. On release 2.1's layout (the final DEF whose
+SHA-256 begins ``92cbc6628b5c``) the check reads 840 spares, 1.21% of the 69,142 placed logic
+cells, every logic cell within 24.9 um of a cluster and every register of the stream units within
+22.7 um of a spare flop.
 
-.. list-table:: Spares by kind (release 2.0)
+.. list-table:: Spares by kind (release 2.1)
    :header-rows: 1
 
    * - Kind
@@ -163,10 +176,11 @@ every register of the stream units within 23.0 um of a spare flop.
      - every cluster
 
 ``make checks`` (check ``spare_cells``) prints the used and left count of every kind on the
-layout that it reads. Releases 1.1 and 1.2 keep their own spares and records in release 1.2's
-commit, which ``make release_1x`` rebuilds.
+layout that it reads. On release 2.1's base layout it passed with every kind left whole.
+Release 2.0 keeps its own spares and records in its commit, which ``make release_20`` rebuilds,
+and releases 1.1 and 1.2 keep theirs in release 1.2's commit, which ``make release_1x`` rebuilds.
 
-A metal-only change on release 2.0 follows release 1.2's procedure:
+A metal-only change on release 2.1 follows release 1.2's procedure:
 
 1. Change the RTL, the model, the vectors and the benches in a copy and write the difference as a
    patch; ``make eco_src ECO_PATCH=...`` applies it to a copy of the repository's sources in
@@ -184,8 +198,14 @@ A metal-only change on release 2.0 follows release 1.2's procedure:
    configuration, whose frozen table keeps base layers, pins, outline and ports with no
    ``except``.
 
-We ran these rules once on release 2.0's routed database as a drill, end to end, with a small
-change to the status word that is not part of the release. Its patch, plan, plan script and
+We ran these rules on release 2.1's routed database as a drill, with the status-tag change of
+release 2.0's drill, which is not part of the release: its plan for 2.1 (eco/drill/status_tag_21.eco,
+7 spares of one band cluster, 39 connections) is proved equal to the changed RTL, the proof fails
+on a plan with one wrong connection, and sign-off's frozen, equiv, slack and routing checks pass
+with no cell added, removed, moved or resized (runs/eco_drill.rst, section Release 2.1). The plan
+script had to learn the other pin share that synthesis gave three of 2.1's tag bits, so a plan
+script written for one netlist must be read again on the next. Before that, we ran these rules
+once on release 2.0's routed database as a drill, end to end, with the same small change. Its patch, plan, plan script and
 sign-off configuration are in eco/drill, and the run record "Metal-only change drill on release
 2.0" gives the spares used, the nets routed again, the proofs and the sign-off verdict. The
 equivalence rule was changed for that drill, so that it also takes a plan that uses no spare

@@ -9,7 +9,28 @@ comes from the eighth layout (clean build of commit b799db4, release 1.0.1) unle
 another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks passed, as the run record
 *Whole sign-off of the fifth to eighth layouts* gives it. Release 2.0 keeps the outline, the
 pins, the macro rows and the port budgets in ns; its views are written at 667 ps by the same
-rules, and section Release 2.0 gives what its clean run measured.
+rules, and section Release 2.0 gives what its clean run measured. Release 2.1 keeps them too,
+with each macro's clock gated, and section Release 2.1 gives its figures.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a clock gate in front of each macro's clock pin, on new base
+layers with the same outline, pins, macro rows and port budgets. Every port keeps its cycle
+behaviour. Its clean build (commit 08be2fa) wrote the views at 667 ps, one session a corner, and
+its views check passed every part: 6,308 port checks, none optimistic by more than 0.05 ps and
+none negative in the view. The worst view slacks at SS are 40.72 ps on the stream inputs, 36.77 ps
+on the stream outputs, 62.88 ps on the through-bus inputs, 39.02 ps on its outputs and 48.45 ps
+on the scan ports, setup in each case (release 2.0: 14.4 ps on the stream inputs, 27.8 ps on the
+stream outputs, 9.4 ps on the through-bus inputs and 8.5 ps on the scan ports).
+
+Power at the workload is 125.97 mW at TT and 0.667 ns (release 2.0: 204.04 mW), a 64-point job
+takes 2,011 nJ (3,258 nJ), and the static drop is 0.98% of 0.63 V on the worse rail. Of the
+saving, 79.45 mW comes off the macros' clock pins. The macro's Liberty charges its clock pin
+1.345 pJ on every edge whether or not the macro is enabled, and each macro is enabled in about
+1.5% of the workload's cycles. A compiled SRAM whose clock energy follows its enable would give
+less from the gates alone, so the chip's power plan should take the block's figure with the
+macro model it rests on. The fixed 4 mW a macro (80 mW a block) stands as before.
 
 Release 2.0
 -----------

@@ -193,6 +193,16 @@ Clock gates are ICG cells behind ``clock_gate``, with the test enable tied to ``
 every register group with an enable: operand and digit registers, bank read registers, stream
 buffers and the through-bus data stages.
 
+From release 2.1 each of the 20 macros has a gate of its own in front of its clock pin, and keeps
+its chip enable. The macro's Liberty charges its clock pin 1.345 pJ on every edge, enabled or not,
+and each macro is enabled in about 1.5% of the workload's cycles. The gate's enable
+(``gate_enable``) is a register set at the edge before the access, from the stream input's
+next-cycle load and the scheduler's next-cycle requests, the same terms that form the chip enable
+a cycle later. Formed in the cycle of the access, as the chip enable is, it would have cost the
+gate's own setup (63 to 68 ps at SS for the strong gates) and the gate's delay ahead of the macro.
+``make proofs`` proves over the stream input, the scheduler and the bank array together that no
+chip enable is ever high behind a closed gate.
+
 A gate opens only in the cycles in which its group loads, and in every cycle of a reset. The
 sum and difference registers of the butterfly unit take one clock a slot, in the cycle after
 the slot's add event, so ``add_run`` is high in at most one of any 256/D consecutive cycles.
@@ -205,14 +215,16 @@ Clock trees
 -----------
 
 Both register trees are built by the flow's tree builder with leaves of at most 24 sinks and
-20 um, and clock wires priced at M5's resistance. The through-bus flops are held in the middle
+20 um, held to 25 ps of slew from release 2.1 (30 ps before), and clock wires priced at M5's
+resistance. The through-bus flops are held in the middle
 channels by placement regions, which are removed before the tree is built, so that their leaf
 buffers can stand among them. The 20 macros are taken off the register tree and hung on a branch
 of their own that leaves the ``clk`` port ahead of the register tree's root, because their input
-hold of 50 ps needs their clock no later than the registers'. Each macro has a leaf buffer in the
-cell row beside its clock pin: the south macros' pins face the band, the inverse-twiddle macros'
-pins face the middle channel's rows, and the other north macros stand upside down (see
-Floorplan). Setup and hold are repaired after the tree at both corners. The trees' buffers
+hold of 50 ps needs their clock no later than the registers'. Each macro's leaf in the cell row
+beside its clock pin was a buffer up to release 2.0 and is the macro's clock gate from release
+2.1, an ``ICGx8DC`` in SLVT that drives the 25 fF pin directly with about 30 ps of slew at SS:
+the south macros' pins face the band, the inverse-twiddle macros' pins face the middle channel's
+rows, and the other north macros stand upside down (see Floorplan). Setup and hold are repaired after the tree at both corners. The trees' buffers
 come from the SLVT library, which the flow names, because the tree builder's own choice changed
 with small changes of the placement (runs/seventh_layout.rst).
 
@@ -501,6 +513,46 @@ to M5 vias on its own stripes. The block is one level of the chip's hierarchy, a
 the block's share as the specification gives it, with an ideal supply assumed at the M8 and M9
 pins.
 
+Power budget
+~~~~~~~~~~~~
+
+Power at the workload (TT, the power check's own netlist run at 667 ps) by group, from sign-off's
+instance table (runs/power_recovery.rst, section Power). Release 2.1's goal is 135 mW and 2,160 nJ
+a 64-point job; the plan's estimate was 204.0 less 95% of the 80.7 mW at the macros' clock pins,
+plus the gates, about 127 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 2.0
+     - Release 2.1
+   * - fixed macro power, 4 mW a macro
+     - 80.0
+     - 80.0
+   * - macro clock pins
+     - 80.7
+     - 1.2
+   * - macro data and address pins
+     - 0.5
+     - 0.2
+   * - clock tree, with the macro gates in 2.1
+     - 6.1
+     - 6.2
+   * - logic (multiplier, through-bus, bank array, butterfly, stream units, scheduler)
+     - 34.0
+     - 35.4
+   * - leakage
+     - 2.9
+     - 2.9
+   * - total
+     - 204.0
+     - 126.0
+
+The saving rests on the macro model, which charges the clock pin on every edge whether or not
+the macro is enabled; a compiled SRAM whose clock energy follows its enable would give less from
+the gates alone.
+
 RTL freeze
 ----------
 
@@ -528,3 +580,8 @@ outline:
      - 366.066
      - 274.320
      - 100,419
+
+Release 2.1's RTL is frozen again as of commit bab7a5e: release 2.0's RTL with a clock gate in
+front of each macro and the registers that enable the gates. The unit benches of the changed
+units, ``make test``, ``make proofs`` and the locked bench pass on it, and the new logic joined
+the mutant draw (runs/mutants.rst, section Release 2.1).

@@ -480,3 +480,57 @@ fifth on, all routed clean in detailed routing).
      - 0
      - 9,904.1 (cells, 125.2 of them spares and ties)
      - :doc:`fast_grade`
+   * - Release 2.0 rebuilt by ``make release_20`` (cc9d1b2 exported into build/release_20)
+     - whole sign-off PASS (27, lock and record not applicable), project and views checks passed, final DEF equal to the record's
+     - as recorded
+     - as recorded
+     - as recorded
+     - 0
+     - 0
+     - as recorded
+     - :doc:`power_recovery`
+   * - 2.1 layout 1, macro gates (release 2.0's tree, leaves 30 ps)
+     - final (GDS); project checks 7 of 9 (SLVT 32.8%, core tree span 35.4 ps)
+     - +10.3 (flow)
+     - 0 (flow)
+     - +11.7 (project, FF)
+     - 0
+     - 0 (router)
+     - 9,938.6 (cells)
+     - :doc:`power_recovery`
+   * - 2.1 layouts 2 to 9, tree and Vt trials (threshold recovery from layout 4 on)
+     - final (GDS) each; core tree span 27.9 to 154.9 ps, table in the record
+     - +10.3 to +22.4 (flow)
+     - 0 (flow)
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`power_recovery`
+   * - 2.1 layout with SLVT recovery and release 2.0's tree, copy of the build
+     - sign-off's parasitics, corners, slack, clocks, electrical, power and ir passed (goals not measurable in a partial run)
+     - +7.4 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`power_recovery`
+   * - Release 2.1, layout 10 (leaves 25 ps), clean build of 08be2fa
+     - whole sign-off PASS (28), project checks 9 of 9, views check passed; --release on 2047771 in the record
+     - +33.6 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0
+     - 10,325.8 (sign-off's cell area)
+     - :doc:`power_recovery`
+   * - CI trial of 08be2fa (.ci/run on a clean checkout, empty HOME, the lock beside it)
+     - passed in 18.5 minutes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`power_recovery`

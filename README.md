@@ -5,33 +5,39 @@ evaluations A, B and C of one proof over the BN254 scalar field on a domain of 6
 points, runs three inverse transforms, a coset scaling, three forward transforms and the
 pointwise step (A B - C) Z, and streams H back as coset evaluations. It is one flat ASAP7 block,
 `torun_ntt`, with 20 SRAM macros and a 512-bit fabric through-bus on its own 1 GHz clock. Release
-2.0 is the 1.5 GHz grade, with a 667 ps core clock and the job tag in the RTL; releases 1.0 to
-1.2 are the 1.35 GHz grade (741 ps).
+2.1 is the 1.5 GHz grade with each macro's clock gated, on new base layers; release 2.0 is the
+same grade without the macro gates, and releases 1.0 to 1.2 are the 1.35 GHz grade (741 ps).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 2.0's layout, the thirteenth at 667 ps, drawn from the flow's build of
-commit 4291113, which the clean build of 4a83ffe rebuilt to the same final DEF: the
-SRAM macros in two rows (A, B and C banks, forward twiddles TF, inverse twiddles TI and the coset
-table K), the hatched keep-outs of the facing channels, the through-bus flops of both stages and
-their 32 clock gates in the middle channels, the stream input buffers in the rows above the north
-macros, standard-cell density in grey, and the clock trees above their leaves. No core tree wire
-crosses the north row: every clocked spare and core register stands in the band. No metal is
-drawn.
+The picture shows release 2.1's layout, drawn from the working build of commit 08be2fa, whose
+clean build gave the same final DEF: the SRAM macros in two rows (A, B and C
+banks, forward twiddles TF, inverse twiddles TI and the coset table K), the hatched keep-outs of
+the facing channels, the through-bus flops of both stages and their 32 clock gates in the middle
+channels, the stream input buffers in the rows above the north macros, standard-cell density in
+grey, and the clock trees above their leaves, with each macro's clock gate beside its clock pin.
+No core tree wire crosses the north row. No metal is drawn.
 
 ## Releases
 
-**Release 2.0** (the 1.5 GHz grade) is commit cc9d1b2, whose layout files are those of 4a83ffe,
-and is built by `make signoff` from this tree. Its RTL is frozen as of commit 679d9f2 (the
-restructured multiplier and the prefix adders, with the stream units' and the through-bus's
-changes before it); a later RTL change names its reason from a report, a review or a failing
-test. `make signoff` on a clean checkout of 4a83ffe (empty build folder, empty HOME, the lock
-beside it) gave `SIGNOFF PASS torun_ntt: 28 passed`, the project's checks passed 9 of 9 and the
-views check passed (runs/fast_grade.rst, section Clean sign-off of 4a83ffe). `signoff run
-signoff/torun_ntt.toml --release` on that build, moved on to cc9d1b2 (whose runs/signoff.csv holds
-the clean run's figures), gave `SIGNOFF PASS torun_ntt: 29 passed`, the record check included
-with 21 of 21 figures as recorded. signoff/pending is empty. The later commits add the
-metal-only drill and the records.
+**Release 2.1** (the 1.5 GHz grade with each macro's clock gated) is commit 2047771, whose
+layout files are those of 08be2fa, and is built by `make signoff` from this tree. Its RTL is
+frozen as of commit bab7a5e (release 2.0's RTL with a clock gate in front of each macro and the
+gates' enables); a later RTL change names its reason from a report, a review or a failing test.
+`make signoff` on a clean checkout of 08be2fa (empty build folder, empty HOME, the lock beside
+it) gave `SIGNOFF PASS torun_ntt: 28 passed`, the project's checks passed 9 of 9 and the views
+check passed (runs/power_recovery.rst, section Clean sign-off). 2047771 adds only runs/signoff.csv
+from that run's `--record`; the `--release` run on that build, moved on to 2047771, was running
+when this line was written. signoff/pending is empty.
+
+**Release 2.0 stays buildable** from its commit cc9d1b2, whose layout files are those of
+4a83ffe: `make release_20` exports it into build/release_20, runs its own `make signoff` there
+with its own scripts, limits and bench, and compares its final DEF with runs/release_20.txt.
+Its first clean run gave `SIGNOFF PASS torun_ntt: 27 passed` (the lock and record checks have
+nothing to compare there), its project and views checks passed, and its final DEF equalled that
+of the clean `make signoff` of 4a83ffe, which gave `SIGNOFF PASS torun_ntt: 28 passed` and whose
+`--release` run on cc9d1b2 gave `SIGNOFF PASS torun_ntt: 29 passed` (runs/fast_grade.rst,
+section Clean sign-off of 4a83ffe).
 
 **Release 1.2 and 1.1 stay buildable** from release 1.2's commit fd0f71b: `make release_1x`
 exports it into build/release_1x, runs its own `make signoff` there with its own scripts, limits
@@ -69,64 +75,72 @@ the same recorded figures.
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the seventh layout gave
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
 
-Each figure below names its run. Release 2.0's come from the clean `make signoff` of 4a83ffe
-(runs/fast_grade.rst, section Clean sign-off of 4a83ffe), release 1.2's from the clean `make
-signoff` of 3da036f (runs/job_tag.rst). runs/index.rst lists every run.
+Each figure below names its run. Release 2.1's come from the clean `make signoff` of 08be2fa
+(runs/power_recovery.rst), release 2.0's from its record, the clean `make signoff` of 4a83ffe
+(runs/fast_grade.rst, section Clean sign-off of 4a83ffe). Release 1.2's figures are in
+runs/job_tag.rst. runs/index.rst lists every run.
 
-| Target | Specification | Release 2.0 (667 ps) | Release 1.2 (741 ps) | Run |
+| Target | Specification | Release 2.1 (667 ps) | Release 2.0 (667 ps) | Run |
 |---|---|---|---|---|
-| Core clock | 741 ps; the 1.5 GHz grade's goal 667 ps | 667 ps | 741 ps | sign-off goals |
-| Setup at SS, function mode | no violation | +1.6 ps | +14.1 ps | sign-off |
-| Setup at SS, shift mode | no violation | +551.4 ps | +627.2 ps | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +11.8 ps (FF), +26.5 ps (SS) | +8.2 ps (FF), +23.1 ps (SS) | sign-off |
-| Port budgets and port-register skew | from the mean clock arrival, 5% or 30 ps | 10.6 ps | 31.6 ps | sign-off |
-| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 26.2 ps (sign-off), 28.8 ps (project check) | 74.3 ps (sign-off) | sign-off, project check |
-| Clock-pin slew | at most 60 ps | 22.6 ps at TT | 23.7 ps at TT | sign-off |
-| Static IR drop | within 3% per rail | 1.18% | 1.27% | sign-off |
-| 64-point job | at most 29,552 cycles; the grade's 16,200 ns | 23,938 cycles, 15,967 ns | 23,938 cycles, 17,738 ns | sign-off bench, goals |
-| 1,024-point job run (table loads included) | none given | 580,269 cycles, 387.0 us | 580,268 cycles, 430.0 us | job1024 bench log |
-| Power at TT (workload) and energy per 64-point job | recorded | 204.0 mW, 3,258 nJ | 190.3 mW, 3,376 nJ | sign-off |
+| Core clock | 741 ps; the 1.5 GHz grade's goal 667 ps | 667 ps | 667 ps | sign-off goals |
+| Setup at SS, function mode | no violation | +33.6 ps | +1.6 ps | sign-off |
+| Setup at SS, shift mode | no violation | +547.3 ps | +551.4 ps | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +11.7 ps (FF), +26.5 ps (SS) | +11.8 ps (FF), +26.5 ps (SS) | sign-off |
+| Port budgets and port-register skew | from the mean clock arrival, 5% of the period | 9.2 ps | 10.6 ps | sign-off |
+| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 25.3 ps (sign-off), 28.6 ps (project check) | 26.2 ps (sign-off), 28.8 ps (project check) | sign-off, project check |
+| Clock-pin slew | at most 60 ps | 21.2 ps at TT, 32.6 ps at SS (project check) | 22.6 ps at TT | sign-off, project check |
+| Static IR drop | within 3% per rail | 0.98% | 1.18% | sign-off |
+| 64-point job | at most 29,552 cycles; the grade's 16,200 ns | 23,938 cycles, 15,967 ns | 23,938 cycles, 15,967 ns | sign-off bench, goals |
+| 1,024-point job run (table loads included) | none given | 580,269 cycles, 387.0 us | 580,269 cycles, 387.0 us | job1024 bench log |
+| Power at TT (workload) | the release's goal 135 mW | 126.0 mW | 204.0 mW | sign-off goals |
+| Energy per 64-point job | the release's goal 2,160 nJ | 2,011 nJ | 3,258 nJ | sign-off goals |
+| Macro clock edges over the workload | none given | 29,072 (1.5% of 2.0's) | 1,938,460 | `make macro_activity` |
 | Butterfly latency | at most 60 cycles | 26 cycles | 26 cycles | project check |
-| Stage balance | within 50 ps | 20.9 ps spread | 18.8 ps spread | project check |
-| SLVT share | at most 32% | 28.4% | 29.4% | project check |
-| Loads per broadcast register | at most 48 | at most 28 on a copy's own net | at most 26 on a copy's own net | project check |
-| Scan | 16 chains within 10% | 16 chains of 614 to 615, all shift | 16 chains of 598 to 599 | project check |
-| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.24% of placed logic cells, 24.8 um | 867 left of 920 | project check |
+| Stage balance | within 50 ps | 43.7 ps spread | 20.9 ps spread | project check |
+| SLVT share | at most 32% | 29.5% | 28.4% | project check |
+| Loads per broadcast register | at most 48 | at most 31 on a copy's own net | at most 28 on a copy's own net | project check |
+| Scan | 16 chains within 10% | 16 chains of 607 to 617, all shift | 16 chains of 614 to 615, all shift | project check |
+| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.21% of placed logic cells, 24.9 um | 840, 1.24%, 24.8 um | project check |
 | Routing, DRC, LVS, equivalence, gate-level simulation | clean | passed | passed | sign-off |
-| Mutants | sign-off's bars | 30 of 30, control 18 of 20 | 30 of 30, control 19 of 20 | sign-off |
-| Cells | about 80,000 placed (estimate) | 56,415 synthesized, 68,597 placed | 42,726 synthesized, 53,805 placed | sign-off |
+| Mutants | sign-off's bars | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | sign-off |
+| Cells | about 80,000 placed (estimate) | 57,405 synthesized, 70,074 placed | 56,415 synthesized, 68,597 placed | sign-off |
 
-Release 2.0's power is 13.7 mW above release 1.2's: the macros' share rose with the clock
-(163.7 against 155.6 mW, an estimate from their typical-only views), and the logic has 14,000
-more cells, most of them in the prefix adders. Its energy per 64-point job is lower, since the
-job takes 10% less time.
+Release 2.1 draws 126.0 mW at the workload, 78.1 mW less than release 2.0. The saving is at
+the macros' clock pins: the macro's Liberty charges its clock pin 1.345 pJ on every edge whatever
+its enable, and each macro's clock now has an edge only in the cycles where it is enabled or in
+reset. A compiled SRAM whose clock energy follows its enable would give less from the gates
+alone. Power by group, before and after, is in runs/power_recovery.rst.
 
 Known limits of these figures:
 
-- Setup at SS has 1.6 to 3.2 ps to spare at four clock gate enables of the through-bus's first
-  stage, on fab_clk from `point_in_valid`; on clk the worst endpoint has 16.0 ps
-  (`u_stream_in.ready`). The core tree's skew over all registers has 4.6 ps to spare. That skew
-  moved between 28.8 and 45.9 ps from one 667 ps layout to the next with no change to the tree
-  (runs/fast_grade.rst), so a new layout can miss either.
-- The scan outputs' function-mode paths have 8.5 ps to spare in the views. They rest on where
-  the stitcher ends each chain and on each chain's output buffer; the clean build of 3195ebc had
-  `scan_out[2]` at -11.6 ps there (doc/integration.rst).
-- Two mutants of release 2.0's draw survive sign-off's mutant check. A reset term of a
-  through-bus clock gate is proved to change nothing that the interface specifies, and the
-  scheduler's add enable is answered by the scheduler's proofs; both are in `make proofs`,
-  which passes on release 2.0's RTL and which sign-off does not read (runs/mutants.rst).
-- Every figure that involves the SRAM macros rests on their abstract, typical-only views and is
-  an estimate.
-- Sign-off's DRC ran its deck on a sample of the die's windows, and does not judge the markers
+- The power figure rests on the macro model, which charges the clock pin on every edge whether or
+  not the macro is enabled. A compiled SRAM whose clock energy follows its enable would give less
+  from the gates alone. Every figure that involves the SRAM macros rests on their abstract,
+  typical-only views and is an estimate.
+- Further power recovery was left out: the write bus into the banks (the macros' data and address
+  pins are 0.24 mW in all) and the multiplier's registers between jobs (8.1 mW over the whole
+  run, the idle share not measured) (runs/power_recovery.rst, section Power).
+- The macro gates' enable proof covers the scheduler's side but was not seen to fail there: a
+  copy without the twiddle read term ran into the proof's time limit on four of its twenty checks.
+  The unit benches and the macro clock runs of `make test` cover that side by simulation.
+- A chip enable that is high too often is caught by no test when its gate follows it (one drawn
+  mutant of that kind was caught only by an assertion), and sign-off's mutant check counts a
+  gate held open as a survivor, since its runs see only the ports; the macro clock runs of
+  `make test` catch those (runs/mutants.rst, section Release 2.1).
+- The stage slacks spread over 43.7 ps, within the 50 ps but wider than release 2.0's 20.9 ps, and
+  the cause was not looked into. The shift mode's worst path, the core reset input, has 4.1 ps
+  less than release 2.0's (+547.3 ps).
+- The core tree's span over all registers (28.6 ps) leaves 4.8 ps, and it moved between 27.9 and
+  35.4 ps across the 2.1 trials with leaf settings that the record gives; the release 2.0 layouts
+  spread over 29.7 to 41.0 ps with the tree unchanged (44.7 ps on the fifth, whose tree changed).
+- Sign-off's DRC ran its deck on 213 of the die's 1,064 windows, and does not judge the markers
   in the rules that stock blocks also break.
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
-  zeros. The simulators draw no two-state `bit` (runs/random_start.rst).
-- The project's scan shift simulation is zero-delay; shift timing rests on sign-off's shift mode.
-- The metal-only change rules ran on release 2.0's routed database only as a drill, whose change
-  is not part of the release (runs/eco_drill.rst). Its whole sign-off passed every check but
-  the record check, since the drill has no recorded figures. A second drill, through a spare
-  flop, passed its equivalence proof and sign-off's frozen, equiv, slack and routing checks; its
-  other checks were not run.
+  zeros. The project's scan shift simulation is zero-delay; shift timing rests on sign-off's
+  shift mode.
+- The metal-only change rules ran on release 2.1's routed database as a drill, whose change is not
+  part of the release; sign-off's frozen, equiv, slack and routing checks passed on it and its
+  other checks were not run (runs/eco_drill.rst, section Release 2.1).
 
 ## Using it
 
@@ -141,9 +155,11 @@ The test command is
 
 It runs the reference model's self-test, checks that the committed vectors are current, and
 runs the unit benches of the multiplier (D = 16 and D = 8), the final reduction, the butterfly,
-the stream units, the through-bus and the wrappers, and the five reset runs of the top-level testbench from a random start.
-`make proofs` runs the formal proofs in tests/proofs (about half a minute), each beside a
-changed copy of the RTL on which it must fail. The top-level testbench runs in sign-off:
+the bank array, the scheduler, the stream units, the through-bus and the wrappers, the five reset
+runs of the top-level testbench from a random start, and each run of the top-level testbench
+with every macro clock edge checked against its chip enable.
+`make proofs` runs the formal proofs in tests/proofs (about a minute), the macro gates' enable
+proof among them, each beside a changed copy of the RTL on which it must fail. The top-level testbench runs in sign-off:
 
     signoff run signoff/torun_ntt.toml --only lock,design,bench
 
@@ -152,11 +168,14 @@ changed copy of the RTL on which it must fail. The top-level testbench runs in s
 project's own checks of the targets that sign-off does not measure, `make equivalence` proves
 the netlists equal to the RTL, `make views` writes the hand-off views and `make views_check`
 compares the timing views with the routed block by port group and port by port (`make
-views_ports` runs the port-by-port check alone). `make signoff` builds release 2.0 from
+views_ports` runs the port-by-port check alone). `make signoff` builds release 2.1 from
 synthesis, runs the whole sign-off with `--record` (which rewrites runs/signoff.csv) and then
-the project's checks and the views check. `make release_1x` rebuilds and signs off releases 1.1
-and 1.2 from release 1.2's commit in build/release_1x and compares their final DEFs with
-runs/release_1x.txt (about two and a half hours). A metal-only change on this release's routed
+the project's checks and the views check. `make release_20` rebuilds and signs off release 2.0
+from its commit in build/release_20 and compares its final DEF with runs/release_20.txt (about an
+hour), and `make release_1x` does the same for releases 1.1 and 1.2 from release 1.2's commit in
+build/release_1x with runs/release_1x.txt (about two and a half hours). `make macro_activity`
+counts each macro's accesses and clock edges over the power workload, and `make power_groups`
+splits the last sign-off's power by group. A metal-only change on this release's routed
 database uses `make eco_src ECO_PATCH=...`, `make eco_test`, `make eco_synth`, `make eco_final
 ECO_PLAN=...` and `make eco_equivalence` (doc/handover.rst). `make picture` and `make
 congestion_picture` redraw doc/layout.png and runs/congestion.png. tools/README.rst names the
