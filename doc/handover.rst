@@ -19,6 +19,12 @@ register is set a cycle ahead of the access; the gates are leaves of the macros'
 the core tree. The spread of the stage slacks is within the specification's 50 ps but wider
 than release 2.0's 20.9 ps, and its cause was not looked into.
 
+Sign-off's power at the workload is 125.97 mW (release 2.0: 204.04 mW), 2,011 nJ a 64-point job,
+and the macros' clock pins take 1.21 mW of it where they took 80.66 mW. The saving rests on the
+macro model, which charges the clock pin 1.345 pJ on every edge whether or not the macro is
+enabled; a compiled SRAM whose clock energy follows its enable would give less from the gates
+alone.
+
 Release 2.0's project checks on its clean build, commit 4a83ffe (runs/fast_grade.rst, section
 Clean sign-off of 4a83ffe), give: 12 copies of the multiplier digit (8 before), 16 copies of the
 stream out's valid and empty flags for its load selects, 571 copy flops, at most 28 loads on a

@@ -198,6 +198,10 @@ the layout of commit 08be2fa):
      - 161.4 to 162.9 / 20.5
      - 161.8 to 171.6 / 17.2
 
+At the first clock tree the flow's estimate put the registers at 295 ps and the macro pins at 257
+to 259 ps on the first layout (release 2.0's tree step: 301 ps and 249 to 252 ps), and at 288 ps and
+256 to 258 ps on the kept one.
+
 The gated pins come 0 to 10 ps later at SS than release 2.0's and up to 9 ps later at FF, while
 the registers come 10 and 4 ps earlier, with sharper edges at every pin. The worst macro input
 hold at FF is 34.4 ps past the macro's 50 ps (bank C's ``ce_in``), against 32.2 ps on release

@@ -184,7 +184,8 @@ tools that run each step.
 CI (.ci/run) runs the tests, the function checks (lock, design, bench, coverage, mutants), the
 layout through the GDS with its floorplan, early, layout and slack checks, and the equivalence
 proofs. It leaves the decks, drop, power, clocks, the project's checks and the views to `make
-signoff`.
+signoff`, and the formal proofs to `make proofs`. A CI trial of 08be2fa on a clean checkout
+(empty HOME, the lock beside it) passed in 18.5 minutes.
 
 ## Documents
 
