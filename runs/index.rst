@@ -517,7 +517,7 @@ fifth on, all routed clean in detailed routing).
      - not recorded
      - :doc:`power_recovery`
    * - Release 2.1, layout 10 (leaves 25 ps), clean build of 08be2fa
-     - whole sign-off PASS (28), project checks 9 of 9, views check passed; --release on 2047771 in the record
+     - whole sign-off PASS (28), project checks 9 of 9, views check passed; --release PASS (29) on 2047771
      - +33.6 (sign-off)
      - 0
      - +11.7 (sign-off, FF)

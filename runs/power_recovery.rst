@@ -544,3 +544,16 @@ The only figure below release 2.0's by more than 0.1 ps is the shift mode's setu
 +551.4 ps. Its worst path is the core reset's maximum delay from ``rst_n`` to the first
 synchronizer flop, which is not a scan path: the reset's input buffer and the inverter behind it
 stand where the new placement put them, and the path takes 98.6 ps.
+
+Release run
+-----------
+
+Release 2.1 is commit 2047771, which adds to the layout files of 08be2fa only runs/signoff.csv
+from the clean run's ``--record``. ``signoff run signoff/torun_ntt.toml --release`` on the clean
+build, moved on to 2047771, with an output folder of its own, gave:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -27,8 +27,10 @@ gates' enables); a later RTL change names its reason from a report, a review or 
 `make signoff` on a clean checkout of 08be2fa (empty build folder, empty HOME, the lock beside
 it) gave `SIGNOFF PASS torun_ntt: 28 passed`, the project's checks passed 9 of 9 and the views
 check passed (runs/power_recovery.rst, section Clean sign-off). 2047771 adds only runs/signoff.csv
-from that run's `--record`; the `--release` run on that build, moved on to 2047771, was running
-when this line was written. signoff/pending is empty.
+from that run's `--record`, and `signoff run signoff/torun_ntt.toml --release` on that build,
+moved on to 2047771, gave `SIGNOFF PASS torun_ntt: 29 passed`, the record check included with 21
+of 21 figures as recorded. signoff/pending is empty. The later commits add only records,
+documents and the metal-only drill on 2.1.
 
 **Release 2.0 stays buildable** from its commit cc9d1b2, whose layout files are those of
 4a83ffe: `make release_20` exports it into build/release_20, runs its own `make signoff` there
