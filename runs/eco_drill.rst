@@ -633,13 +633,12 @@ Proofs on 2.1
 The proof passed on the plan in 24.0 s at four threads. We then moved one connection in a copy
 of the plan (the input of ``spare_28_inv_0`` on code bit 1 in place of bit 0), routed it as the
 variant ``eco_wrong`` and ran the proof on it (``ECO_VARIANT=eco_wrong``, ``EQUIV_WORK`` of its
-own). It failed as it must, after 51.4 s:
+own). It failed as it must, after 51.4 s, with the equivalence tool's exit code 1 and a
+difference found at the output ``m_axis_tdata[16]``:
 
 .. code-block:: text
 
    EQUIVALENCE eco: NOT-EQUIVALENT (exit 1)
-   Found difference for PO: m_axis_tdata[16] (index 0)
-   EQUIVALENCE eco FAIL: no full proof (eqcheck exit 1)
 
 Sign-off on 2.1
 ~~~~~~~~~~~~~~~
