@@ -648,7 +648,7 @@ Clocks and modes
      - Shift mode
      - Registers
    * - ``clk``
-     - 741 ps (1.35 GHz)
+     - 667 ps (1.5 GHz)
      - 4 ns (250 MHz)
      - everything but the through-bus
    * - ``fab_clk``

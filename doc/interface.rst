@@ -158,8 +158,9 @@ Clocks and modes
 The two clocks are asynchronous, and no signal crosses between them in function mode. In
 function mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode both are 1 and one test
 clock drives both clock ports. While ``test_mode`` is 1 both synchronized resets are held
-released, so the scan chains see no reset. Shift mode has no function at the streams and is not
-described further here.
+released, so the scan chains see no reset. Shift mode has no function at the streams. A shift
+leaves every register at an arbitrary value, so both resets must be applied before function
+mode.
 
 Clock gating is the one rule of this note that the ports do not show. Every register group
 with an enable takes its clock through a gate that opens only in the cycles in which the group
@@ -393,17 +394,19 @@ buffer are empty and no H packet is open, so a status never lands inside an H pa
   packet is parsed,
 - after a word that raises a status, from just after t + 1 until just after the edge at which
   the status word enters the output register. With the stream out idle that is edge t + 2.
-  Otherwise the status waits until the word ahead of it has been taken,
+  Otherwise the status waits until the word ahead of it has been taken, and enters at the edge
+  after the one that takes it,
 - after the word that completes the data of a job (see Normal operation), from just after t
   until just after u + 1, where u is the edge that takes the last word of its H packet. For a
   refused job it is low until just after the edge at which the REFUSED word enters the output
-  register,
+  register, which with the stream out idle is edge t + 3, since the start checks take a cycle,
 - while the core is in reset (see Core reset).
 
 A packet therefore streams in at one word a cycle, with one idle cycle after it when it raises
-no status and two when its ``tlast`` word raises one. Back-pressure on the stream out does not
-slow the stream in while no status is raised. One status can wait in the output register while
-the stream in goes on, and a second status closes the stream in until the first has been taken.
+no status, two when its ``tlast`` word raises one, and three when it completes a refused job.
+Back-pressure on the stream out does not slow the stream in while no status is raised. One
+status can wait in the output register while the stream in goes on, and a second status closes
+the stream in until the first has been taken.
 
 Normal operation
 ----------------
@@ -482,7 +485,8 @@ load leaves its bank or table partly overwritten and not valid.
 At most one status is sent for an inbound packet. When a packet fails, the parser discards the rest
 of it up to and including its ``tlast`` word, without looking at those words, and then expects a
 header. Nothing is discarded when the failing word itself has ``tlast``. At each data word the bit
-255 and 254 check comes before the length check.
+255 and 254 check comes before the length check. A header is checked before its length, so a
+malformed header with ``tlast`` gives BAD_HEADER.
 
 .. list-table:: Error outcomes
    :header-rows: 1

@@ -91,6 +91,11 @@ q r cancels the low digit exactly, so a step is
 - The digit and quotient registers are copied so that no copy drives more than 48 loads. The
   copies are explicit registers in the RTL and are kept through synthesis.
 
+At the ports of ``mont_mul``, ``start`` is a one-cycle pulse, and the edge that takes it takes
+both operands; ``done`` is high for one cycle and is seen at the edge 256/D + 4 after the one
+that takes ``start``, with ``product`` valid from the cycle in which ``done`` rises until the next
+result; a start may follow every 256/D cycles; ``rst`` is synchronous and active high.
+
 Schedule
 --------
 
@@ -151,7 +156,7 @@ Clocks, resets and modes
      - shift
      - Registers
    * - ``clk``
-     - 741 ps
+     - 667 ps (741 ps up to release 1.2)
      - 4 ns
      - everything but the through-bus
    * - ``fab_clk``
@@ -398,8 +403,9 @@ Floorplan
 
 The 20 macros take 20 x 33.25 x 84 = 55,860 um2. The first synthesis gave 39,864 cells at
 D = 16, so the planned size is about 42,000 synthesized cells, half of the 80,000 that the
-specification estimates, and the cell limit of 84,000 is twice that as a ceiling. The frozen
-netlist has 41,678 cells. At the floorplan the design holds 62,089 um2, macros and tap cells
+specification estimates, and the cell limit of 84,000 is twice that as a ceiling. The netlist
+frozen for release 1.0 had 41,678 cells, and release 2.1's has 57,405 on the same outline
+(sign-off's counts). At the floorplan release 1.0's design held 62,089 um2, macros and tap cells
 included, and the outline was fixed at RTL freeze from it at 62% starting utilization and 4:3:
 
    62,089 / 0.62 = 100,000 um2, so a core of 366.066 x 274.320 um (6,779 sites by 1,016 rows).
@@ -562,24 +568,8 @@ since then called for changes to the flow and the testbench only. Coverage passe
 lines and branches. After the freeze an RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-The frozen RTL synthesizes to 41,698 cells. At 62% starting utilization and 4:3 it gives this
-outline:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Outline
-     - Width (um)
-     - Height (um)
-     - Area (um2)
-   * - Die
-     - 370.124
-     - 278.593
-     - 103,114
-   * - Core, from (2.052, 2.160)
-     - 366.066
-     - 274.320
-     - 100,419
+The outline of section Floorplan was fixed from this freeze's netlist, and every later release
+keeps it.
 
 Release 2.1's RTL is frozen again as of commit bab7a5e: release 2.0's RTL with a clock gate in
 front of each macro and the registers that enable the gates. The unit benches of the changed
