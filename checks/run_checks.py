@@ -24,6 +24,7 @@ CHECKS = {
     "clock_slew": [PYTHON, "checks/clock_slew.py"],
     "clock_skew": openroad("clock_skew.tcl"),
     "spare_cells": openroad("spare_cells.tcl"),
+    "scan_link": openroad("scan_link.tcl"),
 }
 
 # Banner and progress lines of the layout tool, left out of the summary but kept in the log

@@ -14,12 +14,22 @@ set_max_transition 60 -clock_path [all_clocks]
 # unrelated sources, so no path between them is timed as synchronous.
 set_clock_groups -asynchronous -allow_paths -name core_fabric -group [get_clocks clk] -group [get_clocks fab_clk]
 
-# The one path between the clocks is the scan chain that runs from the core through a lockup
-# latch into the through-bus. It carries data only in shift mode, where both clocks come from
-# one tester clock, so here it only gets a bound of one fabric period and no hold check. The
-# latch opens on the falling edge of clk, so a bound of one clk period left it half a period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
+# SCAN LINK
+# The one path between the clocks is scan chain 14's link from the lockup latch scan_lockup_14,
+# which holds the core's last flop of the chain, into the scan input of the through-bus's first
+# flop. It carries data only in shift mode, where both clocks come from one tester clock, so
+# here it only gets a bound of one fabric period and no hold check. The latch opens on the
+# falling edge of clk, so a bound of one clk period left it half a period. Both commands start
+# from the latch, so every other path between the clocks keeps its setup and hold checks. The
+# scan stitch adds the latch after global placement, and until then no path joins the clocks,
+# so the two commands apply from the stitch on. Without the latch the link would be timed as
+# any other crossing.
+if {[llength [get_cells -quiet scan_lockup_14]]} {
+    # One fabric period for the link, from the latch to the through-bus flop
+    set_max_delay 1000 -ignore_clock_latency -from [get_cells scan_lockup_14] -to [get_clocks fab_clk]
+    # No hold check on the link, which is timed for hold in shift mode
+    set_false_path -hold -from [get_cells scan_lockup_14] -to [get_clocks fab_clk]
+}
 
 # MODE
 # Function mode holds scan shift off, so scan paths are not timed here.

@@ -176,8 +176,8 @@ Note these limits of the views:
 - There is no view of shift mode. Shift must be timed flat, with the netlist, the SPEF and the
   shift constraints.
 - The writer leaves out path exceptions with ``-through`` or ``-to``. The only such exceptions,
-  the bound and the hold exception from ``clk`` to ``fab_clk``, lie on the scan path inside the
-  block and touch no port.
+  the scan link's bound and hold exception from the lockup latch ``scan_lockup_14`` to
+  ``fab_clk``, lie on the scan path inside the block and touch no port.
 - Pin capacitances are the whole port net as one lump. A driver outside the block therefore
   sees the wire behind the pin without its resistance, and comes out slower than it is. Each
   input's buffer stands in the row nearest its pin, so the lumps are short, and what error is

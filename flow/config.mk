@@ -54,7 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # Setup is repaired once the scan chains are in and the cells are placed.
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_pre.tcl
 
 # CLOCK TREE
 # The tree is built with the macros off the clock net. The post hook hangs them on an early

@@ -8,7 +8,9 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 
 read_db $::env(LAYOUT_STAGE).odb
-read_sdc $::env(LAYOUT_STAGE).sdc
+# The project's constraints, since a placed stage's copy was written before the scan stitch
+# added the lockup latch that the scan link's exceptions name
+read_sdc [file join [file dirname [file normalize [info script]]] .. constraints func.sdc]
 set ::env(PLATFORM_DIR) $platform
 source [file join [file dirname [info script]] layer_rc.tcl]
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
