@@ -69,7 +69,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum
 FLOORPLAN_INPUTS = constraints/func.sdc flow/config.mk flow/block_floorplan.tcl flow/dont_use.tcl \
     flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl flow/pin_order.txt flow/pins.tcl \
     flow/scan_swap.tcl flow/tapcell.tcl
-PLACE_INPUTS = flow/place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
+PLACE_INPUTS = flow/place_post.tcl flow/place_repair_pre.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl flow/vt_recovery.tcl tools/hooks/route_repair.tcl
 
