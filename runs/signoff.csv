@@ -2,22 +2,22 @@ name,figure,value
 torun_ntt,bench_cycles,23938
 torun_ntt,bench_digit_bits,16
 torun_ntt,bench_job64_cycles,23938
-torun_ntt,cell_area_um2,10325.8
+torun_ntt,cell_area_um2,10156.4
 torun_ntt,core_area_um2,100419
 torun_ntt,die_area_um2,103485
 torun_ntt,excepted_endpoints,11
 torun_ntt,exceptions,15
-torun_ntt,hold_slack_ns,0.011672
+torun_ntt,hold_slack_ns,0.011525
 torun_ntt,job64_cycles_over_bound,-5614
-torun_ntt,job64_energy_nj,2011.38
+torun_ntt,job64_energy_nj,1991.67
 torun_ntt,job64_ns,15966.6
 torun_ntt,max_delays_ns,1.667
 torun_ntt,period_ns,0.667
-torun_ntt,power_mw,125.974
-torun_ntt,setup_slack_ns,0.033634
-torun_ntt,synth_cells,57405
-torun_ntt,timed_endpoints,51407
-torun_ntt,wire_length_um,1.81239e+06
+torun_ntt,power_mw,124.74
+torun_ntt,setup_slack_ns,0.019968
+torun_ntt,synth_cells,57277
+torun_ntt,timed_endpoints,51408
+torun_ntt,wire_length_um,1.80029e+06
 torun_ntt-tag,bench_cycles,23938
 torun_ntt-tag,bench_digit_bits,16
 torun_ntt-tag,bench_job64_cycles,23938
