@@ -443,3 +443,17 @@ runs/power_recovery.rst holds the runs that cover them.
        with a monitor bound to every macro.
      - The per-macro counts and the power table by group before and after the change
        (runs/power_recovery.rst, Power).
+   * - 39
+     - The function-mode bound and hold exception of the scan link were written from ``clk`` to
+       ``fab_clk``, and the clock group allows paths, so those two commands relaxed every path
+       between the clocks. A path that a later change adds from a ``clk`` register (a spare flop
+       among them) to a ``fab_clk`` register would have been held only to 1,000 ps, with no hold
+       check at either corner.
+     - medium
+     - Both commands start from the lockup latch ``scan_lockup_14`` and end on ``fab_clk``; they
+       apply once the scan stitch has added the latch, and placement's setup repair reads the
+       constraints again after the stitch.
+     - The project check ``scan_link`` (every setup path from ``clk`` to ``fab_clk`` is the link's
+       and bound, none keeps a hold check, and a flop added in its session from a ``clk``
+       register to ``fab_clk`` gets both checks), which fails on the former constraints;
+       sign-off's exceptions check.

@@ -7,20 +7,22 @@ whole sign-off run. Timing is at SS with the layout's extracted
 parasitics, propagated clocks, 5% derates and 25 ps of setup uncertainty. The sign-off verdict
 of the same layout is given in the README.
 
-Release 2.1's project checks on its layout (commit 08be2fa, whose final DEF the clean build of
-08be2fa rebuilt byte for byte; runs/power_recovery.rst) give: 12 copies of the multiplier digit,
+Release 2.2's project checks on its layout (commit 61c33b8, whose final DEF the clean build of
+61c33b8 rebuilt byte for byte; runs/scan_link.rst) give: 12 copies of the multiplier digit,
 8 of the quotient digit, 13 first-step masks, 18 bank read selects and 36 scheduler selects,
-571 copy flops, at most 31 loads on a copy's own net and 57 sinks behind its buffers, the stage
-slacks between +28.0 ps (stage A) and +71.7 ps (the 3x multiple), a spread of 43.7 ps, a
-butterfly latency of 26 cycles, an SLVT share of 29.5%, a core tree span of 28.6 ps over all
-registers at SS, and 16 chains of 607 to 617 flops that all shift. Each of the 20 macros has its
+571 copy flops, at most 28 loads on a copy's own net and 60 sinks behind its buffers, the stage
+slacks between +30.0 ps (the look-ahead) and +66.4 ps (stage P), a spread of 36.4 ps, a
+butterfly latency of 26 cycles, an SLVT share of 29.9%, a core tree span of 29.4 ps over all
+registers at SS, 16 chains of 608 to 617 flops that all shift, and the scan link's exceptions on
+its one endpoint only. Each of the 20 macros has its
 own clock gate (``u_cg_macro``, an ``ICGx8DC`` in SLVT beside the macro's clock pin) whose enable
 register is set a cycle ahead of the access; the gates are leaves of the macros' early branch of
 the core tree. The spread of the stage slacks is within the specification's 50 ps but wider
-than release 2.0's 20.9 ps, and its cause was not looked into.
+than release 2.0's 20.9 ps (release 2.1: 43.7 ps), and its cause was not looked into.
 
-Sign-off's power at the workload is 125.97 mW (release 2.0: 204.04 mW), 2,011 nJ a 64-point job,
-and the macros' clock pins take 1.21 mW of it where they took 80.66 mW. The saving rests on the
+Sign-off's power at the workload is 124.74 mW (release 2.1: 125.97 mW, release 2.0: 204.04 mW),
+1,992 nJ a 64-point job. On release 2.1 the macros' clock pins took 1.21 mW of it where they took
+80.66 mW on release 2.0 (runs/power_recovery.rst); the split by group was not redone for 2.2. The saving rests on the
 macro model, which charges the clock pin 1.345 pJ on every edge whether or not the macro is
 enabled; a compiled SRAM whose clock energy follows its enable would give less from the gates
 alone.
@@ -147,16 +149,16 @@ Latency and throughput
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 2.1's base layers are new, and their spares were placed by the rules of release 2.0
+Release 2.2's base layers are new, and their spares were placed by the rules of release 2.0
 (TORUN-NTT implementation plan, Spare cells). There are 46 clusters. The 30 clusters of the band,
 in three rows of ten, each hold a clock gate, four scan flops and the 15 combinational spares. The
 10 clusters of the strip above the north macros and the 6 of the middle channel hold the
-combinational spares and the ties only. None is used. On release 2.1's layout (the final DEF whose
-SHA-256 begins ``92cbc6628b5c``) the check reads 840 spares, 1.21% of the 69,142 placed logic
-cells, every logic cell within 24.9 um of a cluster and every register of the stream units within
-22.7 um of a spare flop.
+combinational spares and the ties only. None is used. On release 2.2's layout (the final DEF whose
+SHA-256 begins ``4b138e3ebf29``) the check reads 840 spares, 1.21% of the 69,504 placed logic
+cells, every logic cell within 24.8 um of a cluster and every register of the stream units within
+22.4 um of a spare flop.
 
-.. list-table:: Spares by kind (release 2.1)
+.. list-table:: Spares by kind (release 2.2)
    :header-rows: 1
 
    * - Kind
@@ -182,11 +184,12 @@ cells, every logic cell within 24.9 um of a cluster and every register of the st
      - every cluster
 
 ``make checks`` (check ``spare_cells``) prints the used and left count of every kind on the
-layout that it reads. On release 2.1's base layout it passed with every kind left whole.
-Release 2.0 keeps its own spares and records in its commit, which ``make release_20`` rebuilds,
-and releases 1.1 and 1.2 keep theirs in release 1.2's commit, which ``make release_1x`` rebuilds.
+layout that it reads. On release 2.2's base layout it passed with every kind left whole.
+Release 2.1 keeps its own spares and records in its commit (2047771), release 2.0 in its commit,
+which ``make release_20`` rebuilds, and releases 1.1 and 1.2 in release 1.2's commit, which
+``make release_1x`` rebuilds.
 
-A metal-only change on release 2.1 follows release 1.2's procedure:
+A metal-only change on release 2.2 follows release 1.2's procedure:
 
 1. Change the RTL, the model, the vectors and the benches in a copy and write the difference as a
    patch; ``make eco_src ECO_PATCH=...`` applies it to a copy of the repository's sources in
@@ -204,8 +207,9 @@ A metal-only change on release 2.1 follows release 1.2's procedure:
    configuration, whose frozen table keeps base layers, pins, outline and ports with no
    ``except``.
 
-We ran these rules on release 2.1's routed database as a drill, with the status-tag change of
-release 2.0's drill, which is not part of the release: its plan for 2.1 (eco/drill/status_tag_21.eco,
+Release 2.2's base layers were not drilled. We ran these rules on release 2.1's routed database
+as a drill, at release 2.1's commit (2047771), whose layout its plan names, with the status-tag
+change of release 2.0's drill, which is not part of a release: its plan for 2.1 (eco/drill/status_tag_21.eco,
 7 spares of one band cluster, 39 connections) is proved equal to the changed RTL, the proof fails
 on a plan with one wrong connection, and sign-off's frozen, equiv, slack and routing checks pass
 with no cell added, removed, moved or resized (runs/eco_drill.rst, section Release 2.1). The plan

@@ -10,7 +10,28 @@ another run. Sign-off of that layout gave SIGNOFF PASS with 28 checks passed, as
 *Whole sign-off of the fifth to eighth layouts* gives it. Release 2.0 keeps the outline, the
 pins, the macro rows and the port budgets in ns; its views are written at 667 ps by the same
 rules, and section Release 2.0 gives what its clean run measured. Release 2.1 keeps them too,
-with each macro's clock gated, and section Release 2.1 gives its figures.
+with each macro's clock gated, and release 2.2 keeps release 2.1's RTL with the scan link's
+exceptions narrowed, on a layout built again; sections Release 2.2 and Release 2.1 give their
+figures.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's RTL with the function-mode exceptions between the clocks narrowed to
+the scan link, whose bound and hold exception now start from the lockup latch
+``scan_lockup_14``; every other path from ``clk`` to ``fab_clk`` is timed. Synthesis reads these
+constraints and gave another netlist, so the block was laid out again with the same outline, pins,
+macro rows and port budgets, and every port keeps its cycle behaviour. Its clean build (commit
+61c33b8) wrote the views at 667 ps, one session a corner, and its views check passed every part:
+6,308 port checks, none optimistic by more than 0.05 ps and none negative in the view. The worst
+view slacks at SS are 24.90 ps on the stream inputs, 35.20 ps on the stream outputs, 47.58 ps on
+the through-bus inputs, 7.86 ps on its outputs and 47.10 ps on the scan ports, setup in each case.
+The through-bus outputs have 31.2 ps less than in release 2.1's views, and the stream inputs
+15.8 ps less.
+
+Power at the workload is 124.74 mW at TT and 0.667 ns, a 64-point job takes 1,992 nJ, and the
+static drop is 1.02% of 0.63 V on the worse rail. What section Release 2.1 says of the macro
+model and of the fixed 4 mW a macro holds for release 2.2 as well.
 
 Release 2.1
 -----------

@@ -534,3 +534,30 @@ fifth on, all routed clean in detailed routing).
      - 0 (router)
      - n/a
      - :doc:`power_recovery`
+   * - Early sign-off on release 2.1's placed DEF, with release 2.1's and with the narrowed scan link exceptions
+     - early PARTIAL (5 passed) each; the first narrowed form (``-through`` the latch's output) failed the exceptions check
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`scan_link`
+   * - Release 2.2, scan link exceptions narrowed, layout built again; working build of 61c33b8 (four threads)
+     - final (GDS); project checks 10 of 10, same final DEF as the clean build
+     - +18.1 (flow)
+     - 0 (flow)
+     - +11.7 (flow, route repair)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`scan_link`
+   * - Release 2.2, clean build of 61c33b8
+     - whole sign-off PASS (28), project checks 10 of 10, views check passed
+     - +20.0 (sign-off)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 10,156.4 (sign-off's cell area)
+     - :doc:`scan_link`

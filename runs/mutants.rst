@@ -578,3 +578,14 @@ What was not run:
 - ``make proofs`` as a whole.
 - Any measurement of the power that the stuck-open gates waste.
 - A draw with another seed, the gate-level runs and the rest of sign-off.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.1's RTL; its constraints and layout changed (runs/scan_link.rst).
+The whole sign-off of the clean build of 61c33b8 drew the same survivors as release 2.1's RTL
+run above, mutant 26 over all modules and mutants 101 and 107 in control logic, and caught 29 of
+30 and 18 of 20 (mutant 104 set aside, one mutant of the whole draw proved equivalent and
+redrawn). The answers of the table above stand, since the RTL and the proofs are the same:
+``make proofs`` on the working build of 61c33b8 ended with exit code 0. The clean build of
+08be2fa, on release 2.1's netlist, had caught all 30 of the whole draw.

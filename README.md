@@ -5,12 +5,14 @@ evaluations A, B and C of one proof over the BN254 scalar field on a domain of 6
 points, runs three inverse transforms, a coset scaling, three forward transforms and the
 pointwise step (A B - C) Z, and streams H back as coset evaluations. It is one flat ASAP7 block,
 `torun_ntt`, with 20 SRAM macros and a 512-bit fabric through-bus on its own 1 GHz clock. Release
-2.1 is the 1.5 GHz grade with each macro's clock gated, on new base layers; release 2.0 is the
-same grade without the macro gates, and releases 1.0 to 1.2 are the 1.35 GHz grade (741 ps).
+2.2 is the 1.5 GHz grade with each macro's clock gated and the function-mode exceptions between
+the clocks narrowed to the scan link, on new base layers; release 2.1 is the same RTL with
+exceptions that covered every path between the clocks, release 2.0 is the grade without the
+macro gates, and releases 1.0 to 1.2 are the 1.35 GHz grade (741 ps).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 2.1's layout, drawn from the working build of commit 08be2fa, whose
+The picture shows release 2.2's layout, drawn from the working build of commit 61c33b8, whose
 clean build gave the same final DEF: the SRAM macros in two rows (A, B and C
 banks, forward twiddles TF, inverse twiddles TI and the coset table K), the hatched keep-outs of
 the facing channels, the through-bus flops of both stages and their 32 clock gates in the middle
@@ -20,17 +22,26 @@ No core tree wire crosses the north row. No metal is drawn.
 
 ## Releases
 
-**Release 2.1** (the 1.5 GHz grade with each macro's clock gated) is commit 2047771, whose
-layout files are those of 08be2fa, and is built by `make signoff` from this tree. Its RTL is
-frozen as of commit bab7a5e (release 2.0's RTL with a clock gate in front of each macro and the
-gates' enables); a later RTL change names its reason from a report, a review or a failing test.
-`make signoff` on a clean checkout of 08be2fa (empty build folder, empty HOME, the lock beside
-it) gave `SIGNOFF PASS torun_ntt: 28 passed`, the project's checks passed 9 of 9 and the views
-check passed (runs/power_recovery.rst, section Clean sign-off). 2047771 adds only runs/signoff.csv
-from that run's `--record`, and `signoff run signoff/torun_ntt.toml --release` on that build,
-moved on to 2047771, gave `SIGNOFF PASS torun_ntt: 29 passed`, the record check included with 21
-of 21 figures as recorded. signoff/pending is empty. The later commits add only records,
-documents and the metal-only drill on 2.1.
+**Release 2.2** (release 2.1's RTL and grade, with the scan link's exceptions narrowed) is commit
+RELEASE_COMMIT, whose layout files are those of 61c33b8, and is built by `make signoff` from this
+tree. Its RTL is frozen as of commit bab7a5e (release 2.0's RTL with a clock gate in front of each
+macro and the gates' enables); a later RTL change names its reason from a report, a review or a
+failing test. The function-mode constraints give the scan link's bound and hold exception from
+its lockup latch only, so every other path between `clk` and `fab_clk` keeps its setup and hold
+checks, and the project check `scan_link` holds them to that (runs/scan_link.rst). Synthesis
+reads the constraints and gave another netlist, so the layout was built again from synthesis
+with release 2.1's floorplan, scripts and settings. `make signoff` on a clean checkout of 61c33b8
+(empty build folder, empty HOME, the lock beside it) gave `SIGNOFF PASS torun_ntt: 28 passed`,
+the project's checks passed 10 of 10 and the views check passed (runs/scan_link.rst, section
+Clean sign-off). RELEASE_COMMIT adds only runs/signoff.csv from that run's `--record`, and
+RELEASE_RUN. signoff/pending is empty. The later commits add only records and documents.
+
+**Release 2.1** is commit 2047771, whose layout files are those of 08be2fa, and is built by its
+own `make signoff` from that commit, which gave `SIGNOFF PASS torun_ntt: 28 passed` and, with
+`--release`, 29 (runs/power_recovery.rst, section Clean sign-off). Its function-mode constraints
+relax every path from `clk` to `fab_clk`, which in its netlist is the scan link alone. Its
+metal-only drill (eco/drill/status_tag_21.eco and eco/drill/torun_ntt_drill_21.toml) names
+release 2.1's spares and nets and runs at that commit (runs/eco_drill.rst, section Release 2.1).
 
 **Release 2.0 stays buildable** from its commit cc9d1b2, whose layout files are those of
 4a83ffe: `make release_20` exports it into build/release_20, runs its own `make signoff` there
@@ -77,41 +88,51 @@ the same recorded figures.
 `signoff run signoff/torun_ntt.toml --release` on its checkout of the seventh layout gave
 `SIGNOFF PASS torun_ntt: 29 passed`, the record check included.
 
-Each figure below names its run. Release 2.1's come from the clean `make signoff` of 08be2fa
-(runs/power_recovery.rst), release 2.0's from its record, the clean `make signoff` of 4a83ffe
-(runs/fast_grade.rst, section Clean sign-off of 4a83ffe). Release 1.2's figures are in
-runs/job_tag.rst. runs/index.rst lists every run.
+Each figure below names its run. Release 2.2's come from the clean `make signoff` of 61c33b8
+(runs/scan_link.rst), release 2.1's from the clean `make signoff` of 08be2fa
+(runs/power_recovery.rst). Release 2.0's figures are in runs/fast_grade.rst (section Clean
+sign-off of 4a83ffe) and release 1.2's in runs/job_tag.rst. runs/index.rst lists every run.
 
-| Target | Specification | Release 2.1 (667 ps) | Release 2.0 (667 ps) | Run |
+| Target | Specification | Release 2.2 (667 ps) | Release 2.1 (667 ps) | Run |
 |---|---|---|---|---|
 | Core clock | 741 ps; the 1.5 GHz grade's goal 667 ps | 667 ps | 667 ps | sign-off goals |
-| Setup at SS, function mode | no violation | +33.6 ps | +1.6 ps | sign-off |
-| Setup at SS, shift mode | no violation | +547.3 ps | +551.4 ps | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +11.7 ps (FF), +26.5 ps (SS) | +11.8 ps (FF), +26.5 ps (SS) | sign-off |
-| Port budgets and port-register skew | from the mean clock arrival, 5% of the period | 9.2 ps | 10.6 ps | sign-off |
-| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 25.3 ps (sign-off), 28.6 ps (project check) | 26.2 ps (sign-off), 28.8 ps (project check) | sign-off, project check |
-| Clock-pin slew | at most 60 ps | 21.2 ps at TT, 32.6 ps at SS (project check) | 22.6 ps at TT | sign-off, project check |
-| Static IR drop | within 3% per rail | 0.98% | 1.18% | sign-off |
+| Setup at SS, function mode | no violation | +20.0 ps | +33.6 ps | sign-off |
+| Setup at SS, shift mode | no violation | +512.3 ps | +547.3 ps | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +11.5 ps (FF), +23.7 ps (SS) | +11.7 ps (FF), +26.5 ps (SS) | sign-off |
+| Exceptions between `clk` and `fab_clk` | no blanket false path, each with its reason | the scan link's endpoint only; an added crossing keeps both checks | every path from `clk` to `fab_clk` (the scan link's endpoint in its netlist) | sign-off exceptions, project check |
+| Port budgets and port-register skew | from the mean clock arrival, 5% of the period | 16.1 ps (`fab_clk`), 11.6 ps (`clk`) | 9.2 ps | sign-off |
+| Core tree skew, all registers at SS | 5% of the period (the grade's target) | 24.8 ps (sign-off), 29.4 ps (project check) | 25.3 ps (sign-off), 28.6 ps (project check) | sign-off, project check |
+| Clock-pin slew | at most 60 ps | 22.4 ps at TT, 34.8 ps at SS (project check) | 21.2 ps at TT, 32.6 ps at SS (project check) | sign-off, project check |
+| Static IR drop | within 3% per rail | 1.02% | 0.98% | sign-off |
 | 64-point job | at most 29,552 cycles; the grade's 16,200 ns | 23,938 cycles, 15,967 ns | 23,938 cycles, 15,967 ns | sign-off bench, goals |
 | 1,024-point job run (table loads included) | none given | 580,269 cycles, 387.0 us | 580,269 cycles, 387.0 us | job1024 bench log |
-| Power at TT (workload) | the release's goal 135 mW | 126.0 mW | 204.0 mW | sign-off goals |
-| Energy per 64-point job | the release's goal 2,160 nJ | 2,011 nJ | 3,258 nJ | sign-off goals |
-| Macro clock edges over the workload | none given | 29,072 (1.5% of 2.0's) | 1,938,460 | `make macro_activity` |
+| Power at TT (workload) | the release's goal 135 mW | 124.7 mW | 126.0 mW | sign-off goals |
+| Energy per 64-point job | the release's goal 2,160 nJ | 1,992 nJ | 2,011 nJ | sign-off goals |
+| Macro clock edges over the workload | none given | 29,072 | 29,072 (1.5% of release 2.0's 1,938,460) | `make macro_activity` |
 | Butterfly latency | at most 60 cycles | 26 cycles | 26 cycles | project check |
-| Stage balance | within 50 ps | 43.7 ps spread | 20.9 ps spread | project check |
-| SLVT share | at most 32% | 29.5% | 28.4% | project check |
-| Loads per broadcast register | at most 48 | at most 31 on a copy's own net | at most 28 on a copy's own net | project check |
-| Scan | 16 chains within 10% | 16 chains of 607 to 617, all shift | 16 chains of 614 to 615, all shift | project check |
-| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.21% of placed logic cells, 24.9 um | 840, 1.24%, 24.8 um | project check |
+| Stage balance | within 50 ps | 36.4 ps spread | 43.7 ps spread | project check |
+| SLVT share | at most 32% | 29.9% | 29.5% | project check |
+| Loads per broadcast register | at most 48 | at most 28 on a copy's own net | at most 31 on a copy's own net | project check |
+| Scan | 16 chains within 10% | 16 chains of 608 to 617, all shift | 16 chains of 607 to 617, all shift | project check |
+| Spare cells | at least 1%, every logic cell within 30 um | 840, 1.21% of placed logic cells, 24.8 um | 840, 1.21%, 24.9 um | project check |
 | Routing, DRC, LVS, equivalence, gate-level simulation | clean | passed | passed | sign-off |
-| Mutants | sign-off's bars | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | sign-off |
-| Cells | about 80,000 placed (estimate) | 57,405 synthesized, 70,074 placed | 56,415 synthesized, 68,597 placed | sign-off |
+| Mutants | sign-off's bars | 29 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | sign-off |
+| Cells | about 80,000 placed (estimate) | 57,277 synthesized, 70,436 placed | 57,405 synthesized, 70,074 placed | sign-off |
 
-Release 2.1 draws 126.0 mW at the workload, 78.1 mW less than release 2.0. The saving is at
-the macros' clock pins: the macro's Liberty charges its clock pin 1.345 pJ on every edge whatever
-its enable, and each macro's clock now has an edge only in the cycles where it is enabled or in
-reset. A compiled SRAM whose clock energy follows its enable would give less from the gates
-alone. Power by group, before and after, is in runs/power_recovery.rst.
+Release 2.2's macro clock edges come from `make macro_activity` on the working build of 61c33b8,
+the same RTL and bench as release 2.1's. Its setup slack in function mode is 13.6 ps below
+release 2.1's; the worst path is a stream input port's (`s_axis_tlast` to the stream input's
+ready register), and the difference comes from the new netlist and layout, since the narrowed
+exceptions cover the same endpoint as before. The one mutant survivor of the whole draw (mutant
+26, a lost header clear of bank C's length) and the two of the control draw are those of release
+2.1's RTL run, each answered by a proof of `make proofs` (runs/mutants.rst, section Release 2.1).
+
+Release 2.2 draws 124.7 mW at the workload (release 2.1: 126.0 mW, release 2.0: 204.0 mW). The
+saving against release 2.0 is at the macros' clock pins: the macro's Liberty charges its clock
+pin 1.345 pJ on every edge whatever its enable, and each macro's clock now has an edge only in
+the cycles where it is enabled or in reset. A compiled SRAM whose clock energy follows its enable
+would give less from the gates alone. Power by group, before and after the gates, is in
+runs/power_recovery.rst (release 2.1).
 
 Known limits of these figures:
 
@@ -129,20 +150,24 @@ Known limits of these figures:
   mutant of that kind was caught only by an assertion), and sign-off's mutant check counts a
   gate held open as a survivor, since its runs see only the ports; the macro clock runs of
   `make test` catch those (runs/mutants.rst, section Release 2.1).
-- The stage slacks spread over 43.7 ps, within the 50 ps but wider than release 2.0's 20.9 ps, and
-  the cause was not looked into. The shift mode's worst path, the core reset input, has 4.1 ps
-  less than release 2.0's (+547.3 ps).
-- The core tree's span over all registers (28.6 ps) leaves 4.8 ps, and it moved between 27.9 and
-  35.4 ps across the 2.1 trials with leaf settings that the record gives; the release 2.0 layouts
-  spread over 29.7 to 41.0 ps with the tree unchanged (44.7 ps on the fifth, whose tree changed).
+- The stage slacks spread over 36.4 ps (release 2.1: 43.7 ps), within the 50 ps but wider than
+  release 2.0's 20.9 ps, and the cause was not looked into. The shift mode's worst path, the core
+  reset input's bound, has +512.3 ps (release 2.1: +547.3 ps, release 2.0: +551.4 ps).
+- The core tree's span over all registers (29.4 ps) leaves 4.0 ps; release 2.1's moved between
+  27.9 and 35.4 ps across its trials with leaf settings that its record gives, and the release 2.0
+  layouts spread over 29.7 to 41.0 ps with the tree unchanged (44.7 ps on the fifth, whose tree
+  changed). Release 2.2's tree settings are release 2.1's, and only one layout of it was built.
 - Sign-off's DRC ran its deck on 213 of the die's 1,064 windows, and does not judge the markers
   in the rules that stock blocks also break.
 - Every RTL run of the sign-off bench starts from a random register state, and none from all
   zeros. The project's scan shift simulation is zero-delay; shift timing rests on sign-off's
   shift mode.
 - The metal-only change rules ran on release 2.1's routed database as a drill, whose change is not
-  part of the release; sign-off's frozen, equiv, slack and routing checks passed on it and its
-  other checks were not run (runs/eco_drill.rst, section Release 2.1).
+  part of a release; sign-off's frozen, equiv, slack and routing checks passed on it and its
+  other checks were not run (runs/eco_drill.rst, section Release 2.1). Release 2.2's base layers
+  hold their own 840 spares, and no drill was run on them.
+- The project check `scan_link` times the link and its probe at SS only; sign-off's slack check
+  times both modes at SS, TT and FF.
 
 ## Using it
 
@@ -170,7 +195,7 @@ proof among them, each beside a changed copy of the RTL on which it must fail. T
 project's own checks of the targets that sign-off does not measure, `make equivalence` proves
 the netlists equal to the RTL, `make views` writes the hand-off views and `make views_check`
 compares the timing views with the routed block by port group and port by port (`make
-views_ports` runs the port-by-port check alone). `make signoff` builds release 2.1 from
+views_ports` runs the port-by-port check alone). `make signoff` builds release 2.2 from
 synthesis, runs the whole sign-off with `--record` (which rewrites runs/signoff.csv) and then
 the project's checks and the views check. `make release_20` rebuilds and signs off release 2.0
 from its commit in build/release_20 and compares its final DEF with runs/release_20.txt (about an
