@@ -165,7 +165,9 @@ Clocks, resets and modes
      - the two through-bus stages
 
 No signal crosses between the two clocks in function mode, and the constraints declare them
-asynchronous there. In shift mode one test clock source drives both clock ports, so the shift
+asynchronous there. The one path between them is scan chain 14's link from its lockup latch;
+from release 2.2 the function-mode constraints bound that path alone to one fabric period with
+no hold check, and time every other path between the clocks. In shift mode one test clock source drives both clock ports, so the shift
 constraints time the two clocks as synchronous and any lockup path between them is timed at both
 corners.
 
@@ -404,7 +406,7 @@ Floorplan
 The 20 macros take 20 x 33.25 x 84 = 55,860 um2. The first synthesis gave 39,864 cells at
 D = 16, so the planned size is about 42,000 synthesized cells, half of the 80,000 that the
 specification estimates, and the cell limit of 84,000 is twice that as a ceiling. The netlist
-frozen for release 1.0 had 41,678 cells, and release 2.1's has 57,405 on the same outline
+frozen for release 1.0 had 41,678 cells, and release 2.2's has 57,277 on the same outline
 (sign-off's counts). At the floorplan release 1.0's design held 62,089 um2, macros and tap cells
 included, and the outline was fixed at RTL freeze from it at 62% starting utilization and 4:3:
 

@@ -561,3 +561,12 @@ fifth on, all routed clean in detailed routing).
      - 0
      - 10,156.4 (sign-off's cell area)
      - :doc:`scan_link`
+   * - Release 2.2's release run (``--release`` on the clean build of 61c33b8, moved on to f946dfc)
+     - whole sign-off PASS (29), the record check 21 of 21
+     - +20.0 (sign-off)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 10,156.4 (sign-off's cell area)
+     - :doc:`scan_link`

@@ -57,8 +57,9 @@ Early sign-off on release 2.1's placed DEF, with each set of constraints
 ------------------------------------------------------------------------
 
 ``signoff run signoff/torun_ntt.toml --early`` on the placed DEF of a build of release 2.1's
-layout files (which rebuilt release 2.1's final DEF byte for byte, SHA-256 beginning
-``92cbc6628b5c``), once with release 2.1's constraints and once with the narrowed ones, each
+layout files (``make signoff`` on a clean checkout of bd57218, eight threads, whose flow rebuilt
+release 2.1's final DEF byte for byte, SHA-256 beginning ``92cbc6628b5c``; its sign-off was
+stopped after its first checks, to free the cores), once with release 2.1's constraints and once with the narrowed ones, each
 with an output folder of its own:
 
 .. code-block:: text
@@ -220,3 +221,20 @@ The mutant survivors are the three of release 2.1's RTL run (runs/mutants.rst, s
 61c33b8 ended with exit code 0, each proof passing and each changed copy failing as its proof file
 marks. ``make macro_activity`` on the same build counted 29,072 macro clock edges over the
 workload, as for release 2.1.
+
+Release
+-------
+
+Release 2.2 is commit f946dfc, which adds to the layout files of 61c33b8 only runs/signoff.csv
+from the clean run's ``--record``. ``signoff run signoff/torun_ntt.toml --release -j 8`` on that
+build, moved on to f946dfc, took 62 minutes and gave:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3443 s
+   PASS  mutants      2 of 2 items passed, 3619 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant draw and survivors were those of the clean run.

@@ -23,7 +23,7 @@ No core tree wire crosses the north row. No metal is drawn.
 ## Releases
 
 **Release 2.2** (release 2.1's RTL and grade, with the scan link's exceptions narrowed) is commit
-RELEASE_COMMIT, whose layout files are those of 61c33b8, and is built by `make signoff` from this
+f946dfc, whose layout files are those of 61c33b8, and is built by `make signoff` from this
 tree. Its RTL is frozen as of commit bab7a5e (release 2.0's RTL with a clock gate in front of each
 macro and the gates' enables); a later RTL change names its reason from a report, a review or a
 failing test. The function-mode constraints give the scan link's bound and hold exception from
@@ -33,15 +33,19 @@ reads the constraints and gave another netlist, so the layout was built again fr
 with release 2.1's floorplan, scripts and settings. `make signoff` on a clean checkout of 61c33b8
 (empty build folder, empty HOME, the lock beside it) gave `SIGNOFF PASS torun_ntt: 28 passed`,
 the project's checks passed 10 of 10 and the views check passed (runs/scan_link.rst, section
-Clean sign-off). RELEASE_COMMIT adds only runs/signoff.csv from that run's `--record`, and
-RELEASE_RUN. signoff/pending is empty. The later commits add only records and documents.
+Clean sign-off). f946dfc adds only runs/signoff.csv from that run's `--record`, and `signoff run
+signoff/torun_ntt.toml --release` on that build, moved on to f946dfc, gave `SIGNOFF PASS
+torun_ntt: 29 passed`, the record check included with 21 of 21 figures as recorded (62 minutes).
+signoff/pending is empty. The later commits add only records and documents.
 
-**Release 2.1** is commit 2047771, whose layout files are those of 08be2fa, and is built by its
-own `make signoff` from that commit, which gave `SIGNOFF PASS torun_ntt: 28 passed` and, with
-`--release`, 29 (runs/power_recovery.rst, section Clean sign-off). Its function-mode constraints
-relax every path from `clk` to `fab_clk`, which in its netlist is the scan link alone. Its
-metal-only drill (eco/drill/status_tag_21.eco and eco/drill/torun_ntt_drill_21.toml) names
-release 2.1's spares and nets and runs at that commit (runs/eco_drill.rst, section Release 2.1).
+**Release 2.1** is commit 2047771, whose layout files are those of 08be2fa: `make signoff` on a
+clean checkout of 08be2fa gave `SIGNOFF PASS torun_ntt: 28 passed`, and `--release` on 2047771
+gave 29 (runs/power_recovery.rst, section Clean sign-off). The flow of `make signoff` on a clean
+checkout of bd57218, which holds the same layout files, rebuilt its final DEF byte for byte beside
+release 2.2's runs (runs/scan_link.rst). Its function-mode constraints relax every path from
+`clk` to `fab_clk`, which in its netlist is the scan link alone. Its metal-only drill
+(eco/drill/status_tag_21.eco and eco/drill/torun_ntt_drill_21.toml) names release 2.1's spares
+and nets and runs at commit 2047771 (runs/eco_drill.rst, section Release 2.1).
 
 **Release 2.0 stays buildable** from its commit cc9d1b2, whose layout files are those of
 4a83ffe: `make release_20` exports it into build/release_20, runs its own `make signoff` there
