@@ -39,9 +39,9 @@ end on ``fab_clk``:
   report (flow/report_timing.tcl).
 - The first form tried named the latch's output, ``-through [get_pins scan_lockup_14/Q]``. The
   layout tool's timer applied it, but sign-off's exceptions check, in an early run on release
-  2.1's placed DEF, failed it: ``2 of 15 exceptions match no path in any mode``. Sign-off takes
-  the latch's output as the start of the link's path, so a ``-through`` at that pin matches
-  nothing for it. Starting the commands from the latch passed.
+  2.1's placed DEF, failed it: ``2 of 15 exceptions match no path in any mode``. Sign-off's
+  exception table gives the latch's output as the start of the link's path, and a ``-through``
+  at that start pin matched nothing for it. Starting the commands from the latch passed.
 
 The other exceptions of both modes were read for the same breadth. The reset inputs' bounds and
 hold exceptions start at the ports ``rst_n`` and ``fab_rst_n``, and their reason is that each
@@ -59,8 +59,8 @@ Early sign-off on release 2.1's placed DEF, with each set of constraints
 ``signoff run signoff/torun_ntt.toml --early`` on the placed DEF of a build of release 2.1's
 layout files (``make signoff`` on a clean checkout of bd57218, eight threads, whose flow rebuilt
 release 2.1's final DEF byte for byte, SHA-256 beginning ``92cbc6628b5c``; its sign-off was
-stopped after its first checks, to free the cores), once with release 2.1's constraints and once with the narrowed ones, each
-with an output folder of its own:
+stopped before it ended, to free the cores), once with release 2.1's constraints and once with
+the narrowed ones, each with an output folder of its own:
 
 .. code-block:: text
 
@@ -118,10 +118,10 @@ Synthesis reads the function-mode constraints, and with the clock-to-clock comma
 another netlist: 57,297 cells by its own count (sign-off's: 57,277) against release 2.1's 57,425
 (57,405), with the same 9,733 registers. The thread count was ruled out: the narrowed
 constraints gave the same netlist byte for byte at four and at eight threads, and release 2.1's
-constraints at four threads gave release 2.1's netlist byte for byte. No constraint that the
-synthesis reads names a path between the clocks now, and none did that it could time before the
-stitch, so the difference is the synthesis's answer to other input, not a change of what it
-times.
+constraints at four threads gave release 2.1's netlist byte for byte. Neither form of the
+exceptions names a path that exists before the stitch, so the netlist is timed for the same
+paths either way; why the synthesis answers the changed text with another netlist was not
+looked into.
 
 The layout was therefore built again, on new base layers with release 2.1's outline, pins, macro
 rows, floorplan, scripts and settings. The final DEF (SHA-256 beginning ``4b138e3ebf29``) came out
