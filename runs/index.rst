@@ -570,3 +570,12 @@ fifth on, all routed clean in detailed routing).
      - 0
      - 10,156.4 (sign-off's cell area)
      - :doc:`scan_link`
+   * - CI trial of 40958dd (.ci/run on a clean checkout, empty HOME, the lock beside it)
+     - passed in 25.9 minutes; final DEF equal to the clean build's
+     - +20.0 (sign-off slack check)
+     - n/a
+     - +11.5 (sign-off slack check, FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`scan_link`

@@ -238,3 +238,11 @@ build, moved on to f946dfc, took 62 minutes and gave:
    SIGNOFF PASS torun_ntt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its mutant draw and survivors were those of the clean run.
+
+CI trial
+--------
+
+``.ci/run`` on a clean checkout of 40958dd (empty HOME, the lock beside it) ended with exit code 0
+after 1,551 s. Its layout's final DEF equals the clean build's (SHA-256 beginning
+``4b138e3ebf29``); its early run passed the exceptions and sdc checks, its layout run the grid,
+macros, slack and routing checks, and both equivalence proofs passed.

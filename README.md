@@ -215,8 +215,9 @@ tools that run each step.
 CI (.ci/run) runs the tests, the function checks (lock, design, bench, coverage, mutants), the
 layout through the GDS with its floorplan, early, layout and slack checks, and the equivalence
 proofs. It leaves the decks, drop, power, clocks, the project's checks and the views to `make
-signoff`, and the formal proofs to `make proofs`. A CI trial of 08be2fa on a clean checkout
-(empty HOME, the lock beside it) passed in 18.5 minutes.
+signoff`, and the formal proofs to `make proofs`. A CI trial of 40958dd on a clean checkout
+(empty HOME, the lock beside it) passed in 25.9 minutes and built the same final DEF as the
+clean `make signoff` of 61c33b8.
 
 ## Documents
 
